@@ -1,0 +1,151 @@
+Schist-TTM interface
+====================
+
+This is what the neighbours of the block, the host and a testbench see at the ports and registers. The behaviour behind them is given in the specification.
+
+Ports
+-----
+
+============== ====== ===== ========== ==================================================================
+Port           Dir    Width Clock      Function
+============== ====== ===== ========== ==================================================================
+``core_clk``   in     1                core clock, 8.51 ns, from the TDC front end
+``core_rst_n`` in     1     async      core reset, active low
+``tdc_valid``  in     8     core_clk   a hit on channel n in this cycle
+``tdc_code``   in     64    core_clk   delay-line code of channel n in bits 8n+7 to 8n
+``epoch``      in     1     core_clk   epoch pulse
+``tag_valid``  out    1     core_clk   a tag is offered
+``tag_ready``  in     1     core_clk   the sink takes the offered tag
+``tag_time``   out    48    core_clk   tag time within its epoch, in 1/4096 of a cycle
+``tag_channel``out    3     core_clk   channel of the tag
+``tag_flag``   out    1     core_clk   the tag lies inside the afterpulse window of its channel
+``reg_clk``    in     1                register clock, 25 ns, asynchronous to core_clk
+``reg_rst_n``  in     1     async      register port reset, active low
+``reg_req``    in     1     reg_clk    request
+``reg_write``  in     1     reg_clk    1 for a write, 0 for a read
+``reg_addr``   in     12    reg_clk    word address
+``reg_wdata``  in     32    reg_clk    write data
+``reg_ack``    out    1     reg_clk    acknowledge
+``reg_rdata``  out    32    reg_clk    read data, valid while ``reg_ack`` is 1 after a read
+``test_mode``  in     1     static     test mode: reset synchronizers bypassed
+``scan_en``    in     1     static     scan shift enable, also the clock gates' test enable
+``scan_in``    in     8     shift      scan chain inputs
+``scan_out``   out    8     shift      scan chain outputs
+============== ====== ===== ========== ==================================================================
+
+In functional mode ``test_mode`` and ``scan_en`` are 0.
+
+TDC channels
+------------
+
+At every rising edge of ``core_clk`` the block samples ``tdc_valid``, ``tdc_code`` and ``epoch``. A 1 on ``tdc_valid[n]`` is one hit of channel n with the code on ``tdc_code[8n+7:8n]``. A 1 on ``epoch`` starts a new epoch at that edge, and hits sampled at the same edge are the first of the new epoch, at count 0.
+
+The front end keeps to these rules, on which the stated behaviour depends:
+
+* A channel has at most one hit in three cycles (the detector's dead time). Closer hits are still handled: they are judged against the dead time, and a pair queue overrun is dropped and counted.
+* Epoch pulses are at least 512 cycles apart.
+* The traffic envelope and offset range of the specification hold where no late or overflow drop is wanted.
+
+Tag stream
+----------
+
+A tag is transferred at a rising edge of ``core_clk`` at which ``tag_valid`` and ``tag_ready`` are both 1. ``tag_valid`` never falls without a transfer, and ``tag_time``, ``tag_channel`` and ``tag_flag`` are stable while ``tag_valid`` is 1 and ``tag_ready`` is 0. ``tag_ready`` may change in any cycle and need not wait for ``tag_valid``. With ``tag_ready`` held at 1 the block can transfer a tag at every edge.
+
+The tags leave in order of epoch, then ``tag_time``, then ``tag_channel``. ``tag_time`` restarts near 0 after each epoch start. A tag from a channel with a positive offset may carry a time beyond the length of its epoch and still precede the first tag of the next epoch.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk``:
+
+#. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``. These must stay stable until ``reg_ack`` rises.
+#. The block raises ``reg_ack`` when the access is done. For a read, ``reg_rdata`` is valid from that edge while ``reg_ack`` is 1.
+#. The host lowers ``reg_req``.
+#. The block lowers ``reg_ack``. The host may raise the next request at the edge after it sees ``reg_ack`` low.
+
+A request raised while ``reg_ack`` is still 1 from the previous access is not taken until ``reg_ack`` falls. Every address is acknowledged, and an unmapped address reads 0 and ignores writes. An access to a register takes 6 to 10 ``reg_clk`` cycles from the rise of ``reg_req`` to the rise of ``reg_ack``. A table access can take longer, up to the end of a sweep (about 270 ``core_clk`` cycles).
+
+Registers
+---------
+
+Addresses are word addresses. Fields not listed read 0 and ignore writes.
+
+========= ================= ==== =========== ================================================================
+Address   Name              Type Reset       Fields
+========= ================= ==== =========== ================================================================
+0x000     ``CONTROL``       rw   0x00000000  [7:0] ``CHANNEL_ENABLE``, one bit a channel; [8] ``CAL_ENABLE``
+0x001     ``BOUND``         rw   0x00000010  [5:0] disorder bound in cycles
+0x002     ``DEAD_TIME``     rw   0x00000000  [19:0] dead-time window in fine units
+0x003     ``AFTERPULSE``    rw   0x00000000  [19:0] afterpulse window in fine units
+0x004     ``CAL_TIMEOUT``   rw   0x00000400  [15:0] a window ends after ``(CAL_TIMEOUT + 1) * 1024`` cycles
+0x005     ``TABLE_SELECT``  rw   0x00000000  [7:0] channel n uses its lookup table; set by each sweep
+0x006     ``STATUS``        ro   0x00000000  [0] ``DRAINING``; [9:8] epoch sequence at the capture registers
+0x008+p   ``PAIR_COUNT[p]`` ro   0x00000000  [15:0] ``SWEEPS``, [31:16] ``TIMEOUTS`` of pair p (0 to 3)
+0x010+n   ``OFFSET[n]``     rw   0x00000000  [19:0] signed offset of channel n in fine units
+0x020+8n  ``ACCEPTED[n]``   ro   0x00000000  [31:0] tags accepted by the tagger, flagged ones included
+0x021+8n  ``DEAD_TIME_DROPS[n]`` ro 0x00000000 [31:0] hits dropped inside the dead time
+0x022+8n  ``FLAGGED[n]``    ro   0x00000000  [31:0] tags accepted with the afterpulse flag
+0x023+8n  ``LATE_DROPS[n]`` ro   0x00000000  [15:0] tags dropped at the reorder queue as late
+0x024+8n  ``OVERFLOW_DROPS[n]`` ro 0x00000000 [15:0] tags dropped at a full reorder queue
+0x025+8n  ``QUEUE_DROPS[n]`` ro  0x00000000  [15:0] hits dropped at a full pair queue
+0x026+8n  ``STALL_DROPS[n]`` ro  0x00000000  [15:0] hits dropped while draining after an output stall
+0x400     ``HISTOGRAM``     ro   kept        bins, address ``0x400 + 256p + k``: [15:0] count of bin k of pair p
+0x800     ``LOOKUP``        rw   kept        words, address ``0x800 + 512p + 256c + code``: [15:0], of which
+                                             [11:0] is the fine time of channel c of pair p
+========= ================= ==== =========== ================================================================
+
+n is a channel (0 to 7), p a pair (0 to 3) and c a channel of a pair (0 for the even one, 1 for the odd one). The counters count from 0 after a core reset and wrap around. Nothing clears them but a core reset. ``BOUND`` takes any value from 0 to 63. ``OFFSET[n]`` takes a write only while ``CHANNEL_ENABLE[n]`` is 0; a write to it while the channel is enabled is acknowledged and ignored. ``HISTOGRAM`` ignores writes, and its content is defined only after the clear pass that follows a core reset. ``LOOKUP`` words are stored as written, all 16 bits, and a sweep writes bits 15 to 12 as 0.
+
+Requests that meet
+------------------
+
+Where two requests meet on one address or resource the outcome is as follows.
+
+============================================= ==========================================================
+Case                                          Outcome
+============================================= ==========================================================
+sweep writes the lookup word that a hit reads the hit gets the old word, and the write follows a cycle
+in the same cycle                             later; a hit during a sweep sees the old or the new word
+register write to a ``LOOKUP`` word during a  the register write waits until the sweep ends, so its
+sweep of that channel                         value is the one that stays
+register read of ``LOOKUP`` or ``HISTOGRAM``  served in a cycle in which port B is free; during a sweep
+                                              of the pair it waits until the sweep ends
+register read of a ``HISTOGRAM`` bin during a the count at some cycle of the window; the order with
+window                                        concurrent hits is free
+sweep completes in the cycle in which a write the sweep's bit is set after the write, so it reads 1
+to ``TABLE_SELECT`` lands
+write to ``CONTROL`` that disables a channel  hits at the edge after the write are ignored; hits
+                                              already captured complete
+write to ``CONTROL`` that clears              the window in progress is abandoned and a clear pass
+``CAL_ENABLE``                                follows; a sweep in progress completes
+write to ``BOUND``                            the watermark takes targets with the new bound from the
+                                              next cycle and never moves back
+write to ``DEAD_TIME`` or ``AFTERPULSE``      applies to each hit judged after the write lands
+write to ``OFFSET[n]`` with the channel       ignored
+enabled
+two hits of one pair in one cycle             channel 0 of the pair is looked up first
+equal tag times on two channels               the lower channel leaves first
+register access while ``core_rst_n`` is       waits, and is performed after the core leaves reset
+asserted
+request in flight when ``core_rst_n``         performed after the reset if the core had not yet done
+asserts                                       it; otherwise acknowledged with the data already read,
+                                              and a write done before the reset is then cleared by it
+request in flight when ``reg_rst_n`` asserts  ``reg_ack`` stays 0; a write the core had received may
+                                              still land
+request in the first cycle after a reset ends taken at once by the port; performed once the core has
+                                              left reset and has returned any earlier acknowledge to 0
+============================================= ==========================================================
+
+Resets
+------
+
+================ ============== ======================================================================
+Reset            Minimum length While asserted
+================ ============== ======================================================================
+``core_rst_n``   4 ``core_clk`` ``tag_valid`` is 0, TDC inputs ignored, register requests wait
+                 cycles
+``reg_rst_n``    4 ``reg_clk``  ``reg_ack`` is 0 and no request is taken; the core keeps running
+                 cycles
+================ ============== ======================================================================
+
+After ``core_rst_n`` ends, the first epoch starts within three ``core_clk`` cycles, and each pair's histogram clear pass takes 256 cycles before its first window can start.

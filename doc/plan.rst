@@ -1,0 +1,311 @@
+Schist-TTM specification
+========================
+
+Schist-TTM calibrates and merges the photon time tags of the discrete-variable QKD receiver. The receiver's four polarization outputs each land on a two-pixel superconducting detector, and the abutting tapped-delay-line TDC front end delivers one channel per pixel. Eight channels arrive on the north edge of the block. Each hit is given a calibrated fine time, a skew offset and a dead-time and afterpulse verdict, and the accepted hits leave the block as one time-ordered stream of 48-bit tags on the same edge, towards the sifting block.
+
+The block is implemented flat on IHP SG13G2. It runs on ``core_clk`` at 8.51 ns (117.5 MHz, one eighth of the 940 MHz pulse rate of the source) and has a register port on ``reg_clk`` at 25 ns, asynchronous to the core. Eight two-port SRAM macros hold the calibration histograms and lookup tables. The ports and registers are given in the interface description, which is part of this specification.
+
+Units
+-----
+
+================= ===================== ======= =====================================================================
+Unit              Module                Copies  Content
+================= ===================== ======= =====================================================================
+Capture           ``ttm_capture``       1       input registers, 36-bit coarse counter, epoch sequence and lengths
+Pair front end    ``ttm_pair``          4       pair queue, lookup read, histogram update, calibration sweep
+Tagger            ``ttm_tagger``        8       offset addition, dead-time drop, afterpulse flag, last tag, counters
+Reorder queue     ``ttm_reorder_queue`` 8       ``REORDER_DEPTH`` entries, late and overflow drops
+Merge tree        ``ttm_merge_tree``    1       seven compare-select nodes, watermark, stall drain, output buffer
+Register file     ``ttm_registers``     1       control, configuration, counter reads, table access (core_clk)
+Register port     ``ttm_register_port`` 1       request and acknowledge port and the crossing to the core (reg_clk)
+Wrappers          ``ttm_sram_hist``,            the only modules that instantiate kit cells or macros
+                  ``ttm_sram_lut``,
+                  ``ttm_clock_gate``,
+                  ``ttm_sync``,
+                  ``ttm_reset_sync``
+================= ===================== ======= =====================================================================
+
+Pair p (0 to 3) serves channels 2p and 2p+1. Within a pair the even channel is called channel 0 of the pair and the odd one channel 1.
+
+Time base
+---------
+
+Time is counted in fine units of 1/4096 of a ``core_clk`` period (2.078 ps at 8.51 ns). A tag time is a 48-bit number ``coarse * 4096 + fine``, where ``coarse`` is the 36-bit cycle count since the start of the epoch and ``fine`` is the 12-bit calibrated position of the hit within the cycle.
+
+Epochs
+~~~~~~
+
+The chip's epoch pulse (``epoch``) and a wrap of the coarse counter both start a new epoch. ``epoch`` is sampled at every rising edge of ``core_clk``, like the TDC channels. A sample of 1 starts a new epoch at that edge: hits sampled at the same edge belong to the new epoch and have coarse count 0. A wrap from 2^36 - 1 to 0 starts a new epoch in the same way.
+
+Each epoch carries a two-bit sequence number, which advances by one (modulo 4) at each new epoch. After a core reset the first epoch has sequence 0 and its count starts at 0 in the first cycle after the reset synchronizer releases (``epoch`` should be pulsed before traffic if the host needs a known origin).
+
+The length ``E`` of an epoch is its number of cycles: its last count plus one, or 2^36 after a wrap. Capture keeps the length of the last two ended epochs, indexed by the parity of the sequence number of the epoch that followed each, so a hit in flight across a pulse still finds the length that belongs to it. The epoch before the first epoch after reset has length 0.
+
+Epoch pulses must be at least 512 cycles apart (4.36 us). The rules below rely on it: a tag can be moved back by at most one epoch, a last tag that is two or more epochs old can never be inside a dead-time or afterpulse window, and the watermark never trails the capture time by more than one epoch in normal operation.
+
+Pipeline
+--------
+
+A hit reaches its reorder queue seven cycles after it is sampled if it does not wait in its pair queue, and eight cycles after if it waits, against a limit of eight.
+
+===== ================================================================== =============
+Cycle Stage                                                              Place
+===== ================================================================== =============
+1     input registers; the coarse count and the sequence are taken with  pair band
+      the code
+2     pair queue; address register of the lookup SRAM's read port        pair band
+3     SRAM read; ``A_DOUT`` is registered at the macro with no logic in  pair band
+      between
+4     tag: ``{coarse, fine} + offset``, previous-epoch correction        south region
+5     difference from the last tag, drop or flag, counters               south region
+6     transport register towards the merge region                        south region
+7     reorder queue write                                                merge region
+===== ================================================================== =============
+
+Capture
+-------
+
+The capture unit registers ``tdc_valid``, ``tdc_code`` and ``epoch`` at every edge. A channel whose bit in ``CHANNEL_ENABLE`` is 0 is ignored at the input: its hits are not sampled, looked up, tagged or counted. While the merge tree drains after an output stall (see Output stall across epochs), the hits of enabled channels are dropped at the input and counted in that channel's ``STALL_DROPS``, and are not sampled by the histogram either.
+
+Pair front end
+--------------
+
+Pair queue
+~~~~~~~~~~
+
+The two channels of a pair share the read port of their lookup SRAM. In every cycle the pair takes the hits of its two channels from the capture registers, channel 0 of the pair ahead of channel 1, behind any hits already waiting, and issues the oldest one to the lookup read port. Up to three hits can wait. A hit that finds three hits waiting is dropped and counted in its channel's ``QUEUE_DROPS``.
+
+Detector dead time limits each channel to one hit in three cycles, so under that rule at most one hit ever waits and a hit waits at most one cycle. The queue and its drop count exist for double hits that break the rule.
+
+Lookup
+~~~~~~
+
+The lookup SRAM of pair p holds 512 words of 16 bits. Word ``{c, code}`` (channel c of the pair in the top address bit, the 8-bit code below) holds the calibrated fine time of that code in its low 12 bits. The word is read on port A and registered at the macro. The fine time of a hit is:
+
+* the table word's bits 11 to 0 when the channel's bit in ``TABLE_SELECT`` is 1 at the time of the read,
+* the linear value ``code * 16 + 8`` otherwise.
+
+``TABLE_SELECT`` is 0 after a core reset and is set by the end of each sweep, so until a channel's first sweep completes its fine time is the linear value, and uninitialized SRAM contents never reach a tag. Software may also write ``TABLE_SELECT`` to use or stop using a table that it loaded through the register port.
+
+Calibration
+~~~~~~~~~~~
+
+Each pair calibrates by code density: random photon hits fill the delay line evenly, so the share of hits that land on a code is the width of its bin. A pair calibrates one channel at a time, in windows of 65,536 sampled hits, alternating between its two channels.
+
+The calibration sequencer of a pair has four states:
+
+* Clear. Every bin of the histogram is set to zero. A clear pass runs after a core reset (whatever ``CAL_ENABLE`` says), after a window that timed out and after a window that was abandoned.
+* Idle. When ``CAL_ENABLE`` is 1 and at least one channel of the pair is enabled, the next window starts. The first window after reset is for channel 0 of the pair, if it is enabled.
+* Window. Every hit of the channel under calibration that the capture registers hold is sampled, and the bin of its code is incremented. The histogram SRAM is read on port A and the bin written back two cycles later on port B. A write-back still in flight is forwarded when the same bin is read again, so every sampled hit counts exactly once even when double hits arrive one or two cycles apart. A bin saturates at 65,535. The window ends in one of three ways:
+
+  - after its 65,536th sampled hit, which starts the sweep,
+  - when it has lasted ``(CAL_TIMEOUT + 1) * 1024`` cycles, which counts in the pair's ``TIMEOUTS`` and starts a clear pass with no sweep,
+  - when its channel is disabled or ``CAL_ENABLE`` is cleared, which abandons it and starts a clear pass with no sweep.
+
+* Sweep. The bins are read in order from 0 to 255 on port A. With ``S`` the sum of the bins before bin k and ``n`` the count of bin k, the fine time written to table word ``{c, k}`` on port B is::
+
+      min(4095, floor((S + floor(n / 2)) / 16))
+
+  which is the centre of the bin on a scale of 4096. Each bin is cleared on port B after it is read. When the last word is written, the channel's ``TABLE_SELECT`` bit is set and the pair's ``SWEEPS`` count advances.
+
+A window that ends without a sweep leaves the channel's table and ``TABLE_SELECT`` bit unchanged. After a window of channel c ends for any reason, the next window is for the other channel of the pair if it is enabled, otherwise for c again if it is still enabled, so a dark or disabled channel never stalls its partner. The clear pass after a timeout keeps the dark channel's counts out of its partner's table.
+
+Memory ports and collisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ============================== ==========================================
+Macro               Port A                         Port B
+=================== ============================== ==========================================
+histogram, 256x16   histogram read, sweep read     write-back, sweep clear, clear pass,
+                                                   register read
+lookup, 512x16      hit lookup                     sweep write, register read and write
+=================== ============================== ==========================================
+
+The macros have no conflict handling between their ports. A port B write is held, one cycle at a time, for as long as its address equals the address that port A reads in the same cycle. So a lookup during a sweep reads either the old or the new word, never an undefined one. A histogram read of a bin whose write-back is due in the same cycle is not issued at all, because the forwarded value replaces it. The kit's simulation model returns the old word on a collision, so the SRAM wrappers assert that no cycle reads and writes one address.
+
+Port B serves the sequencer first. A register access to a table is served in a cycle in which the sequencer does not use port B and its address does not collide with port A. During a sweep a register access to the lookup table therefore waits until the sweep ends, and a register write to a word that the sweep writes lands after the sweep's value.
+
+The BIST inputs of the macros are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied to 1 as the datasheet requires. While ``test_mode`` and ``scan_en`` are both 1, the wrappers hold the memory enables off, so shifting never writes a macro.
+
+Tagger
+------
+
+Tag
+~~~
+
+In cycle 4 the tagger adds the channel's signed 20-bit ``OFFSET`` (in fine units, -524,288 to 524,287, about +-128 cycles) to ``{coarse, fine}``:
+
+* If the sum is 0 or more, the tag time is the sum modulo 2^48 and the tag belongs to the hit's epoch.
+* If the sum is negative, the hit belongs to the previous epoch, and its tag time is ``E * 4096 + sum``, where ``E`` is the length of that previous epoch. Its sequence number is the hit's minus one.
+
+A negative sum in the first epoch after a core reset has no previous epoch (``E`` is 0). Its tag is older than the watermark by construction and is dropped as late at the reorder queue.
+
+Offsets are normally set so that the largest is 0. A positive offset is accepted. A tag from the end of an epoch whose positive offset carries it past the epoch's length stays in its own epoch, so it leaves after every tag of that epoch and before every tag of the next one. ``OFFSET`` of a channel can only be written while the channel is disabled (a write to it while the channel is enabled is ignored), so the offset of a channel is constant while it produces tags, and each reorder queue receives its tags in time order.
+
+Dead time and afterpulses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tagger keeps the last tag that it accepted (time and epoch). A new tag is compared with it in cycle 5:
+
+* In the same epoch the difference is ``time - last``.
+* One epoch later it is ``time + E * 4096 - last``, with ``E`` the length of the last tag's epoch.
+* Two or more epochs later, or with no last tag, there is no difference and the tag is accepted without a flag. Because epochs last at least 512 cycles and both windows are shorter than 256 cycles, this is the same verdict that the true difference would give. The last tag is forgotten at the second epoch start after its own epoch, so a channel that is quiet for four epochs never meets its old tag again through the wrap of the two-bit sequence.
+
+With the difference ``d`` (at least 1, since a channel has at most one hit a cycle):
+
+* ``d < DEAD_TIME``: the hit is dropped and counted in ``DEAD_TIME_DROPS``. The last tag is kept.
+* otherwise ``d < AFTERPULSE``: the tag is accepted with its flag set and counted in ``ACCEPTED`` and ``FLAGGED``.
+* otherwise the tag is accepted without a flag and counted in ``ACCEPTED``.
+
+An accepted tag becomes the last tag. Both windows are 20-bit numbers of fine units (up to 256 cycles, 2.18 us), and 0 turns a window off. The last tag is forgotten after a core reset and while the channel is disabled. New values of ``DEAD_TIME`` and ``AFTERPULSE`` apply to the hits that reach cycle 5 after the write.
+
+Reorder queues and watermark
+----------------------------
+
+Sort key
+~~~~~~~~
+
+The stream is ordered by a key of three parts: the epoch sequence number, compared modulo 4, then the 48-bit time, then the channel number. Of two sequence numbers ``a`` and ``b``, ``a`` is older when ``(b - a) mod 4`` is 1 or 2. All tags that the block holds at once lie within two consecutive epochs (see Output stall across epochs), so the comparison is always consistent.
+
+Watermark
+~~~~~~~~~
+
+The watermark ``W`` is a key made of an epoch sequence number and a coarse count. In every cycle a target is formed from the capture registers: the count ``BOUND`` cycles ago, with its sequence number. When the current count is smaller than ``BOUND``, the target lies in the previous epoch, at ``E + count - BOUND``. The watermark takes the target one cycle later if the target is larger, so it never moves back. Raising ``BOUND`` in traffic therefore only holds the watermark until the target passes it again, and lowering ``BOUND`` moves it forward at once. After a core reset ``W`` is count 0 of epoch 0. ``BOUND`` is a 6-bit register with reset value 16.
+
+A tag is below the watermark when its sequence number is older than the watermark's, or equal with ``time < W.count * 4096``.
+
+Queue
+~~~~~
+
+Each channel has a reorder queue of ``REORDER_DEPTH`` entries, which holds its tags in arrival order, and so in time order. A tag arriving in cycle 7:
+
+* is dropped and counted in ``LATE_DROPS`` when it is already below the watermark, because the merge tree may have released younger tags,
+* otherwise is dropped and counted in ``OVERFLOW_DROPS`` when the queue is full,
+* otherwise is stored.
+
+The head of a queue is offered to the merge tree once it is below the watermark.
+
+Merge tree and output
+---------------------
+
+The merge tree has four, two and one compare-select nodes above the eight queue heads, and every node holds a registered winner. In one cycle a node compares the keys of its two children, takes the older one when it is empty or its own winner is being taken, and pops that child, which refills itself from its own children in the same cycle. Ties in time go to the lower channel. One tag per cycle can leave the root.
+
+The root feeds a two-entry output buffer. ``tag_ready`` enables the buffer's output registers directly, and these drive the tag ports. The root sees only the buffer's registered free flag, so one tag leaves per cycle with ``tag_ready`` high (117.5 M tags/s) and no path from a port enters the tree's loop.
+
+The output stream is in key order. A tag that reached its queue without being late is never overtaken by a younger one, because a head is only offered below the watermark, and every tag below the watermark is already in a queue.
+
+Output stall across epochs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If ``tag_ready`` stays low long enough, stored tags could grow so old that the two-bit epoch sequence wraps onto them. To avoid this the block drains:
+
+* Drain starts at an epoch pulse if any stored tag (a queue head, a tree node, the output buffer or the output registers) is from two epochs before the new one, judged on the stored tags of the cycle before the pulse. The hits sampled with that pulse are the first to be dropped.
+* While draining, the hits of enabled channels are dropped at the input and counted in ``STALL_DROPS``, every queue head is offered to the tree whatever the watermark, no tag is late, and the watermark holds. ``STATUS.DRAINING`` is 1.
+* Drain ends in the first cycle in which no hit is in flight from capture to the queues and the queues, the tree, the output buffer and the output registers are empty. The watermark then takes the target of that cycle, and hits are taken again from the next edge.
+
+The stored tags leave in order as soon as ``tag_ready`` allows. In normal operation a tag is stored for at most ``BOUND`` plus about 20 cycles, far less than the 512-cycle minimum epoch, so drain is only entered after a long stall.
+
+Operating range and queue depth
+-------------------------------
+
+The merge must release each tag late enough that every older tag has reached its queue, and early enough that the queues do not overflow. Let the offsets of the enabled channels lie between ``-o`` and ``+p`` cycles (``o``, ``p`` at least 0; normally ``p`` is 0).
+
+No late drops
+  A tag reaches its queue 7 or 8 cycles after its hit was captured at count ``c``. The watermark then is at most count ``c + 8 - BOUND``, so a tag with offset ``-o`` is never late when ``BOUND >= o + 8``. The one-cycle delay of the watermark adds about two cycles of margin to this rule.
+
+No overflow
+  A tag with offset ``+p`` is below the watermark at the latest ``BOUND + p + 3`` cycles after capture, that is ``BOUND + p - 4`` cycles after it was stored. Under the traffic envelope below it then waits at most 7 more cycles for the tree, so it stays in its queue for at most ``BOUND + p + 3`` cycles. A channel has at most one hit in three cycles, so its queue holds at most ``ceil((BOUND + p + 3) / 3)`` tags, and this must not exceed ``REORDER_DEPTH``. The rule is therefore ``BOUND + p <= 3 * REORDER_DEPTH - 3``.
+
+Traffic envelope
+  Each channel has at most one hit in three cycles, and in any ``L`` consecutive cycles of tag time the block receives at most ``L + 7`` hits. The tree releases one tag per cycle, so a tag then waits at most 7 cycles behind older eligible tags. A source whose bursts rise at most eight hits above an average of one hit per cycle keeps to it, which leaves margin over the required 100 M hits/s (0.85 hits per cycle). The occupancy rule in the first plan of this block left this wait out.
+
+================= ===================== ================================== ============================
+``REORDER_DEPTH`` largest ``BOUND + p`` largest offset spread ``o + p``      ``BOUND`` at a spread of 17
+================= ===================== ================================== ============================
+8                 21                    13 cycles (110 ns)                 not reachable
+10                27                    19 cycles (161 ns)                 25 to 27
+12                33                    25 cycles (212 ns)                 25 to 33
+================= ===================== ================================== ============================
+
+The operating range of the block is an offset spread of up to 17 cycles (145 ns), which covers the skew of the detector cables and readout with margin. It needs a depth of at least 10. ``REORDER_DEPTH`` is 10, chosen within 10 to 12 from the cell count at the first synthesis (see Size). At depth 10 the block runs with ``BOUND`` from ``o + p + 8`` to ``27 - p``. Outside that range late and overflow drops are counted, and the output stays in order.
+
+Register port and clock crossing
+--------------------------------
+
+The register port is a four-phase request and acknowledge handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block raises ``reg_ack`` when the access is done (with ``reg_rdata`` valid for a read), the host lowers ``reg_req`` and the block lowers ``reg_ack``. The register file itself runs on ``core_clk``.
+
+The request crosses to ``core_clk`` as a level through a two-flop synchronizer, with the write flag, address and write data held stable in ``reg_clk`` registers since the request was raised. The core performs the access, loads the read data into a holding register and raises its acknowledge level, which crosses back through a two-flop synchronizer. Each side starts a new request only when it sees the other side's level low, so the handshake returns to idle on both sides before the next access. Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of one destination period.
+
+Only the request and acknowledge flops of the crossing carry a reset. The held address, write data, write flag and read data carry none, so a reset of one side in mid-transfer never changes what the other side samples.
+
+A register access takes about three ``reg_clk`` cycles plus three ``core_clk`` cycles plus the access itself. Table accesses wait for the SRAM's port B as described above.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is released through a two-flop synchronizer in its own domain. In test mode (``test_mode`` at 1) the synchronizers are bypassed and the reset pins act directly.
+
+``core_rst_n``
+  Clears every core register with a reset at once: the capture registers, the pair queues and sequencers, the taggers' last tags and counters, the reorder queues, the tree, the output registers, the watermark, the configuration registers (to their reset values) and the core side of the crossing. ``tag_valid`` is 0 and the TDC inputs are ignored while the reset is asserted. The SRAM contents are kept, but ``TABLE_SELECT`` is 0, and the histograms get a clear pass after the release. The register port keeps running: a request waits without acknowledge until the core leaves reset, and is then performed. A request that the core had already performed when the reset asserted is acknowledged with the data it read, and a write that it had performed is then cleared by the reset like every other register.
+
+``reg_rst_n``
+  Clears the register port's handshake state. ``reg_ack`` is 0 while the reset is asserted and no request is taken. The core keeps running. A write that the core had already received when the reset asserted may still land, and a read in flight is discarded. After the release the port accepts a request once the core's acknowledge of any earlier request has returned to 0.
+
+Each reset must be held for at least four cycles of its own clock (34 ns for ``core_rst_n``, 100 ns for ``reg_rst_n``). Every flop with a reset clears at the assertion; the four cycles let both synchronizer stages of the release path, and the first stage of the crossing synchronizer on the other side, see the reset for at least two edges each. The two resets may be asserted in any order and overlap.
+
+Clocks, modes and test
+----------------------
+
+``core_clk`` is the TDC's clock and enters on the north edge beside the channels. ``reg_clk`` enters on the west edge and is asynchronous to it.
+
+===== ============================== ===========================================================
+Mode  Clocks                         Use
+===== ============================== ===========================================================
+func  ``core_clk`` 8.51 ns,          operation
+      ``reg_clk`` 25 ns
+shift ``core_clk`` and ``reg_clk``   scan shift with ``test_mode`` and ``scan_en`` at 1
+      at 40 ns
+===== ============================== ===========================================================
+
+Clock gates (``sg13g2_slgcp_1`` in ``ttm_clock_gate``, test enable on ``scan_en``) sit on the reorder queue entries, the last-tag and counter banks, the configuration registers and the calibration logic. Every flop is a muxed-D scan flop in one of eight chains (``scan_in[k]`` to ``scan_out[k]``). No chain mixes the two clocks without a lockup latch, and no chain ends on the first stage of a synchronizer. ``test_mode`` bypasses the reset synchronizers and, with ``scan_en``, holds the SRAM enables off.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its core set by a starting utilization of 53%, defined as standard-cell area after scan insertion plus macro area (584,011 um2) over core area.
+
+From north to south the block holds:
+
+#. the pin strip and the core ring,
+#. the histogram row: the four 256x16 macros in orientation R0, pins facing south,
+#. the pair band, about 150 um tall: capture registers, pair queues, histogram and sweep logic, and the SRAM data registers,
+#. the lookup row: the four 512x16 macros mirrored (MX), pins facing north into the band,
+#. the south region: the taggers in channel order from west to east, the reorder queues and merge tree clustered in the east under the tag pins, and the register file and register port in the west.
+
+Pair p's two macros stand in column p, under channels 2p and 2p+1. Between the columns, vertical channels of at least 50 um carry the TDC signals down to the band and the fine times down to the taggers on Metal2 and Metal4, because the macros block Metal1 to Metal4 and Metal5 runs east to west. The tag bus rises through a macro-free strip of about 250 um east of column 3. The macros keep halos, and placement blockages keep logic out of the vertical channels.
+
+The north edge carries, from west to east, TDC channels 0 to 3 (each as ``tdc_valid[n]`` then ``tdc_code[8n+7:8n]``), ``core_clk`` and ``epoch``, channels 4 to 7, and then the tag bus (``tag_valid``, ``tag_ready``, ``tag_flag``, ``tag_channel``, ``tag_time[0]`` to ``tag_time[47]``). The west edge carries the register port, ``core_rst_n`` and the test pins. Signals use Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 straps running north to south and Metal5 straps over the macros to reach their Metal4 supply pins. The block's supply pins are on TopMetal1, and TopMetal2 is left to the chip.
+
+Budgets
+-------
+
+=========================== ==============================================================================
+Item                        Budget
+=========================== ==============================================================================
+SRAM ``A_DOUT`` to register clock to output 6.25 to 6.67 ns at the slow corner, 7.0 ns with OCV, against
+                            8.26 ns after uncertainty. The SRAM clocks may be balanced early.
+Hold into SRAM inputs       up to 1.4 ns at the slow corner and 0.64 ns at the fast one, within the 8%
+                            hold-buffer budget
+Tree node loop              compare, select and pop within about 5 ns at the slow corner, with leaves and
+                            nodes clustered within 300 um
+``tag_ready`` to the output 4.01 ns after the 4.25 ns input budget and 0.25 ns uncertainty, for about 560
+registers                   um and a fanout of 110 flops
+Static IR drop              3% of the supply on each rail
+=========================== ==============================================================================
+
+The late kit update, taken by ECO after sign-off, withdraws the drive-1 XOR2 and XNOR2, the four-input mux and the longest delay cell, and raises the unit capacitance of Metal1 to Metal5 by 12%. The frozen design keeps a setup margin of at least 0.3 ns (3.5% of the period) at the slow corner and leaves the south and merge regions below 65% local density, so the replacement cells and the slower wires fit without moving the floorplan.
+
+Size
+----
+
+The plan counted about 8,600 flops and 30,000 cells at a depth of 8, with about 840 cells for each further step of ``REORDER_DEPTH``. The count per unit at the first synthesis is recorded with the runs, and ``REORDER_DEPTH`` is set within the range that the operating range allows (10 to 12) to come nearest 32,000 cells.
