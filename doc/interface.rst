@@ -63,7 +63,7 @@ The port is a four-phase handshake on ``reg_clk``:
 #. The host lowers ``reg_req``.
 #. The block lowers ``reg_ack``. The host may raise the next request at the edge after it sees ``reg_ack`` low.
 
-A request raised while ``reg_ack`` is still 1 from the previous access is not taken until ``reg_ack`` falls. Every address is acknowledged, and an unmapped address reads 0 and ignores writes. An access to a register takes 6 to 10 ``reg_clk`` cycles from the rise of ``reg_req`` to the rise of ``reg_ack``. A table access can take longer, up to the end of a sweep (about 270 ``core_clk`` cycles).
+A request raised while ``reg_ack`` is still 1 from the previous access is not taken until ``reg_ack`` falls. Every address is acknowledged, and an unmapped address reads 0 and ignores writes. An access to a register takes 5 to 11 ``reg_clk`` cycles from the rise of ``reg_req`` to the rise of ``reg_ack``. A table access can take longer, up to the end of a sweep (about 270 ``core_clk`` cycles).
 
 Registers
 ---------
@@ -127,9 +127,12 @@ two hits of one pair in one cycle             channel 0 of the pair is looked up
 equal tag times on two channels               the lower channel leaves first
 register access while ``core_rst_n`` is       waits, and is performed after the core leaves reset
 asserted
-request in flight when ``core_rst_n``         performed after the reset if the core had not yet done
-asserts                                       it; otherwise acknowledged with the data already read,
-                                              and a write done before the reset is then cleared by it
+request in flight when ``core_rst_n``         performed after the reset unless the core's acknowledge
+asserts                                       had already reached the port, in which case it is
+                                              acknowledged with the data read before the reset and a
+                                              write done before the reset is cleared by it; a write
+                                              whose acknowledge was cleared on its way is performed
+                                              again after the reset and stands
 request in flight when ``reg_rst_n`` asserts  ``reg_ack`` stays 0; a write the core had received may
                                               still land
 request in the first cycle after a reset ends taken at once by the port; performed once the core has

@@ -41,7 +41,7 @@ Each epoch carries a two-bit sequence number, which advances by one (modulo 4) a
 
 The length ``E`` of an epoch is its number of cycles: its last count plus one, or 2^36 after a wrap. Capture keeps the length of the last two ended epochs, indexed by the parity of the sequence number of the epoch that followed each, so a hit in flight across a pulse still finds the length that belongs to it. The epoch before the first epoch after reset has length 0.
 
-Epoch pulses must be at least 512 cycles apart (4.36 us). The rules below rely on it: a tag can be moved back by at most one epoch, a last tag that is two or more epochs old can never be inside a dead-time or afterpulse window, and the watermark never trails the capture time by more than one epoch in normal operation.
+Epoch pulses must be at least 512 cycles apart (4.36 us). Only the first epoch after a core reset may be shorter. The rules below rely on it: a tag can be moved back by at most one epoch, a last tag that is two or more epochs old can never be inside a dead-time or afterpulse window, and the watermark never trails the capture time by more than one epoch in normal operation.
 
 Pipeline
 --------
@@ -149,7 +149,7 @@ Each tagger keeps the last tag that it accepted (time and epoch). A new tag is c
 
 * In the same epoch the difference is ``time - last``.
 * One epoch later it is ``time + E * 4096 - last``, with ``E`` the length of the last tag's epoch.
-* Two or more epochs later, or with no last tag, there is no difference and the tag is accepted without a flag. Because epochs last at least 512 cycles and both windows are shorter than 256 cycles, this is the same verdict that the true difference would give. The last tag is forgotten at the second epoch start after its own epoch, so a channel that is quiet for four epochs never meets its old tag again through the wrap of the two-bit sequence.
+* Two or more epochs later, or with no last tag, there is no difference and the tag is accepted without a flag. Because epochs last at least 512 cycles and both windows are shorter than 256 cycles, this is the same verdict that the true difference would give. The last tag is forgotten at the second epoch start after its own epoch, so a channel that is quiet for four epochs never meets its old tag again through the wrap of the two-bit sequence. If the first epoch after a core reset is shorter than 512 cycles, a last tag from it can be forgotten before a close hit that was moved back into it is judged, and that hit is then accepted without a verdict.
 
 With the difference ``d`` (at least 1, since a channel has at most one hit a cycle):
 
@@ -238,7 +238,7 @@ The request crosses to ``core_clk`` as a level through a two-flop synchronizer, 
 
 Only the request and acknowledge flops of the crossing carry a reset. The held address, write data, write flag and read data carry none, so a reset of one side in mid-transfer never changes what the other side samples.
 
-A register access takes about three ``reg_clk`` cycles plus three ``core_clk`` cycles plus the access itself. Table accesses wait for the SRAM's port B as described above.
+A register access takes 5 ``reg_clk`` cycles from request to acknowledge at the functional clocks. Table accesses wait for the SRAM's port B as described above.
 
 Resets
 ------
@@ -246,7 +246,7 @@ Resets
 Both resets are active low and asserted asynchronously. Each is released through a two-flop synchronizer in its own domain. In test mode (``test_mode`` at 1) the synchronizers are bypassed and the reset pins act directly.
 
 ``core_rst_n``
-  Clears every core register with a reset at once: the capture registers, the pair queues and sequencers, the taggers' last tags and counters, the reorder queues, the tree, the output registers, the watermark, the configuration registers (to their reset values) and the core side of the crossing. ``tag_valid`` is 0 and the TDC inputs are ignored while the reset is asserted. The SRAM contents are kept, but ``TABLE_SELECT`` is 0, and the histograms get a clear pass after the release. The register port keeps running: a request waits without acknowledge until the core leaves reset, and is then performed. A request that the core had already performed when the reset asserted is acknowledged with the data it read, and a write that it had performed is then cleared by the reset like every other register.
+  Clears every core register with a reset at once: the capture registers, the pair queues and sequencers, the taggers' last tags and counters, the reorder queues, the tree, the output registers, the watermark, the configuration registers (to their reset values) and the core side of the crossing. ``tag_valid`` is 0 and the TDC inputs are ignored while the reset is asserted. The SRAM contents are kept, but ``TABLE_SELECT`` is 0, and the histograms get a clear pass after the release. The register port keeps running: a request waits without acknowledge until the core leaves reset, and is then performed. A request whose acknowledge had already reached the port when the reset asserted is acknowledged with the data it read, and a write that it had performed is then cleared by the reset like every other register. If the reset clears the acknowledge before the port has seen it, the core performs the request again after the reset, so such a write lands twice and stands.
 
 ``reg_rst_n``
   Clears the register port's handshake state. ``reg_ack`` is 0 while the reset is asserted and no request is taken. The core keeps running. A write that the core had already received when the reset asserted may still land, and a read in flight is discarded. After the release the port accepts a request once the core's acknowledge of any earlier request has returned to 0.
@@ -267,7 +267,7 @@ shift ``core_clk`` and ``reg_clk``   scan shift with ``test_mode`` and ``scan_en
       at 40 ns
 ===== ============================== ===========================================================
 
-Clock gates (``sg13g2_slgcp_1`` in ``ttm_clock_gate``, test enable on ``scan_en``) sit on the reorder queue entries, the last-tag and counter banks, the configuration registers and the calibration logic. Every flop is a muxed-D scan flop in one of eight chains (``scan_in[k]`` to ``scan_out[k]``). No chain mixes the two clocks without a lockup latch, and no chain ends on the first stage of a synchronizer. ``test_mode`` bypasses the reset synchronizers and, with ``scan_en``, holds the SRAM enables off.
+Clock gates (``sg13g2_slgcp_1`` in ``ttm_clock_gate``, test enable on ``scan_en``) sit on the reorder queue entries, the last-tag and counter banks, the configuration registers and the calibration logic. Every gate is held open while its domain's reset is asserted, so the registers behind it see clock edges in reset like ungated ones, also in a simulation that starts with the reset already low. Every flop is a muxed-D scan flop in one of eight chains (``scan_in[k]`` to ``scan_out[k]``). No chain mixes the two clocks without a lockup latch, and no chain ends on the first stage of a synchronizer. ``test_mode`` bypasses the reset synchronizers and, with ``scan_en``, holds the SRAM enables off.
 
 Floorplan
 ---------

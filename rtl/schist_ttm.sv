@@ -62,7 +62,6 @@ module schist_ttm #(
     logic [63:0] hit_code;
     logic [35:0] coarse;
     logic [1:0]  seq;
-    logic        epoch_start;
     logic [36:0] epoch_length_even;
     logic [36:0] epoch_length_odd;
     logic        drain;
@@ -87,7 +86,6 @@ module schist_ttm #(
         .hit_code         (hit_code),
         .coarse           (coarse),
         .seq              (seq),
-        .epoch_start      (epoch_start),
         .epoch_length_even(epoch_length_even),
         .epoch_length_odd (epoch_length_odd),
         .busy             (capture_busy),
@@ -241,7 +239,6 @@ module schist_ttm #(
         .leaf_pop         (leaf_pop),
         .coarse           (coarse),
         .seq              (seq),
-        .epoch_start      (epoch_start),
         .drain_start      (drain_start),
         .epoch_length_even(epoch_length_even),
         .epoch_length_odd (epoch_length_odd),
