@@ -7,9 +7,11 @@
     "rtl/ttm_sram_hist.sv",
     "rtl/ttm_sram_lut.sv",
     "rtl/ttm_capture.sv",
+    "rtl/ttm_calibration.sv",
     "rtl/ttm_pair.sv",
     "rtl/ttm_tagger.sv",
     "rtl/ttm_reorder_queue.sv",
+    "rtl/ttm_merge_node.sv",
     "rtl/ttm_merge_tree.sv",
     "rtl/ttm_registers.sv",
     "rtl/ttm_register_port.sv",
@@ -17,26 +19,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "reg_clk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "schist_ttm_tb",
-    "files": ["tb/ttm_model_pkg.sv", "tb/schist_ttm_tb.sv"],
+    "files": [
+      "tb/ttm_model_pkg.sv",
+      "tb/schist_ttm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/ttm_model_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/schist_ttm/setup.tcl", "sdc": ["constraints/schist_ttm_func.sdc"]},
-  "goal": {"figure": "bench_sustained_mhits_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/schist_ttm/setup.tcl",
+    "sdc": [
+      "constraints/schist_ttm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_mhits_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
