@@ -69,3 +69,8 @@ names = [
     "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
 ]
 reason = "no register has a writable field above bit 19, so these write data bits are ignored"
+
+# The layout is built on the installed kit's LEF, whose generated via rules onto TopMetal1 and
+# TopMetal2 are named otherwise than in the flow platform's copy.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]

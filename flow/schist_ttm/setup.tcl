@@ -1,0 +1,117 @@
+set top schist_ttm
+
+# kit
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner slow_1p08V_125C
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set hist_master RM_IHPSG13_2P_256x16_c2_bm_bist
+set lut_master RM_IHPSG13_2P_512x16_c2_bm_bist
+set macro_lefs {}
+set liberty_files [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+foreach master [list $hist_master $lut_master] {
+    lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+    lappend liberty_files $kit_dir/sg13g2_sram/lib/${master}_$corner.lib
+}
+set site CoreSite
+
+# clocks
+set clock_ports {core_clk reg_clk}
+set main_clock core_clk
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_clock_pin CLK
+
+# synthesis
+# Scan flops, latches and delay cells are left to the layout, so every flop that synthesis
+# picks has a scan twin.
+set dont_use_cells {
+    sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+}
+set tie_low_cell {sg13g2_tielo L_LO}
+set tie_high_cell {sg13g2_tiehi L_HI}
+
+# floorplan outline
+set target_utilization 0.53
+set aspect 2.0
+set die_area {}
+if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
+    set die_area $::env(DIE_AREA)
+}
+# the core ring needs 20 um between core and die, rounded up to whole sites and rows
+set core_margin_x 20.16
+set core_margin_y 22.68
+
+# macro rows and channels
+set pair_pattern {g_pair\\?\[([0-9]+)\\?\]}
+set hist_orient R0
+set lut_orient MX
+set macro_halo 10.0
+set pair_band_height 150.0
+set channel_width 60.0
+set min_channel_width 50.0
+set tag_strip_width 250.0
+set channel_max_density 10
+
+# tracks on the site grid (x) and the row grid (y)
+set track_pitches {
+    Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42} Metal4 {0.48 0.42} Metal5 {0.48 0.42}
+    TopMetal1 {2.28 2.28} TopMetal2 {4.0 4.0}
+}
+set track_offsets {TopMetal1 1.64 TopMetal2 2.0}
+set signal_layers {Metal1 Metal5}
+
+# pins
+set north_pin_layer Metal4
+set west_pin_layer Metal3
+set tdc_pin_pitch 3.84
+set tag_pin_pitch 3.84
+set west_pin_pitch 3.78
+set pin_width 0.2
+set pin_length 1.0
+
+# scan replacement
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set flop_pins {D Q CLK}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+
+# power grid
+set supply_pin_layer TopMetal1
+set ring_layers {Metal5 TopMetal1}
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 25.0
+set macro_strap_offset 6.0
+
+# global placement
+set place_density 0.65
+set place_seed 1
+set timing_derate 0.05
+set signal_rc_layers {Metal2 Metal3}
+set clock_rc_layers {Metal4 Metal5}
+
+# scan chains
+set scan_chain_count 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_gate {sg13g2_and2_1 A B X}
+set scan_buffer_cell sg13g2_buf_2
+set scan_buffer_fanout 8
+set lockup_latch_cell sg13g2_dllrq_1
+set lockup_latch_pins {D GATE_N RESET_B Q}
+set repeater_cells {sg13g2_buf_* sg13g2_inv_*}
+set scan_strip_width 100.0
+set scan_buffer_strip_width 20.0
