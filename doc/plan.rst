@@ -308,4 +308,4 @@ The late kit update, taken by ECO after sign-off, withdraws the drive-1 XOR2 and
 Size
 ----
 
-The plan counted about 8,600 flops and 30,000 cells at a depth of 8, with about 840 cells for each further step of ``REORDER_DEPTH``. The count per unit at the first synthesis is recorded with the runs, and ``REORDER_DEPTH`` is set within the range that the operating range allows (10 to 12) to come nearest 32,000 cells.
+The plan counted about 8,600 flops and 30,000 cells at a depth of 8, with about 840 cells for each further step of ``REORDER_DEPTH``. The first synthesis at depth 10 (run synth-1) gave 48,127 cells and 10,471 flops, and a depth step costs about 1,580 cells. The operating range needs a depth of at least 10, and depths 10 to 12 give about 48,100 to 51,300 cells, so ``REORDER_DEPTH`` is 10, the depth nearest to the planned 32,000 cells. The design is about 50% over the planned count. The run record of synth-1 gives the count per unit and the reasons.
