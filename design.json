@@ -52,8 +52,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=epochs +seed=4",
+      "+test=range +seed=5",
+      "+test=contention +seed=6",
+      "+test=calibrate +seed=7",
+      "+test=dark +seed=8",
+      "+test=registers +seed=9",
+      "+test=resets +seed=10",
+      "+test=resets +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/ttm_model_pkg.sv",

@@ -23,7 +23,7 @@ DR-4    Only channel 2 is driven: pair 1's window on channel 3     high     A di
                                                                             a sweep and is counted.
 DR-5    With ``BOUND`` 16, an offset of -10 cycles makes every tag medium   The specification states the operating range: no late drop   ``+test=range``
         of that channel late, and +20 cycles needs 10 entries at            for ``BOUND >= o + 8``, no overflow for
-        the peak rate.                                                      ``BOUND + p <= 3 * REORDER_DEPTH - 3``. Drops outside it are
+        the peak rate.                                                      ``BOUND + p <= 3 * REORDER_DEPTH - 5``. Drops outside it are
                                                                             counted.
 DR-6    Tag x (t - 17.3) is in a tree node and y (t - 17.6) is an  medium   The watermark never moves back.                              ``+test=range``
         eligible head. ``BOUND`` goes from 16 to 24, y becomes

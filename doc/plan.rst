@@ -180,7 +180,7 @@ Queue
 Each channel has a reorder queue of ``REORDER_DEPTH`` entries, which holds its tags in arrival order, and so in time order. A tag arriving in cycle 7:
 
 * is dropped and counted in ``LATE_DROPS`` when it is already below the watermark, because the merge tree may have released younger tags,
-* otherwise is dropped and counted in ``OVERFLOW_DROPS`` when the queue is full,
+* otherwise is dropped and counted in ``OVERFLOW_DROPS`` when the queue is full and its head does not leave in the same cycle,
 * otherwise is stored.
 
 The head of a queue is offered to the merge tree once it is below the watermark.
@@ -214,7 +214,7 @@ No late drops
   A tag reaches its queue 7 or 8 cycles after its hit was captured at count ``c``. The watermark then is at most count ``c + 8 - BOUND``, so a tag with offset ``-o`` is never late when ``BOUND >= o + 8``. The one-cycle delay of the watermark adds about two cycles of margin to this rule.
 
 No overflow
-  A tag with offset ``+p`` is below the watermark at the latest ``BOUND + p + 3`` cycles after capture, that is ``BOUND + p - 4`` cycles after it was stored. Under the traffic envelope below it then waits at most 7 more cycles for the tree, so it stays in its queue for at most ``BOUND + p + 3`` cycles. A channel has at most one hit in three cycles, so its queue holds at most ``ceil((BOUND + p + 3) / 3)`` tags, and this must not exceed ``REORDER_DEPTH``. The rule is therefore ``BOUND + p <= 3 * REORDER_DEPTH - 3``.
+  A tag with offset ``+p`` is below the watermark at the latest ``BOUND + p + 2`` cycles after capture, and its queue offers it one cycle later, because a queue registers the eligibility of its head. That is ``BOUND + p - 4`` cycles after it was stored. Under the traffic envelope below it then waits at most 7 more cycles for the tree, so it stays in its queue for at most ``BOUND + p + 4`` cycles. A tag that arrives finds the tags of the previous ``BOUND + p + 4`` cycles still stored, at most ``floor((BOUND + p + 4) / 3)`` of them at one hit in three cycles, and needs one more entry. The rule is therefore ``BOUND + p <= 3 * REORDER_DEPTH - 5``. A queue that is full still takes a tag in a cycle in which its head leaves.
 
 Traffic envelope
   Each channel has at most one hit in three cycles, and in any ``L`` consecutive cycles of tag time the block receives at most ``L + 7`` hits. The tree releases one tag per cycle, so a tag then waits at most 7 cycles behind older eligible tags. A source whose bursts rise at most eight hits above an average of one hit per cycle keeps to it, which leaves margin over the required 100 M hits/s (0.85 hits per cycle). The occupancy rule in the first plan of this block left this wait out.
@@ -222,12 +222,13 @@ Traffic envelope
 ================= ===================== ================================== ============================
 ``REORDER_DEPTH`` largest ``BOUND + p`` largest offset spread ``o + p``      ``BOUND`` at a spread of 17
 ================= ===================== ================================== ============================
-8                 21                    13 cycles (110 ns)                 not reachable
-10                27                    19 cycles (161 ns)                 25 to 27
-12                33                    25 cycles (212 ns)                 25 to 33
+8                 19                    11 cycles (94 ns)                  not reachable
+10                25                    17 cycles (145 ns)                 25
+11                28                    20 cycles (170 ns)                 25 to 28
+12                31                    23 cycles (196 ns)                 25 to 31
 ================= ===================== ================================== ============================
 
-The operating range of the block is an offset spread of up to 17 cycles (145 ns), which covers the skew of the detector cables and readout with margin. It needs a depth of at least 10. ``REORDER_DEPTH`` is 10, chosen within 10 to 12 from the cell count at the first synthesis (see Size). At depth 10 the block runs with ``BOUND`` from ``o + p + 8`` to ``27 - p``. Outside that range late and overflow drops are counted, and the output stays in order.
+The operating range of the block is an offset spread of up to 17 cycles (145 ns), which covers the skew of the detector cables and readout with margin. It needs a depth of at least 10. ``REORDER_DEPTH`` is 10, chosen within 10 to 12 from the cell count at the first synthesis (see Size). At depth 10 the block runs with ``BOUND`` from ``o + p + 8`` to ``25 - p``, which at the full spread of 17 cycles leaves exactly one value, 25. Outside that range late and overflow drops are counted, and the output stays in order.
 
 Register port and clock crossing
 --------------------------------

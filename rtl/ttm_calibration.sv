@@ -119,7 +119,7 @@ module ttm_calibration (
 
     ttm_clock_gate u_pipe_gate (
         .clk        (clk),
-        .enable     (sample || issue || stage1_valid || stage2_valid || back1_valid),
+        .enable     (sample || issue || stage1_valid || stage2_valid || back1_valid || !rst_n),
         .test_enable(scan_en),
         .gated_clk  (pipe_clk)
     );
@@ -159,7 +159,7 @@ module ttm_calibration (
 
     ttm_clock_gate u_window_gate (
         .clk        (clk),
-        .enable     (window_start || state == WINDOW),
+        .enable     (window_start || state == WINDOW || !rst_n),
         .test_enable(scan_en),
         .gated_clk  (window_clk)
     );
@@ -247,7 +247,7 @@ module ttm_calibration (
 
     ttm_clock_gate u_sweep_gate (
         .clk        (clk),
-        .enable     (sweep_start || state == SWEEP),
+        .enable     (sweep_start || state == SWEEP || !rst_n),
         .test_enable(scan_en),
         .gated_clk  (sweep_clk)
     );
@@ -305,7 +305,7 @@ module ttm_calibration (
 
     ttm_clock_gate u_bin_gate (
         .clk        (clk),
-        .enable     (clear_write || lut_write),
+        .enable     (clear_write || lut_write || !rst_n),
         .test_enable(scan_en),
         .gated_clk  (bin_clk)
     );
@@ -321,10 +321,10 @@ module ttm_calibration (
     // The clear pass and the sweep share pass_bin and never stop early, so every pass
     // starts at bin 0 and the sweep never holds more than three bins at once.
     always_ff @(posedge clk) begin
-        if (state == WINDOW && (filled || abandon || timed_out)) begin
+        if (rst_n && state == WINDOW && (filled || abandon || timed_out)) begin
             pass_start: assert (pass_bin == 8'h00);
         end
-        if (state == SWEEP) begin
+        if (rst_n && state == SWEEP) begin
             sweep_room: assert (outstanding <= 3'd3);
         end
     end
@@ -343,14 +343,14 @@ module ttm_calibration (
 
     ttm_clock_gate u_sweeps_gate (
         .clk        (clk),
-        .enable     (sweep_end),
+        .enable     (sweep_end || !rst_n),
         .test_enable(scan_en),
         .gated_clk  (sweeps_clk)
     );
 
     ttm_clock_gate u_timeouts_gate (
         .clk        (clk),
-        .enable     (timeout),
+        .enable     (timeout || !rst_n),
         .test_enable(scan_en),
         .gated_clk  (timeouts_clk)
     );

@@ -62,9 +62,9 @@ module ttm_merge_node #(
         winner_payload <= take_left ? {1'b0, left_payload} : {1'b1, right_payload};
     end
 
-    always_comb begin
+    always_ff @(posedge clk) begin
         if (rst_n) begin
-            pop_needs_winner: assert final ((pop && !winner_valid) !== 1'b1);
+            pop_needs_winner: assert ((pop && !winner_valid) !== 1'b1);
         end
     end
 

@@ -337,9 +337,9 @@ module ttm_merge_tree (
     end
 
     for (genvar n = 0; n < 8; n++) begin : g_leaf_order
-        always_comb begin
+        always_ff @(posedge clk) begin
             if (rst_n && !drain) begin
-                lower_order: assert final ((lower_valid[n/2] && leaf_valid[n]
+                lower_order: assert ((lower_valid[n/2] && leaf_valid[n]
                     && key_older(leaf_seq[2*n +: 2], leaf_time[48*n +: 48], 3'(n),
                                  lower_seq[n/2], lower_time[n/2], lower_channel[n/2])) !== 1'b1);
             end
@@ -347,9 +347,9 @@ module ttm_merge_tree (
     end
 
     for (genvar k = 0; k < 4; k++) begin : g_lower_order
-        always_comb begin
+        always_ff @(posedge clk) begin
             if (rst_n && !drain) begin
-                middle_order: assert final ((middle_valid[k/2] && lower_valid[k]
+                middle_order: assert ((middle_valid[k/2] && lower_valid[k]
                     && key_older(lower_seq[k], lower_time[k], lower_channel[k],
                                  middle_seq[k/2], middle_time[k/2], middle_channel[k/2])) !== 1'b1);
             end
@@ -357,26 +357,26 @@ module ttm_merge_tree (
     end
 
     for (genvar k = 0; k < 2; k++) begin : g_upper_order
-        always_comb begin
+        always_ff @(posedge clk) begin
             if (rst_n && !drain) begin
-                root_order: assert final ((root_valid && middle_valid[k]
+                root_order: assert ((root_valid && middle_valid[k]
                     && key_older(middle_seq[k], middle_time[k], middle_channel[k],
                                  root_seq, root_time, root_payload[3:1])) !== 1'b1);
-                buffer_order: assert final ((buffer_valid[k] && root_valid
+                buffer_order: assert ((buffer_valid[k] && root_valid
                     && key_older(root_seq, root_time, root_payload[3:1],
                                  buffer_seq[k], buffer_time[k], buffer_channel[k])) !== 1'b1);
-                output_order: assert final ((tag_valid && buffer_valid[k]
+                output_order: assert ((tag_valid && buffer_valid[k]
                     && key_older(buffer_seq[k], buffer_time[k], buffer_channel[k],
                                  output_seq, tag_time, tag_channel)) !== 1'b1);
             end
         end
     end
 
-    always_comb begin
+    always_ff @(posedge clk) begin
         if (rst_n) begin
-            buffer_no_overrun: assert final ((root_pop && buffer_valid[write_pointer]) !== 1'b1);
+            buffer_no_overrun: assert ((root_pop && buffer_valid[write_pointer]) !== 1'b1);
             if (!drain) begin
-                buffer_fifo_order: assert final ((&buffer_valid
+                buffer_fifo_order: assert ((&buffer_valid
                     && key_older(buffer_seq[!read_pointer], buffer_time[!read_pointer], buffer_channel[!read_pointer],
                                  buffer_seq[read_pointer], buffer_time[read_pointer], buffer_channel[read_pointer])) !== 1'b1);
             end

@@ -98,7 +98,7 @@ module ttm_pair (
 
     ttm_clock_gate u_drop_gate (
         .clk        (clk),
-        .enable     (drop),
+        .enable     (drop || !rst_n),
         .test_enable(scan_en),
         .gated_clk  (drop_clk)
     );
@@ -273,7 +273,7 @@ module ttm_pair (
 
     ttm_clock_gate u_read_word_gate (
         .clk        (clk),
-        .enable     (access_read),
+        .enable     (access_read || !rst_n),
         .test_enable(scan_en),
         .gated_clk  (read_word_clk)
     );

@@ -54,8 +54,8 @@ module ttm_reorder_queue #(
     // arrival
     assign in_entry = {in_flag, in_seq, in_time};
     assign late_drop = in_valid && !release_all && below_watermark(in_seq, in_time[47:12], watermark_seq, watermark_count);
-    assign overflow_drop = in_valid && !late_drop && occupied[DEPTH-1];
-    assign write = in_valid && !late_drop && !occupied[DEPTH-1];
+    assign overflow_drop = in_valid && !late_drop && occupied[DEPTH-1] && !pop;
+    assign write = in_valid && !late_drop && (!occupied[DEPTH-1] || pop);
 
     // entries shift towards the head on a pop, and a write fills the first free slot
     // every gate is held open in reset, so that the reset also reaches the registers behind it
@@ -163,11 +163,11 @@ module ttm_reorder_queue #(
         end
     end
 
-    always_comb begin
+    always_ff @(posedge clk) begin
         if (rst_n) begin
-            pop_only_offered: assert final ((pop && !head_valid) !== 1'b1);
-            offered_only_present: assert final ((head_valid && !head_present) !== 1'b1);
-            occupancy_contiguous: assert final (((occupied & (occupied + DEPTH'(1))) != '0) !== 1'b1);
+            pop_only_offered: assert ((pop && !head_valid) !== 1'b1);
+            offered_only_present: assert ((head_valid && !head_present) !== 1'b1);
+            occupancy_contiguous: assert (((occupied & (occupied + DEPTH'(1))) != '0) !== 1'b1);
         end
     end
 
