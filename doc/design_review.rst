@@ -14,11 +14,11 @@ DR-1    Channel 2 at offset -2 cycles, a hit one cycle after an    high     A ne
 DR-2    With ``tag_ready`` registered, the output either loses the high     ``tag_ready`` enables the output registers directly, and     ``+test=backpressure``,
         tag on the ports when the sink stalls, or passes one tag            only the output buffer's free flag is registered towards     ``+test=workload`` (merge rate)
         every two cycles (58.75 M tags/s).                                  the root.
-DR-3    A sweep writes a lookup word on port B in the cycle that a medium   A port B write is held while its address equals port A's     ``+test=calibration``, wrapper
+DR-3    A sweep writes a lookup word on port B in the cycle that a medium   A port B write is held while its address equals port A's     ``+test=calibrate``, wrapper  
         hit reads it on port A: the macro has no conflict                   read address. The histogram forwards an in-flight            assertions in every run
         handling, and the kit's model hides the fault by returning          write-back and skips the colliding read.
         the old word.
-DR-4    Only channel 2 is driven: pair 1's window on channel 3     high     A disabled channel is skipped, and a window that does not    ``+test=calibration``
+DR-4    Only channel 2 is driven: pair 1's window on channel 3     high     A disabled channel is skipped, and a window that does not    ``+test=dark``       
         never fills, so channel 2 is never calibrated.                      fill within ``(CAL_TIMEOUT + 1) * 1024`` cycles ends without
                                                                             a sweep and is counted.
 DR-5    With ``BOUND`` 16, an offset of -10 cycles makes every tag medium   The specification states the operating range: no late drop   ``+test=range``
@@ -35,7 +35,7 @@ DR-7    ``reg_rst_n`` asserts 5 ns after ``reg_req`` rises: the    medium   Only
 DR-8    From the first estimate of 24,000 cells, depths 6 to 12    medium   The estimate was corrected to about 30,000 cells at depth    first synthesis record in
         gave 22,300 to 27,400 cells, so no depth could reach                8, the count per unit is recorded at the first synthesis,    ``runs/``
         32,000.                                                             and the depth is set within its allowed range.
-DR-9    A weak channel's window times out with 32,768 hits in the  high     A clear pass follows every window that times out or is       ``+test=calibration``
+DR-9    A weak channel's window times out with 32,768 hits in the  high     A clear pass follows every window that times out or is       ``+test=dark``       
         histogram. The partner's window then adds 65,536 and its            abandoned, before the partner's window starts.
         sweep writes centres 1.5 times too large, with 4095 from
         code 171 on.

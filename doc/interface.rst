@@ -6,32 +6,32 @@ This is what the neighbours of the block, the host and a testbench see at the po
 Ports
 -----
 
-============== ====== ===== ========== ==================================================================
-Port           Dir    Width Clock      Function
-============== ====== ===== ========== ==================================================================
-``core_clk``   in     1                core clock, 8.51 ns, from the TDC front end
-``core_rst_n`` in     1     async      core reset, active low
-``tdc_valid``  in     8     core_clk   a hit on channel n in this cycle
-``tdc_code``   in     64    core_clk   delay-line code of channel n in bits 8n+7 to 8n
-``epoch``      in     1     core_clk   epoch pulse
-``tag_valid``  out    1     core_clk   a tag is offered
-``tag_ready``  in     1     core_clk   the sink takes the offered tag
-``tag_time``   out    48    core_clk   tag time within its epoch, in 1/4096 of a cycle
-``tag_channel``out    3     core_clk   channel of the tag
-``tag_flag``   out    1     core_clk   the tag lies inside the afterpulse window of its channel
-``reg_clk``    in     1                register clock, 25 ns, asynchronous to core_clk
-``reg_rst_n``  in     1     async      register port reset, active low
-``reg_req``    in     1     reg_clk    request
-``reg_write``  in     1     reg_clk    1 for a write, 0 for a read
-``reg_addr``   in     12    reg_clk    word address
-``reg_wdata``  in     32    reg_clk    write data
-``reg_ack``    out    1     reg_clk    acknowledge
-``reg_rdata``  out    32    reg_clk    read data, valid while ``reg_ack`` is 1 after a read
-``test_mode``  in     1     static     test mode: reset synchronizers bypassed
-``scan_en``    in     1     static     scan shift enable, also the clock gates' test enable
-``scan_in``    in     8     shift      scan chain inputs
-``scan_out``   out    8     shift      scan chain outputs
-============== ====== ===== ========== ==================================================================
+=============== ====== ===== ========== ==================================================================
+Port            Dir    Width Clock      Function
+=============== ====== ===== ========== ==================================================================
+``core_clk``    in     1                core clock, 8.51 ns, from the TDC front end
+``core_rst_n``  in     1     async      core reset, active low
+``tdc_valid``   in     8     core_clk   a hit on channel n in this cycle
+``tdc_code``    in     64    core_clk   delay-line code of channel n in bits 8n+7 to 8n
+``epoch``       in     1     core_clk   epoch pulse
+``tag_valid``   out    1     core_clk   a tag is offered
+``tag_ready``   in     1     core_clk   the sink takes the offered tag
+``tag_time``    out    48    core_clk   tag time within its epoch, in 1/4096 of a cycle
+``tag_channel`` out    3     core_clk   channel of the tag
+``tag_flag``    out    1     core_clk   the tag lies inside the afterpulse window of its channel
+``reg_clk``     in     1                register clock, 25 ns, asynchronous to core_clk
+``reg_rst_n``   in     1     async      register port reset, active low
+``reg_req``     in     1     reg_clk    request
+``reg_write``   in     1     reg_clk    1 for a write, 0 for a read
+``reg_addr``    in     12    reg_clk    word address
+``reg_wdata``   in     32    reg_clk    write data
+``reg_ack``     out    1     reg_clk    acknowledge
+``reg_rdata``   out    32    reg_clk    read data, valid while ``reg_ack`` is 1 after a read
+``test_mode``   in     1     static     test mode: reset synchronizers bypassed
+``scan_en``     in     1     static     scan shift enable, also the clock gates' test enable
+``scan_in``     in     8     shift      scan chain inputs
+``scan_out``    out    8     shift      scan chain outputs
+=============== ====== ===== ========== ==================================================================
 
 In functional mode ``test_mode`` and ``scan_en`` are 0.
 
@@ -70,29 +70,28 @@ Registers
 
 Addresses are word addresses. Fields not listed read 0 and ignore writes.
 
-========= ================= ==== =========== ================================================================
-Address   Name              Type Reset       Fields
-========= ================= ==== =========== ================================================================
-0x000     ``CONTROL``       rw   0x00000000  [7:0] ``CHANNEL_ENABLE``, one bit a channel; [8] ``CAL_ENABLE``
-0x001     ``BOUND``         rw   0x00000010  [5:0] disorder bound in cycles
-0x002     ``DEAD_TIME``     rw   0x00000000  [19:0] dead-time window in fine units
-0x003     ``AFTERPULSE``    rw   0x00000000  [19:0] afterpulse window in fine units
-0x004     ``CAL_TIMEOUT``   rw   0x00000400  [15:0] a window ends after ``(CAL_TIMEOUT + 1) * 1024`` cycles
-0x005     ``TABLE_SELECT``  rw   0x00000000  [7:0] channel n uses its lookup table; set by each sweep
-0x006     ``STATUS``        ro   0x00000000  [0] ``DRAINING``; [9:8] epoch sequence at the capture registers
-0x008+p   ``PAIR_COUNT[p]`` ro   0x00000000  [15:0] ``SWEEPS``, [31:16] ``TIMEOUTS`` of pair p (0 to 3)
-0x010+n   ``OFFSET[n]``     rw   0x00000000  [19:0] signed offset of channel n in fine units
-0x020+8n  ``ACCEPTED[n]``   ro   0x00000000  [31:0] tags accepted by the tagger, flagged ones included
-0x021+8n  ``DEAD_TIME_DROPS[n]`` ro 0x00000000 [31:0] hits dropped inside the dead time
-0x022+8n  ``FLAGGED[n]``    ro   0x00000000  [31:0] tags accepted with the afterpulse flag
-0x023+8n  ``LATE_DROPS[n]`` ro   0x00000000  [15:0] tags dropped at the reorder queue as late
-0x024+8n  ``OVERFLOW_DROPS[n]`` ro 0x00000000 [15:0] tags dropped at a full reorder queue
-0x025+8n  ``QUEUE_DROPS[n]`` ro  0x00000000  [15:0] hits dropped at a full pair queue
-0x026+8n  ``STALL_DROPS[n]`` ro  0x00000000  [15:0] hits dropped while draining after an output stall
-0x400     ``HISTOGRAM``     ro   kept        bins, address ``0x400 + 256p + k``: [15:0] count of bin k of pair p
-0x800     ``LOOKUP``        rw   kept        words, address ``0x800 + 512p + 256c + code``: [15:0], of which
-                                             [11:0] is the fine time of channel c of pair p
-========= ================= ==== =========== ================================================================
+======== ====================== ==== ========== ==============================================================================================================
+Address  Name                   Type Reset      Fields
+======== ====================== ==== ========== ==============================================================================================================
+0x000    ``CONTROL``            rw   0x00000000 [7:0] ``CHANNEL_ENABLE``, one bit a channel; [8] ``CAL_ENABLE``
+0x001    ``BOUND``              rw   0x00000010 [5:0] disorder bound in cycles
+0x002    ``DEAD_TIME``          rw   0x00000000 [19:0] dead-time window in fine units
+0x003    ``AFTERPULSE``         rw   0x00000000 [19:0] afterpulse window in fine units
+0x004    ``CAL_TIMEOUT``        rw   0x00000400 [15:0] a window ends after ``(CAL_TIMEOUT + 1) * 1024`` cycles
+0x005    ``TABLE_SELECT``       rw   0x00000000 [7:0] channel n uses its lookup table; set by each sweep
+0x006    ``STATUS``             ro   0x00000000 [0] ``DRAINING``; [9:8] epoch sequence at the capture registers
+0x008+p  ``PAIR_COUNT[p]``      ro   0x00000000 [15:0] ``SWEEPS``, [31:16] ``TIMEOUTS`` of pair p (0 to 3)
+0x010+n  ``OFFSET[n]``          rw   0x00000000 [19:0] signed offset of channel n in fine units
+0x020+8n ``ACCEPTED[n]``        ro   0x00000000 [31:0] tags accepted by the tagger, flagged ones included
+0x021+8n ``DEAD_TIME_DROPS[n]`` ro   0x00000000 [31:0] hits dropped inside the dead time
+0x022+8n ``FLAGGED[n]``         ro   0x00000000 [31:0] tags accepted with the afterpulse flag
+0x023+8n ``LATE_DROPS[n]``      ro   0x00000000 [15:0] tags dropped at the reorder queue as late
+0x024+8n ``OVERFLOW_DROPS[n]``  ro   0x00000000 [15:0] tags dropped at a full reorder queue
+0x025+8n ``QUEUE_DROPS[n]``     ro   0x00000000 [15:0] hits dropped at a full pair queue
+0x026+8n ``STALL_DROPS[n]``     ro   0x00000000 [15:0] hits dropped while draining after an output stall
+0x400    ``HISTOGRAM``          ro   kept       bins, address ``0x400 + 256p + k``: [15:0] count of bin k of pair p
+0x800    ``LOOKUP``             rw   kept       words, address ``0x800 + 512p + 256c + code``: [15:0], of which [11:0] is the fine time of channel c of pair p
+======== ====================== ==== ========== ==============================================================================================================
 
 n is a channel (0 to 7), p a pair (0 to 3) and c a channel of a pair (0 for the even one, 1 for the odd one). The counters count from 0 after a core reset and wrap around. Nothing clears them but a core reset. ``BOUND`` takes any value from 0 to 63. ``OFFSET[n]`` takes a write only while ``CHANNEL_ENABLE[n]`` is 0; a write to it while the channel is enabled is acknowledged and ignored. ``HISTOGRAM`` ignores writes, and its content is defined only after the clear pass that follows a core reset. ``LOOKUP`` words are stored as written, all 16 bits, and a sweep writes bits 15 to 12 as 0.
 
