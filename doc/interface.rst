@@ -134,6 +134,8 @@ asserts                                       had already reached the port, in w
                                               again after the reset and stands
 request in flight when ``reg_rst_n`` asserts  ``reg_ack`` stays 0; a write the core had received may
                                               still land
+request withdrawn by ``reg_rst_n`` while      not performed
+``core_rst_n`` is asserted
 request in the first cycle after a reset ends taken at once by the port; performed once the core has
                                               left reset and has returned any earlier acknowledge to 0
 ============================================= ==========================================================

@@ -133,10 +133,13 @@ module ttm_registers (
             end
 
             // the port holds its fields until it sees the acknowledge
-            fields_stable: assert (!(busy && request_sync && !withdrawn_q
-                && (xfer_addr != address_q || xfer_write != write_q || xfer_wdata[15:0] != table_wdata_q)));
+            // a reset that is still unknown reaches this branch in a four-state simulation, so the checks wait for a known one
+            if (rst_n) begin
+                fields_stable: assert (!(busy && request_sync && !withdrawn_q
+                    && (xfer_addr != address_q || xfer_write != write_q || xfer_wdata[15:0] != table_wdata_q)));
 
-            ack_requested: assert ((table_ack & ~table_req_q) == 4'd0);
+                ack_requested: assert ((table_ack & ~table_req_q) == 4'd0);
+            end
         end
     end
 
