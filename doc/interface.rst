@@ -146,7 +146,7 @@ Resets
 ================ ============== ======================================================================
 Reset            Minimum length While asserted
 ================ ============== ======================================================================
-``core_rst_n``   4 ``core_clk`` ``tag_valid`` is 0, TDC inputs ignored, register requests wait
+``core_rst_n``   8 ``core_clk`` ``tag_valid`` is 0, TDC inputs ignored, register requests wait
                  cycles
 ``reg_rst_n``    4 ``reg_clk``  ``reg_ack`` is 0 and no request is taken; the core keeps running
                  cycles

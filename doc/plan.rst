@@ -252,7 +252,7 @@ Both resets are active low and asserted asynchronously. Each is released through
 ``reg_rst_n``
   Clears the register port's handshake state. ``reg_ack`` is 0 while the reset is asserted and no request is taken. The core keeps running. A write that the core had already received when the reset asserted may still land, and a read in flight is discarded. After the release the port accepts a request once the core's acknowledge of any earlier request has returned to 0.
 
-Each reset must be held for at least four cycles of its own clock (34 ns for ``core_rst_n``, 100 ns for ``reg_rst_n``). Every flop with a reset clears at the assertion; the four cycles let both synchronizer stages of the release path, and the first stage of the crossing synchronizer on the other side, see the reset for at least two edges each. The two resets may be asserted in any order and overlap.
+Every flop with a reset clears at the assertion, and each synchronizer stage of the release path must then see the reset for at least two edges. ``reg_rst_n`` must therefore be held for at least four ``reg_clk`` cycles (100 ns). ``core_rst_n`` must be held for at least eight ``core_clk`` cycles (68 ns), which is longer for a reason of the crossing: when the port has already taken the acknowledge of a request, it lowers its request up to two ``reg_clk`` periods later, and the crossing adds up to one ``core_clk`` period. Held for 68 ns and released through two synchronizer edges, the core looks at the request again only after it has fallen, so the request is not performed a second time. The two resets may be asserted in any order and overlap.
 
 Clocks, modes and test
 ----------------------

@@ -4,6 +4,8 @@ module schist_ttm_tb;
   import ttm_model_pkg::*;
 
   localparam real REG_PERIOD_NS = 25.0;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int REG_RESET_CYCLES = 4;
   localparam int RING = 1024;
   localparam int REGISTER_ACCESS_LIMIT = 11;
   localparam int TABLE_ACCESS_LIMIT = 200;
@@ -139,6 +141,7 @@ module schist_ttm_tb;
   int         repeat_permille [8];
   int         fixed_code [8];
   longint     crawl_origin [8];
+  int         crawl_period [8];
   int         code_set [8][$];
   int         last_code [8];
   int         shape_weight [2][256];
@@ -179,6 +182,7 @@ module schist_ttm_tb;
   bit [7:0] overflow_possible;
   longint   missing [8];
   longint   transfers;
+  longint   last_transfer_edge;
   longint   last_key_epoch;
   longint   last_key_time;
   int       last_key_channel;
@@ -195,7 +199,9 @@ module schist_ttm_tb;
   // register port
   bit     hold_request_in_reset;
   int     reg_resets;
+  realtime request_time;
   realtime acknowledge_time;
+  longint  acknowledge_edge;
   realtime last_release;
 
   function automatic longint whole_cycles(logic [19:0] field);
@@ -214,7 +220,7 @@ module schist_ttm_tb;
     int pick;
     case (code_mode[n])
       CODE_FIXED: code = fixed_code[n];
-      CODE_CRAWL: code = int'(((capture - crawl_origin[n]) >> 1) & 255);
+      CODE_CRAWL: code = int'(((capture - crawl_origin[n]) / crawl_period[n]) & 255);
       CODE_SET: code = code_set[n][rng.below(code_set[n].size())];
       CODE_SHAPED: begin
         if (repeat_permille[n] > 0 && rng.chance(repeat_permille[n]))
@@ -390,6 +396,7 @@ module schist_ttm_tb;
     int            skipped;
     n = int'(channel_seen);
     transfers++;
+    last_transfer_edge = out_cycle;
     if (model.expected[n].size() == 0) begin
       fail($sformatf("unexpected tag: channel %0d time %0d flag %0d", n, time_seen, flag_seen));
       return;
@@ -591,6 +598,7 @@ module schist_ttm_tb;
       reg_addr = agent_address;
       reg_wdata = agent_wdata;
       reg_req = 1;
+      request_time = $realtime;
       start_cycle = edge_count;
       resets_at_start = core_resets;
       reg_resets_at_start = reg_resets;
@@ -614,6 +622,12 @@ module schist_ttm_tb;
           cut = 1;
           break;
         end
+
+        // an access that no reset touched and that is already late ends the run, since it may never end
+        if (cycles > limit && resets_at_start == core_resets && reg_resets_at_start == reg_resets && !in_reset) begin
+          fail($sformatf("access to 0x%03h not acknowledged within %0d reg_clk cycles", agent_address, limit));
+          finish_run();
+        end
       end
       reg_req = 0;
     end
@@ -621,6 +635,7 @@ module schist_ttm_tb;
     if (!cut) begin
       agent_read_data = reg_rdata;
       acknowledge_time = $realtime;
+      acknowledge_edge = edge_count;
       if (resets_at_start == core_resets && reg_resets_at_start == reg_resets && !in_reset) begin
         if (cycles > limit)
           fail($sformatf("access to 0x%03h took %0d reg_clk cycles, more than %0d", agent_address, cycles, limit));
@@ -898,6 +913,7 @@ module schist_ttm_tb;
       repeat_permille[n] = 0;
       fixed_code[n] = 0;
       crawl_origin[n] = 0;
+      crawl_period[n] = 2;
       last_code[n] = 0;
       budget[n] = 0;
       dense_until[n] = 0;
@@ -1124,6 +1140,7 @@ module schist_ttm_tb;
   task automatic test_backpressure();
     longint values [8];
     longint first;
+    longint kept_offset;
     int     waited;
 
     bring_up();
@@ -1192,6 +1209,37 @@ module schist_ttm_tb;
     for (int n = 0; n < 8; n++)
       check_reg(counter_address(n, COUNT_STALL));
 
+    // a short drain: the stale tag leaves with the pulse while a hit is still in its tagger, and that hit
+    // would be late against the watermark if the drain ended before it reached its queue
+    kept_offset = values[5];
+    values[5] = -20 * 4096;
+    set_offsets(values);
+    first = last_pulse + 530;
+    if (first < edge_count + 20)
+      first = edge_count + 20;
+    pulse_queue.push_back(first);
+    pulse_queue.push_back(first + 540);
+    pulse_queue.push_back(first + 1080);
+    ready_mode = READY_LOW;
+    model.predict_drain = 1;
+    hit_at(2, first + 100, rng.below(256));
+    hit_at(5, first + 1078, rng.below(256));
+    while (edge_count < first + 1078)
+      @(cycle_done);
+    ready_mode = READY_HIGH;
+    wait_cycles(2);
+    if (last_transfer_edge != first + 1080)
+      fail("testbench: the stale tag did not leave at the pulse");
+    wait_cycles(60);
+    if (!model.draining)
+      fail("testbench: the stale tag was expected to start a drain");
+    model.end_drain();
+    model.predict_drain = 0;
+    check_reg(ADDR_STATUS);
+    check_reg(counter_address(5, COUNT_LATE));
+    values[5] = kept_offset;
+    set_offsets(values);
+
     lower_check = 1;
     upper_check = 1;
     start_epochs(600, 1500);
@@ -1238,8 +1286,9 @@ module schist_ttm_tb;
     base = last_pulse + 520;
     if (base < edge_count + 300)
       base = edge_count + 300;
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < 7; i++)
       pulse_queue.push_back(base + 530 * i);
+    pulse_queue.push_back(base + 6 * 530 + 800);
     hit_at(5, base + 100, 17);
     hit_at(6, base + 100, 18);
     hit_at(3, base + 530 - 200, 40);
@@ -1256,6 +1305,13 @@ module schist_ttm_tb;
     check_reg(ADDR_STATUS);
     hit_at(6, base + 4 * 530 + 101, 20);
     wait_cycles(int'(base + 4 * 530 + 200 - edge_count));
+    check_reg(ADDR_STATUS);
+
+    // four epochs after their last tags, with the same sequence number and close counts
+    hit_at(1, base + 6 * 530 + 600, 200);
+    hit_at(7, base + 6 * 530 + 600, 201);
+    hit_at(0, base + 6 * 530 + 800 + 50, 202);
+    wait_cycles(int'(base + 6 * 530 + 800 + 200 - edge_count));
     check_reg(ADDR_STATUS);
 
     write_reg(ADDR_DEAD_TIME, 32'(20 * 4096));
@@ -1453,6 +1509,14 @@ module schist_ttm_tb;
     end
   endtask
 
+  // lookups of the swept channel that stay a few words ahead of the sweep, so that its writes are held
+  function automatic void start_crawl(int n, longint last_hit);
+    code_mode[n] = CODE_CRAWL;
+    crawl_origin[n] = last_hit - 20;
+    crawl_period[n] = 2;
+    dense_until[n] = last_hit + 200;
+  endfunction
+
   task automatic check_table(int n, int step);
     for (int code = 0; code < 256; code += step)
       check_reg(lookup_address(n, code));
@@ -1509,10 +1573,11 @@ module schist_ttm_tb;
     if (end_6 == 0)
       fail("testbench: channel 6 stopped before its window ended");
 
-    // lookups that crawl behind the sweep's writes, and register writes during the sweep
+    // lookups that stay a word ahead of the sweep, three cycles on each word, and register writes during the sweep
     code_mode[6] = CODE_CRAWL;
     crawl_origin[6] = end_6 - 20;
-    dense_until[6] = end_6 + 350;
+    crawl_period[6] = 3;
+    dense_until[6] = end_6 + 260;
     dense[6] = 1;
     write_reg(ADDR_CONTROL, 32'h041);
     model.open_select_change(8'h40);
@@ -1559,13 +1624,13 @@ module schist_ttm_tb;
     longint start;
     int     weak_codes [$];
     bit [2:0] running;
+    logic [31:0] counts;
 
     bring_up();
     wait_cycles(300);
     set_bound(10);
     write_reg(ADDR_CAL_TIMEOUT, 32'd0);
     write_reg(ADDR_CONTROL, 32'h13c);
-    start_epochs(4000, 6000);
 
     // weak channel 4 leaves counts behind when its window times out
     start = model.phase_late[2];
@@ -1612,16 +1677,28 @@ module schist_ttm_tb;
         running[0] = 0;
       end
       if (running[1] && model.phase[1] == CAL_SWEEP) begin
-        dense[3] = 0;
+        start_crawl(3, model.last_sample_cycle[1]);
         running[1] = 0;
       end
       if (running[2] && model.phase[2] == CAL_SWEEP) begin
-        dense[5] = 0;
+        start_crawl(5, model.last_sample_cycle[2]);
         running[2] = 0;
       end
     end
-    check_reg(histogram_address(1, 40));
+
+    // a table write that waits for the sweep is cut by reg_rst_n, and the next request reads another word
+    fork
+      cut_access(1, lookup_address(4, 77), 32'h0000_0bad);
+      begin
+        wait (reg_req === 1'b1);
+        #(3 * REG_PERIOD_NS + 7.0);
+        assert_reg_reset(REG_RESET_CYCLES);
+      end
+    join
+    if (access_done)
+      fail("table write cut by reg_rst_n was acknowledged");
     check_reg(lookup_address(5, weak_codes[0]));
+    check_reg(histogram_address(1, 40));
     for (int p = 0; p < 3; p++)
       await_sweep(p);
     wait_cycles(20);
@@ -1672,7 +1749,28 @@ module schist_ttm_tb;
     for (int p = 0; p < 4; p++)
       check_reg(ADDR_PAIR_COUNT + 12'(p));
 
-    // tags through the new tables
+    // windows of channel 0 abandoned about when they would time out, the channel enabled again in the
+    // clear pass; the disable follows the enable by 348 reg_clk cycles (1022.3 core_clk cycles), so the
+    // window length falls on either side of a whole number of cycles as the clock phases drift
+    write_reg(ADDR_CAL_TIMEOUT, 32'd0);
+    for (int k = 0; k < 8; k++) begin
+      write_reg(ADDR_CONTROL, 32'h101);
+      #(request_time + 347.5 * REG_PERIOD_NS - $realtime);
+      write_reg(ADDR_CONTROL, 32'h100);
+      write_reg(ADDR_CONTROL, 32'h101);
+      write_reg(ADDR_CONTROL, 32'h100);
+      while (model.phase[0] != CAL_IDLE)
+        @(cycle_done);
+    end
+    read_reg(ADDR_PAIR_COUNT, counts);
+    if (counts[15:0] != 16'(model.sweeps[0]) || counts[31:16] < model.timeouts[0] || counts[31:16] > model.timeouts[0] + 8)
+      fail($sformatf("pair 0 counts %0d timeouts and %0d sweeps after 8 abandoned windows, from %0d and %0d",
+                     counts[31:16], counts[15:0], model.timeouts[0], model.sweeps[0]));
+    model.timeouts[0] = counts[31:16];
+
+    // tags through the new tables, with coarse counts past 2^17 since the run has no pulse after its origin
+    while (model.count < 131072 + 64)
+      @(cycle_done);
     for (int n = 0; n < 8; n++)
       code_mode[n] = CODE_UNIFORM;
     write_reg(ADDR_DEAD_TIME, 32'(4 * 4096));
@@ -1691,6 +1789,7 @@ module schist_ttm_tb;
     logic [11:0] address;
     logic [31:0] data;
     int          codes [$];
+    int          burst_channels [4] = '{0, 3, 4, 6};
 
     power_on();
     scoreboard_restart();
@@ -1800,6 +1899,34 @@ module schist_ttm_tb;
     stop_traffic();
     write_reg(ADDR_CONTROL, 32'hff);
     run_traffic(1000);
+    stop_traffic();
+
+    // hits that read one LOOKUP word in every cycle hold a register write to that word, and only to that word
+    foreach (burst_channels[i]) begin
+      int     n;
+      int     code;
+      longint burst_end;
+      n = burst_channels[i];
+      code = rng.below(256);
+      code_mode[n] = CODE_FIXED;
+      fixed_code[n] = code;
+      burst_end = edge_count + 400;
+      dense_until[n] = burst_end;
+      dense[n] = 1;
+      wait_cycles(20);
+      write_reg(lookup_address(n, code ^ 16), rng.word());
+      if (acknowledge_edge >= burst_end)
+        fail($sformatf("channel %0d: write to code %0d waited for the lookups of code %0d", n, code ^ 16, code));
+      write_reg(lookup_address(n, code), rng.word());
+      if (acknowledge_edge <= burst_end)
+        fail($sformatf("channel %0d: write to code %0d done while every hit looked it up", n, code));
+      while (dense[n])
+        @(cycle_done);
+      check_reg(lookup_address(n, code));
+      check_reg(lookup_address(n, code ^ 16));
+      code_mode[n] = CODE_UNIFORM;
+    end
+
     flush(2000);
     check_counters();
     for (int a = 0; a < 12'h020; a++)
@@ -1855,6 +1982,49 @@ module schist_ttm_tb;
   endtask
 
 
+  // an acknowledge seen within two reg_clk cycles of the release was sent before the reset, because an
+  // access performed after it must first pass the reset and request synchronizers
+  task automatic core_reset_in_access(bit write, int core_cycles, int reg_edges, real delay);
+    logic [31:0] held;
+    logic [31:0] written;
+    logic [31:0] seen;
+    bit          early;
+    held = 32'(rng.between(20, 60));
+    written = 32'(rng.between(20, 60));
+    if (written == held)
+      written = held + 1;
+    write_reg(ADDR_BOUND, held);
+    fork
+      cut_access(write, ADDR_BOUND, written);
+      begin
+        wait (reg_req === 1'b1);
+        wait_cycles(core_cycles);
+        repeat (reg_edges)
+          @(posedge reg_clk);
+        #(delay);
+        core_reset_now(CORE_RESET_CYCLES);
+      end
+    join
+    read_reg(ADDR_BOUND, seen);
+    if (!access_done)
+      fail("access cut by core_rst_n was never acknowledged");
+    early = access_ack_time <= last_release + 2 * REG_PERIOD_NS;
+    if (!write) begin
+      if (early && access_data != held)
+        fail($sformatf("read acknowledged from before core_rst_n returns %0d, expected %0d", access_data, held));
+      if (!early && access_data != 16)
+        fail($sformatf("read performed after core_rst_n returns %0d, expected 16", access_data));
+      if (seen != 16)
+        fail($sformatf("BOUND reads %0d after core_rst_n, expected 16", seen));
+    end else begin
+      if (early && seen != 16)
+        fail($sformatf("write acknowledged from before core_rst_n left BOUND %0d, expected 16", seen));
+      if (!early && seen != written)
+        fail($sformatf("write performed after core_rst_n left BOUND %0d, expected %0d", seen, written));
+    end
+    model.bound = seen[5:0];
+  endtask
+
   // resets alone, together, in mid-traffic and in each cycle of a transfer
   task automatic test_resets();
     logic [31:0] held;
@@ -1873,7 +2043,7 @@ module schist_ttm_tb;
     upper_check = 0;
     @(cycle_done);
     #(1.3);
-    core_reset_now(4);
+    core_reset_now(CORE_RESET_CYCLES);
     check_reg(ADDR_CONTROL);
     for (int a = 1; a < 12'h009; a++)
       check_reg(12'(a));
@@ -1888,7 +2058,7 @@ module schist_ttm_tb;
       begin
         wait (reg_req === 1'b1);
         #(3 * REG_PERIOD_NS + 7.0);
-        assert_reg_reset(4);
+        assert_reg_reset(REG_RESET_CYCLES);
       end
     join
     check_reg(ADDR_CONTROL);
@@ -1903,41 +2073,12 @@ module schist_ttm_tb;
     check_counters();
 
     // core reset in each cycle of a transfer
-    for (int k = 0; k < 48; k++) begin
-      held = 32'(rng.between(20, 60));
-      written = 32'(rng.between(20, 60));
-      if (written == held)
-        written = held + 1;
-      write_reg(ADDR_BOUND, held);
-      fork
-        cut_access(k % 2, ADDR_BOUND, written);
-        begin
-          wait (reg_req === 1'b1);
-                    wait_cycles(k);
-          #(0.3 + 0.1 * (k % 20));
-          assert_time = $realtime;
-          core_reset_now(4);
-          release_edge = edge_count;
-        end
-      join
-      read_reg(ADDR_BOUND, seen);
-      if (!access_done)
-        fail("access cut by core_rst_n was never acknowledged");
-      if (k % 2 == 0) begin
-        if (access_ack_time < assert_time && access_data != held)
-          fail($sformatf("read acknowledged before core_rst_n returns %0d, expected %0d", access_data, held));
-        if (access_data != held && access_data != 16)
-          fail($sformatf("read cut by core_rst_n returns %0d, expected %0d or 16", access_data, held));
-        if (seen != 16)
-          fail($sformatf("BOUND reads %0d after core_rst_n, expected 16", seen));
-      end else begin
-        if (access_ack_time < assert_time && seen != 16)
-          fail($sformatf("write done before core_rst_n left BOUND %0d, expected 16", seen));
-        if (seen != 16 && seen != written)
-          fail($sformatf("BOUND reads %0d after a write cut by core_rst_n, expected 16 or %0d", seen, written));
-      end
-      model.bound = seen[5:0];
-    end
+    for (int k = 0; k < 48; k++)
+      core_reset_in_access(k % 2, k, 0, 0.3 + 0.1 * (k % 20));
+
+    // writes with the core reset just after the acknowledge may have reached the port
+    for (int k = 0; k < 24; k++)
+      core_reset_in_access(1, 0, 3 + k % 2, 0.4 + 0.6 * (k / 2 % 6));
 
     // register port reset in each cycle of a transfer, the request dropped or held
     for (int k = 0; k < 34; k++) begin
@@ -1953,7 +2094,7 @@ module schist_ttm_tb;
           wait (reg_req === 1'b1);
           #((k / 2) * REG_PERIOD_NS + (k % 2 == 0 ? 2.0 : 19.0));
           assert_time = $realtime;
-          assert_reg_reset(4);
+          assert_reg_reset(REG_RESET_CYCLES);
         end
       join
       hold_request_in_reset = 0;
@@ -1985,20 +2126,20 @@ module schist_ttm_tb;
           case (order)
             0: fork
                  core_reset_now(12);
-                 assert_reg_reset(4);
+                 assert_reg_reset(REG_RESET_CYCLES);
                join
             1: fork
                  core_reset_now(12);
                  begin
                    #(2 * period_ns);
-                   assert_reg_reset(4);
+                   assert_reg_reset(REG_RESET_CYCLES);
                  end
                join
             default: fork
-                 assert_reg_reset(4);
+                 assert_reg_reset(REG_RESET_CYCLES);
                  begin
                    #(REG_PERIOD_NS);
-                   core_reset_now(4);
+                   core_reset_now(CORE_RESET_CYCLES);
                  end
                join
           endcase
@@ -2006,6 +2147,8 @@ module schist_ttm_tb;
       join
       check_reg(ADDR_CONTROL);
       read_reg(ADDR_BOUND, seen);
+      if (order < 2 && seen != 16)
+        fail($sformatf("BOUND reads %0d after a write withdrawn by reg_rst_n during core_rst_n, expected 16", seen));
       if (seen != 16 && seen != written)
         fail($sformatf("BOUND reads %0d after both resets, expected 16 or %0d", seen, written));
       model.bound = seen[5:0];
@@ -2089,6 +2232,7 @@ module schist_ttm_tb;
     transfer_pending = 0;
     hold_pending = 0;
     transfers = 0;
+    last_transfer_edge = 0;
     ready_mode = READY_HIGH;
     ready_permille = 1000;
     ready_low_total = 0;
