@@ -5,6 +5,11 @@ SHELL := /bin/bash
 
 SYNTH_SCRIPT := tools/synth.tcl
 
+# options of the layout tool's own, which the layout scripts take through tool_options
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+LIBRARY += $(LAYOUT_HOOKS)
+
 define run_synthesis
 rm -rf $(BUILD_DIR)/synth_stages
 gatesyn $(SYNTH_SCRIPT) 2>&1 | tee $(LOGS)/1_synth.log
@@ -39,3 +44,4 @@ $(EQCHECK_DIR)/pass: $(STAMPS)/eqcheck.hash
 equivalence: $(EQCHECK_DIR)/pass
 
 include tools/bench.mk
+include tools/checks.mk
