@@ -5,12 +5,13 @@ FLOW_DIR ?= flow
 THREADS ?= 8
 DIE_AREA ?=
 SDC_FILE ?= $(wildcard constraints/$(DESIGN)_func.sdc)
+SHIFT_SDC_FILE ?= $(wildcard constraints/$(DESIGN)_shift.sdc)
 
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))' 2>/dev/null)
 RTL_FILES ?= $(call design_list,files)
 RTL_INCLUDES ?= $(call design_list,inc)
 
-export DESIGN BUILD_DIR FLOW_DIR THREADS DIE_AREA SDC_FILE RTL_FILES RTL_INCLUDES
+export DESIGN BUILD_DIR FLOW_DIR THREADS DIE_AREA SDC_FILE SHIFT_SDC_FILE RTL_FILES RTL_INCLUDES
 
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
@@ -80,6 +81,74 @@ $(BUILD_DIR)/3_place.odb: $(STAMPS)/3_place.hash
 
 place: $(BUILD_DIR)/3_place.odb
 
+# port buffers and design repair after stitching
+$(STAMPS)/3_2_resize.hash: $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/lib/resize.tcl $(LIBRARY) $(SDC_FILE) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/3_2_resize.odb: $(STAMPS)/3_2_resize.hash
+	$(call run_layout,resize,3_2_resize)
+
+resize: $(BUILD_DIR)/3_2_resize.odb
+
+# clock trees, then timing repair in both modes
+$(STAMPS)/4_1_cts.hash: $(BUILD_DIR)/3_2_resize.odb $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl $(LIBRARY) $(SDC_FILE) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/4_1_cts.odb: $(STAMPS)/4_1_cts.hash
+	$(call run_layout,cts,4_1_cts)
+
+$(STAMPS)/4_cts.hash: $(BUILD_DIR)/4_1_cts.odb $(FLOW_DIR)/lib/cts_repair.tcl $(LIBRARY) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/4_cts.hash
+	$(call run_layout,cts_repair,4_cts)
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+# global route with antenna diodes, detailed route, fill
+$(STAMPS)/5_1_grt.hash: $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/lib/global_route.tcl $(LIBRARY) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash
+	$(call run_layout,global_route,5_1_grt)
+
+$(STAMPS)/5_2_route.hash: $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/lib/detail_route.tcl $(LIBRARY) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.hash
+	$(call run_layout,detail_route,5_2_route)
+
+$(STAMPS)/5_route.hash: $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/lib/fill.tcl $(LIBRARY) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/5_route.hash
+	$(call run_layout,fill,5_route)
+
+route: $(BUILD_DIR)/5_route.odb
+
+# final database, netlist and DEF
+$(STAMPS)/6_final.hash: $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/lib/final.tcl $(LIBRARY) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/6_final.hash
+	$(call run_layout,final,6_final)
+
+$(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb ;
+
+final: $(BUILD_DIR)/6_final.odb
+
+# GDS merged from the final DEF and the layouts of the kit's cells and SRAMs
+setup_value = $(shell echo 'source $(SETUP); puts [join $$$(1)]' | tclsh)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/lib/gds_merge.py $(SETUP)
+	klayout -zz -r $(FLOW_DIR)/lib/gds_merge.py -rd technology=$(call setup_value,klayout_technology) \
+	    -rd def_file=$< -rd gds_file=$@.new -rd top=$(DESIGN) \
+	    -rd lef_files="$(call setup_value,tech_lef) $(call setup_value,cell_lef) $(call setup_value,macro_lefs)" \
+	    -rd cell_gds="$(call setup_value,cell_gds)" 2>&1 | tee $(LOGS)/6_gds.log
+	mv $@.new $@
+
+gds: $(BUILD_DIR)/6_final.gds
+
 # Each stage writes its DEF, and the last one its netlist, beside its database.
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
 $(BUILD_DIR)/3_place.v: $(BUILD_DIR)/3_place.odb ;
@@ -98,14 +167,22 @@ check: $(BUILD_DIR)/reports/floorplan_check.rpt
 ci-flow: synth floorplan scan power_grid place check
 
 ci: ci-flow equivalence
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 4
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def
 
-# picture of the placed layout
-$(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.def $(FLOW_DIR)/lib/picture.tcl
-	PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOGS)/picture.log $(FLOW_DIR)/lib/picture.tcl
+# pictures of the placed and the final layout
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/lib/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOGS)/picture_$*.log $(FLOW_DIR)/lib/picture.tcl
 
-picture: $(BUILD_DIR)/3_place.png
+picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
+
+# the whole sign-off, on a layout rebuilt from the sources
+# the project's own checks run after it, whatever its verdict, and either failing fails the target
+signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

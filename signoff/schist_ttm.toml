@@ -70,7 +70,44 @@ names = [
 ]
 reason = "no register has a writable field above bit 19, so these write data bits are ignored"
 
-# The layout is built on the installed kit's LEF, whose generated via rules onto TopMetal1 and
-# TopMetal2 are named otherwise than in the flow platform's copy.
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+# The chip feeds the block at both ends of each TopMetal1 strap, where its own grid meets the core
+# ring, so the drop along the straps counts.
+[power]
+sources.VDD = [
+    ["TopMetal1", 71.56, 8.0], ["TopMetal1", 71.56, 1254.0], ["TopMetal1", 147.16, 8.0], ["TopMetal1", 147.16, 1254.0],
+    ["TopMetal1", 222.76, 8.0], ["TopMetal1", 222.76, 1254.0], ["TopMetal1", 298.36, 8.0], ["TopMetal1", 298.36, 1254.0],
+    ["TopMetal1", 373.96, 8.0], ["TopMetal1", 373.96, 1254.0], ["TopMetal1", 449.56, 8.0], ["TopMetal1", 449.56, 1254.0],
+    ["TopMetal1", 525.16, 8.0], ["TopMetal1", 525.16, 1254.0], ["TopMetal1", 600.76, 8.0], ["TopMetal1", 600.76, 1254.0],
+    ["TopMetal1", 676.36, 8.0], ["TopMetal1", 676.36, 1254.0], ["TopMetal1", 751.96, 8.0], ["TopMetal1", 751.96, 1254.0],
+    ["TopMetal1", 827.56, 8.0], ["TopMetal1", 827.56, 1254.0], ["TopMetal1", 903.16, 8.0], ["TopMetal1", 903.16, 1254.0],
+    ["TopMetal1", 978.76, 8.0], ["TopMetal1", 978.76, 1254.0], ["TopMetal1", 1054.36, 8.0], ["TopMetal1", 1054.36, 1254.0],
+    ["TopMetal1", 1129.96, 8.0], ["TopMetal1", 1129.96, 1254.0], ["TopMetal1", 1205.56, 8.0], ["TopMetal1", 1205.56, 1254.0],
+    ["TopMetal1", 1281.16, 8.0], ["TopMetal1", 1281.16, 1254.0], ["TopMetal1", 1356.76, 8.0], ["TopMetal1", 1356.76, 1254.0],
+    ["TopMetal1", 1432.36, 8.0], ["TopMetal1", 1432.36, 1254.0], ["TopMetal1", 1507.96, 8.0], ["TopMetal1", 1507.96, 1254.0],
+    ["TopMetal1", 1583.56, 8.0], ["TopMetal1", 1583.56, 1254.0], ["TopMetal1", 1659.16, 8.0], ["TopMetal1", 1659.16, 1254.0],
+    ["TopMetal1", 1734.76, 8.0], ["TopMetal1", 1734.76, 1254.0], ["TopMetal1", 1810.36, 8.0], ["TopMetal1", 1810.36, 1254.0],
+    ["TopMetal1", 1885.96, 8.0], ["TopMetal1", 1885.96, 1254.0], ["TopMetal1", 1961.56, 8.0], ["TopMetal1", 1961.56, 1254.0],
+    ["TopMetal1", 2037.16, 8.0], ["TopMetal1", 2037.16, 1254.0], ["TopMetal1", 2112.76, 8.0], ["TopMetal1", 2112.76, 1254.0],
+    ["TopMetal1", 2188.36, 8.0], ["TopMetal1", 2188.36, 1254.0], ["TopMetal1", 2263.96, 8.0], ["TopMetal1", 2263.96, 1254.0],
+    ["TopMetal1", 2339.56, 8.0], ["TopMetal1", 2339.56, 1254.0], ["TopMetal1", 2415.16, 8.0], ["TopMetal1", 2415.16, 1254.0],
+    ["TopMetal1", 2490.76, 8.0], ["TopMetal1", 2490.76, 1254.0],
+]
+sources.VSS = [
+    ["TopMetal1", 33.76, 8.0], ["TopMetal1", 33.76, 1254.0], ["TopMetal1", 109.36, 8.0], ["TopMetal1", 109.36, 1254.0],
+    ["TopMetal1", 184.96, 8.0], ["TopMetal1", 184.96, 1254.0], ["TopMetal1", 260.56, 8.0], ["TopMetal1", 260.56, 1254.0],
+    ["TopMetal1", 336.16, 8.0], ["TopMetal1", 336.16, 1254.0], ["TopMetal1", 411.76, 8.0], ["TopMetal1", 411.76, 1254.0],
+    ["TopMetal1", 487.36, 8.0], ["TopMetal1", 487.36, 1254.0], ["TopMetal1", 562.96, 8.0], ["TopMetal1", 562.96, 1254.0],
+    ["TopMetal1", 638.56, 8.0], ["TopMetal1", 638.56, 1254.0], ["TopMetal1", 714.16, 8.0], ["TopMetal1", 714.16, 1254.0],
+    ["TopMetal1", 789.76, 8.0], ["TopMetal1", 789.76, 1254.0], ["TopMetal1", 865.36, 8.0], ["TopMetal1", 865.36, 1254.0],
+    ["TopMetal1", 940.96, 8.0], ["TopMetal1", 940.96, 1254.0], ["TopMetal1", 1016.56, 8.0], ["TopMetal1", 1016.56, 1254.0],
+    ["TopMetal1", 1092.16, 8.0], ["TopMetal1", 1092.16, 1254.0], ["TopMetal1", 1167.76, 8.0], ["TopMetal1", 1167.76, 1254.0],
+    ["TopMetal1", 1243.36, 8.0], ["TopMetal1", 1243.36, 1254.0], ["TopMetal1", 1318.96, 8.0], ["TopMetal1", 1318.96, 1254.0],
+    ["TopMetal1", 1394.56, 8.0], ["TopMetal1", 1394.56, 1254.0], ["TopMetal1", 1470.16, 8.0], ["TopMetal1", 1470.16, 1254.0],
+    ["TopMetal1", 1545.76, 8.0], ["TopMetal1", 1545.76, 1254.0], ["TopMetal1", 1621.36, 8.0], ["TopMetal1", 1621.36, 1254.0],
+    ["TopMetal1", 1696.96, 8.0], ["TopMetal1", 1696.96, 1254.0], ["TopMetal1", 1772.56, 8.0], ["TopMetal1", 1772.56, 1254.0],
+    ["TopMetal1", 1848.16, 8.0], ["TopMetal1", 1848.16, 1254.0], ["TopMetal1", 1923.76, 8.0], ["TopMetal1", 1923.76, 1254.0],
+    ["TopMetal1", 1999.36, 8.0], ["TopMetal1", 1999.36, 1254.0], ["TopMetal1", 2074.96, 8.0], ["TopMetal1", 2074.96, 1254.0],
+    ["TopMetal1", 2150.56, 8.0], ["TopMetal1", 2150.56, 1254.0], ["TopMetal1", 2226.16, 8.0], ["TopMetal1", 2226.16, 1254.0],
+    ["TopMetal1", 2301.76, 8.0], ["TopMetal1", 2301.76, 1254.0], ["TopMetal1", 2377.36, 8.0], ["TopMetal1", 2377.36, 1254.0],
+    ["TopMetal1", 2452.96, 8.0], ["TopMetal1", 2452.96, 1254.0],
+]

@@ -5,20 +5,89 @@ source $flow_dir/$design/setup.tcl
 set_thread_count $::env(THREADS)
 file mkdir $build_dir/reports
 
-proc read_kit {} {
+# options of the layout tool's own, kept with the tool settings
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+} else {
+    proc tool_options {command} {
+        return {}
+    }
+}
+
+# the slow corner alone up to placement, both corners from the clock tree on
+proc read_kit {{corners slow}} {
     read_lef $::tech_lef
     read_lef $::cell_lef
     foreach lef $::macro_lefs {
         read_lef $lef
     }
-    foreach lib $::liberty_files {
-        read_liberty $lib
+    if {[llength $corners] == 1} {
+        foreach lib [dict get $::corner_libraries $corners] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [dict get $::corner_libraries $corner] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
-proc open_stage {name} {
-    read_kit
+proc open_stage {name {corners slow}} {
+    read_kit $corners
     read_db $::build_dir/$name.odb
+}
+
+# Wire values are the platform's, which it fitted to its extraction, with the capacitance spread
+# that sign-off puts on the extraction at each corner.
+proc set_wire_values {} {
+    set_routing_layers -signal [join $::signal_layers -]
+    set values [open $::platform_dir/setRC.tcl]
+    set lines [split [read $values] \n]
+    close $values
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    foreach scene $scenes {
+        set corner slow
+        regexp {(slow|fast)$} $scene -> corner
+        set scale [dict get $::corner_capacitance_scale $corner]
+        set scope [expr {[llength $scenes] > 1 ? [list -corner $scene] : {}}]
+        set layers 0
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+                set_layer_rc {*}$scope -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+                incr layers
+            } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via resistance]} {
+                set_layer_rc {*}$scope -via $via -resistance $resistance
+            }
+        }
+        if {$layers < 5} {
+            error "no layer values in $::platform_dir/setRC.tcl"
+        }
+        set_wire_rc {*}$scope -signal -layers $::signal_rc_layers
+        set_wire_rc {*}$scope -clock -layers $::clock_rc_layers
+    }
+    set_dont_use $::dont_use_cells
+}
+
+# Parasitics extracted from the routed layout, scaled per corner as sign-off does.
+proc read_extracted_parasitics {} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    set nominal $::build_dir/extracted.spef
+    write_spef $nominal
+    set source [open $nominal]
+    set text [read $source]
+    close $source
+    foreach {corner scale} $::corner_capacitance_scale {
+        set spef $::build_dir/extracted_$corner.spef
+        set file [open $spef w]
+        puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+        close $file
+        foreach scene [list $corner shift_$corner] {
+            read_spef -corner $scene $spef
+        }
+    }
 }
 
 proc save_stage {name} {
@@ -95,14 +164,43 @@ proc check_supplies {} {
 }
 
 # constraints, with the derates for on-chip variation; a constraint that matches nothing stops the stage
-proc read_constraints {sdc} {
-    tee -variable messages [list read_sdc $sdc]
+proc read_constraints {sdc {mode ""}} {
+    set command [list read_sdc $sdc]
+    if {$mode ne ""} {
+        set command [list read_sdc -mode $mode $sdc]
+    }
+    tee -variable messages $command
     set unmatched [regexp -all -inline -line {^.*(not found|nothing is named|matches nothing).*$} $messages]
     if {[llength $unmatched]} {
         error "constraints that match nothing in $sdc: [lindex $unmatched 0]"
     }
-    set_timing_derate -early [expr {1.0 - $::timing_derate}]
-    set_timing_derate -late [expr {1.0 + $::timing_derate}]
+    if {$mode eq ""} {
+        set_timing_derate -early [expr {1.0 - $::timing_derate}]
+        set_timing_derate -late [expr {1.0 + $::timing_derate}]
+    }
+}
+
+# both modes, each at both corners; the functional scenes keep the corner names
+proc read_modes {} {
+    read_constraints $::env(SDC_FILE) func
+    read_constraints $::env(SHIFT_SDC_FILE) shift
+    dict for {corner files} $::corner_libraries {
+        define_scene shift_$corner -mode shift -liberty $files
+    }
+    set_mode func
+}
+
+# The kit's fanout limit, and a data slew limit tighter than the cells' own. Weak cells on long
+# wires pass the cells' limits with slews over a nanosecond, and such paths lose the most when
+# the wire capacitance rises, so the flow keeps them sharper than sign-off asks.
+proc set_design_limits {} {
+    set_max_fanout $::max_fanout [current_design]
+    set_max_transition $::max_data_transition [current_design]
+}
+
+proc report_limits {} {
+    report [format "limit violations: slew %d, capacitance %d, fanout %d" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
 proc check_endpoints {} {
@@ -157,4 +255,59 @@ proc report_placed_timing {} {
     report [format "setup worst slack %s ns, total negative slack %s ns, hold worst slack %s ns at %s, ideal clocks" \
         {*}[lmap value $figures {string trim $value}] $::corner]
     end_trial -undo
+}
+
+# latency at the register and macro clock pins, by clock, at the current scene
+proc report_clock_tree {} {
+    set macros [list $::hist_master $::lut_master]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set latencies {register {} macro {}}
+        foreach pin [all_registers -clock $name -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} {
+                continue
+            }
+            set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $macros ? "macro" : "register"}]
+            dict lappend latencies $kind $arrival
+        }
+        dict for {kind values} $latencies {
+            if {![llength $values]} {
+                continue
+            }
+            set sorted [lsort -real $values]
+            set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
+            report [format "%s %s clock pins: %d, latency %.3f to %.3f ns, spread %.3f ns, mean %.3f ns" $name $kind \
+                [llength $sorted] [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}] $mean]
+        }
+    }
+}
+
+# worst setup and hold slack in each scene of each mode
+proc report_scenes {title} {
+    report "timing $title:"
+    foreach scene {slow fast shift_slow shift_fast} {
+        foreach {kind delay} {setup max hold min} {
+            tee -variable text [list report_checks -path_delay $delay -scenes $scene -format slack_only -digits 3]
+            set slacks [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]
+            set worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+            report [format "  %-10s %-5s worst slack %s ns" $scene $kind $worst]
+        }
+    }
+}
+
+proc router_violations {} {
+    tee -quiet -variable text {detailed_route -check_only}
+    if {![regexp {Number of violations = ([0-9]+)} $text -> count]} {
+        error "no violation count in the router's check"
+    }
+    return $count
+}
+
+proc antenna_violations {} {
+    tee -quiet -variable text {check_antennas}
+    if {![regexp {Found ([0-9]+) net violations} $text -> count]} {
+        error "no net count in the antenna check"
+    }
+    return $count
 }

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # one tie holds every scan enable low until the chains are stitched
 lassign $tie_low_cell tie_master tie_pin
 set tie [odb::dbInst_create $block [$db findMaster $tie_master] scan_enable_tie]
-set tie_net [odb::dbNet_create $block scan_enable_tie]
+set tie_net [odb::dbNet_create $block scan_enable_low]
 [$tie findITerm $tie_pin] connect $tie_net
 
 # the masters differ in pin count, so each flop is built anew under its own name

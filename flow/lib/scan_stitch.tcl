@@ -119,7 +119,7 @@ proc gate_with_enable {net name x y} {
     set gate [new_cell $master $name $x $y]
     [$gate findITerm $data] connect $net
     lappend ::gated_enables [$gate findITerm $enable]
-    set gated [odb::dbNet_create [ord::get_db_block] $name]
+    set gated [odb::dbNet_create [ord::get_db_block] [string map {_gate _gated} $name]]
     [$gate findITerm $output] connect $gated
     return $gated
 }
@@ -208,12 +208,12 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
             lassign [center $previous_flop] x y
             set latch [new_cell $lockup_latch_cell scan_lockup_$k\_$latches $x $y]
             set tie [new_cell [lindex $tie_high_cell 0] scan_lockup_tie_$k\_$latches $x $y]
-            set tie_net [odb::dbNet_create $block scan_lockup_tie_$k\_$latches]
+            set tie_net [odb::dbNet_create $block scan_lockup_high_$k\_$latches]
             [$tie findITerm [lindex $tie_high_cell 1]] connect $tie_net
             [$latch findITerm $latch_reset] connect $tie_net
             [$latch findITerm $latch_data] connect $previous
             [$latch findITerm $latch_gate] connect [[$previous_flop findITerm $clock_pin] getNet]
-            set latched [odb::dbNet_create $block scan_lockup_$k\_$latches]
+            set latched [odb::dbNet_create $block scan_lockup_latched_$k\_$latches]
             [$latch findITerm $latch_output] connect $latched
             set previous [gate_with_enable $latched scan_lockup_gate_$k\_$latches $x $y]
             incr latches
@@ -263,7 +263,7 @@ foreach iterm [$enable getITerms] {
         lappend sinks $iterm
     }
 }
-set tie_net [$block findNet scan_enable_tie]
+set tie_net [$block findNet scan_enable_low]
 foreach iterm [$tie_net getITerms] {
     if {[$iterm isInputSignal]} {
         lappend sinks $iterm

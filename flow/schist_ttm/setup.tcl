@@ -1,18 +1,44 @@
 set top schist_ttm
 
 # kit
+# The technology and cell LEF are the flow platform's, which sign-off reads with the DEF, and the
+# two-port SRAMs, which the platform lacks, come from the kit.
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set corner slow_1p08V_125C
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set hist_master RM_IHPSG13_2P_256x16_c2_bm_bist
 set lut_master RM_IHPSG13_2P_512x16_c2_bm_bist
 set macro_lefs {}
-set liberty_files [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
 foreach master [list $hist_master $lut_master] {
     lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
-    lappend liberty_files $kit_dir/sg13g2_sram/lib/${master}_$corner.lib
 }
+
+# layouts of the cells and macros, merged into the GDS
+set klayout_technology $platform_dir/sg13g2.lyt
+set cell_gds [list $platform_dir/gds/sg13g2_stdcell.gds]
+foreach master [list $hist_master $lut_master] {
+    lappend cell_gds $kit_dir/sg13g2_sram/gds/$master.gds
+}
+
+# timing corners: cells, then SRAMs, whose fast view is characterized at -55 C
+set corner slow_1p08V_125C
+set corner_libraries [dict create \
+    slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C] \
+    fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C]]
+dict for {name entry} $corner_libraries {
+    lassign $entry cells sram_corner
+    set files [list $cells]
+    foreach master [list $hist_master $lut_master] {
+        lappend files $kit_dir/sg13g2_sram/lib/${master}_$sram_corner.lib
+    }
+    dict set corner_libraries $name $files
+}
+set liberty_files [dict get $corner_libraries slow]
+
+# wire capacitance at each corner over the nominal extraction rules, as sign-off takes it
+set corner_capacitance_scale {slow 1.12 fast 0.88}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set site CoreSite
 
 # clocks
@@ -20,6 +46,18 @@ set clock_ports {core_clk reg_clk}
 set main_clock core_clk
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_clock_pin CLK
+
+# clock tree
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 100
+set clock_ndr half
+set clock_skew_limit 0.1
+set clock_slew_target 0.2
+set sram_clock_pins {A_CLK B_CLK}
+set sram_trunk_buffer sg13g2_buf_16
+set sram_column_buffer sg13g2_buf_8
 
 # synthesis
 # Scan flops, latches and delay cells are left to the layout, so every flop that synthesis
@@ -34,7 +72,8 @@ set tie_high_cell {sg13g2_tiehi L_HI}
 # floorplan outline
 set target_utilization 0.53
 set aspect 2.0
-set die_area {}
+# outline frozen at RTL freeze from the first synthesis; DIE_AREA overrides it
+set die_area {0 0 2525.04 1262.52}
 if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
     set die_area $::env(DIE_AREA)
 }
@@ -115,3 +154,24 @@ set lockup_latch_pins {D GATE_N RESET_B Q}
 set repeater_cells {sg13g2_buf_* sg13g2_inv_*}
 set scan_strip_width 100.0
 set scan_buffer_strip_width 20.0
+
+# design repair after stitching
+set max_fanout 8
+set max_data_transition 0.75
+set port_buffer_cell sg13g2_buf_2
+set max_wire_length 1000
+set slew_margin 20
+set cap_margin 20
+
+# timing repair after the tree
+set setup_margin 0.3
+set hold_margin 0.15
+set hold_buffer_percent 8
+
+# routing
+set clock_layers {Metal2 Metal5}
+set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+set route_iterations 64
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
