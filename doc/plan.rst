@@ -273,7 +273,21 @@ Clock gates (``sg13g2_slgcp_1`` in ``ttm_clock_gate``, test enable on ``scan_en`
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with its core set by a starting utilization of 53%, defined as standard-cell area after scan insertion plus macro area (584,011 um2) over core area.
+The outline is a 2:1 rectangle with its core set by a starting utilization of 53%, defined as standard-cell area after scan insertion plus macro area over core area. It was derived at RTL freeze from the synthesized netlist of the frozen RTL:
+
+================================== ====================================================
+Item                               Value
+================================== ====================================================
+standard cells after synthesis     860,778.6 um2
+scan flops, added area             151,988.7 um2 (10,471 flops swapped for their scan twins)
+macros                             584,008.6 um2 (four 256x16 and four 512x16)
+core area at 53%                   (860,778.6 + 151,988.7 + 584,008.6) / 0.53 = 3,012,785 um2
+core, on the row and site grid     2484.48 x 1217.16 um = 3,024,010 um2 (322 rows), 52.80%
+die                                2525.04 x 1262.52 um, 2:1
+core margins                       20.16 um west, 20.40 um east, 22.68 um north and south
+================================== ====================================================
+
+The core width is the 2:1 split of the core area rounded to the placement site, and the height a whole number of rows. The margins hold the power ring between the core and the die edge.
 
 From north to south the block holds:
 
@@ -304,7 +318,14 @@ registers                   um and a fanout of 110 flops
 Static IR drop              3% of the supply on each rail
 =========================== ==============================================================================
 
-The late kit update, taken by ECO after sign-off, withdraws the drive-1 XOR2 and XNOR2, the four-input mux and the longest delay cell, and raises the unit capacitance of Metal1 to Metal5 by 12%. The frozen design keeps a setup margin of at least 0.3 ns (3.5% of the period) at the slow corner and leaves the south and merge regions below 65% local density, so the replacement cells and the slower wires fit without moving the floorplan.
+The sixteen SRAM clock pins hang on a branch of their own from the ``core_clk`` port, one trunk buffer and one buffer per column, and arrive about 1.1 ns ahead of the registers at the slow corner (route-3: 0.52 to 0.55 ns against 1.60 to 1.78 ns). The early clock adds that time to the ``A_DOUT`` paths into the data registers and to hold at the SRAM inputs, and takes it from setup at the SRAM inputs, which the macros' negative setup times and the registered address and control paths leave room for. The flow holds the slew on data pins to 0.75 ns, so that long nets are buffered or their drivers sized rather than left at the cells' own limits.
+
+The late kit update, taken by ECO after sign-off, withdraws the drive-1 XOR2 and XNOR2, the four-input mux and the longest delay cell, and raises the unit capacitance of Metal1 to Metal5 by 12%. The frozen design keeps a setup margin of at least 0.3 ns (3.5% of the period) at the slow corner and a utilization below 60%, so the replacement cells and the slower wires fit without moving the floorplan. Route-3 meets setup by 1.12 ns at sign-off, and the flow's own timing of the same layout with 1.2544 times the extracted capacitance (the slow corner's 1.12 times the update's 1.12) reads +0.70 ns. That figure is the flow's estimate, not a sign-off result.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c430d84, and the outline above was derived from it. A change to the RTL after the freeze needs a reason from a report, a review or a failing test, stated in its commit.
 
 Size
 ----
