@@ -965,10 +965,11 @@ module schist_ttm_tb;
     longint offered;
     real    microseconds;
 
+    // the full offset spread of the operating range at the largest BOUND that depth 10 allows
     bring_up();
-    draw_offsets(12, 0, values);
+    draw_offsets(17, 0, values);
     set_offsets(values);
-    set_bound(22);
+    set_bound(25);
     write_reg(ADDR_DEAD_TIME, 32'd8192);
     write_reg(ADDR_AFTERPULSE, 32'(30 * 4096));
     write_reg(ADDR_CONTROL, 32'h1ff);
