@@ -18,7 +18,7 @@ LOGS := $(BUILD_DIR)/logs
 SETUP := $(FLOW_DIR)/$(DESIGN)/setup.tcl
 LIBRARY := $(FLOW_DIR)/lib/common.tcl $(SETUP)
 
-.PHONY: all synth floorplan scan power_grid place ci-flow check equivalence ci picture clean FORCE
+.PHONY: all synth floorplan scan power_grid place ci-flow check equivalence ci picture views clean FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -149,6 +149,9 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/lib/gds_merge.py 
 
 gds: $(BUILD_DIR)/6_final.gds
 
+# views for chip integration
+views: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds ; $(run_views)
+
 # Each stage writes its DEF, and the last one its netlist, beside its database.
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
 $(BUILD_DIR)/3_place.v: $(BUILD_DIR)/3_place.odb ;
@@ -178,7 +181,7 @@ picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
 # the whole sign-off, on a layout rebuilt from the sources
 # the project's own checks run after it, whatever its verdict, and either failing fails the target
-signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png
+signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) checks || status=1; \

@@ -4,7 +4,7 @@ Schist-TTM is the photon time-tag calibration and merge block of a discrete-vari
 
 ![Routed layout](runs/layout.png)
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst). The RTL is frozen at commit c430d84.
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the hand-off views that `make views` writes, are in [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit c430d84.
 
 ## Status
 
