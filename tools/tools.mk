@@ -48,3 +48,4 @@ equivalence: $(EQCHECK_DIR)/pass
 
 include tools/bench.mk
 include tools/checks.mk
+include tools/eco.mk
