@@ -180,11 +180,12 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/lib/picture.tcl
 picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
 # the whole sign-off, on a layout rebuilt from the sources
-# the project's own checks run after it, whatever its verdict, and either failing fails the target
+# the project's own checks and the ECO's sign-off run after it, whatever its verdict, and any failing fails the target
 signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:

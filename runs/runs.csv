@@ -4,3 +4,5 @@ place-1,2026-12-25,446c98d,global placement,0.812,0.000,-0.352,0.100,,1013996,id
 route-1,2026-12-25,446c98d with the stages to GDS (working tree),GDS and whole sign-off,-0.231,-0.690,0.078,0,0,1111587,"first routed layout; extraction at sign-off; estimates from the LEF values missed the register read paths; one slew, one load and one port buffer over"
 route-2,2026-12-25,c7b8097 with the flow in the working tree,GDS; slack electrical clocks,0.645,0.000,0.041,0,,1106367,"wire values fitted to extraction and scaled 1.12 and 0.88 by corner; repair on global routes; leaf clusters of 100 um; scan_out buffers"
 route-3,2026-12-25,c7b8097 with the flow in the working tree,GDS and whole sign-off (make signoff),1.122,0.000,0.121,0,0,1137084,"data slew held to 0.75 ns in the flow; hold margin 0.15 ns; 0.70 ns left with 12 % more wire capacitance (flow estimate); every check passed but record"
+eco-1,2026-12-25,77994f9 with the ECO in the working tree,ECO to GDS; whole sign-off stopped in DRC,0.680,0.000,0.117,,0,1154702,"kit update at 12 % more capacitance on Metal1 to Metal5; 3332 XOR2 and XNOR2 replaced in place by two gates each; 4926 cells added, 16 resized, 3 moved; no withdrawn cell left"
+signoff-1,2026-12-25,77994f9,whole sign-off with --record,1.122,0.000,0.121,0,0,1137084,SIGNOFF PASS of the frozen design (route-3): 29 checks passed; figures written to runs/signoff.csv; 76 minutes
