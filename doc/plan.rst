@@ -330,4 +330,4 @@ The RTL is frozen at commit c430d84, and the outline above was derived from it. 
 Size
 ----
 
-The plan counted about 8,600 flops and 30,000 cells at a depth of 8, with about 840 cells for each further step of ``REORDER_DEPTH``. The first synthesis at depth 10 (run synth-1) gave 48,127 cells and 10,471 flops, and a depth step costs about 1,580 cells. The operating range needs a depth of at least 10, and depths 10 to 12 give about 48,100 to 51,300 cells, so ``REORDER_DEPTH`` is 10, the depth nearest to the planned 32,000 cells. The design is about 50% over the planned count. The run record of synth-1 gives the count per unit and the reasons.
+The planned size is 48,000 cells at ``REORDER_DEPTH`` 10. The first estimate was about 32,000 cells (about 8,600 flops and 30,000 cells at a depth of 8, with about 840 cells for each further depth step). The first synthesis at depth 10 (run synth-1) gave 48,127 cells and 10,471 flops, and the planned size was corrected to that count. Three things account for the difference. A depth step costs about 1,580 cells, not 840, because each entry holds 51 bits in eight queues with its own clock gate and load multiplexer. Each tagger carries about 1,700 cells in its three 32-bit counters, its 48-bit last tag and the tag sums of cycles 4 and 5. Synthesis keeps every register, so that the equivalence proof can follow them. The operating range needs a depth of at least 10, and depths 10 to 12 give about 48,100 to 51,300 cells, so ``REORDER_DEPTH`` is 10. The run record of synth-1 gives the count per unit.

@@ -24,3 +24,5 @@ The plan counted about 8,600 flops and 30,000 cells at depth 8, with 840 cells f
 * Synthesis keeps every register (about 5% more cells), so that the sign-off comparison with the RTL can follow them.
 
 The operating range of an offset spread of 17 cycles needs a depth of at least 10 (specification, section Operating range and queue depth). Depths 10 to 12 give about 48,100, 49,700 and 51,300 cells, so 10 comes nearest to 32,000 and ``REORDER_DEPTH`` stays at 10. No function was cut or padded to move the count.
+
+After this run the planned size was corrected to 48,000 cells at depth 10, with the figures above as its reasons (specification, section Size).

@@ -1,8 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling at twice the planned 32,000 cells
-cells = 64000
+# planned size at REORDER_DEPTH 10, corrected after the first synthesis from the first
+# estimate of about 32,000 cells
+cells = 48000
 
 # the kit's corners, slow at 1.08 V and 125 C
 [[corner]]
@@ -105,3 +106,8 @@ min = 100.0
 [[goal]]
 figure = "bench_merge_mtags_per_s"
 min = 117.5
+
+# outline at the 53% starting utilization, set at RTL freeze: 2525.04 x 1262.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 3187914.0
