@@ -20,6 +20,11 @@ define run_layout
 laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(LOGS)/$(2).log $(FLOW_DIR)/lib/$(1).tcl
 endef
 
+# $(1) is a script outside the stage list, $(2) its log name
+define run_layout_script
+laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(LOGS)/$(2).log $(1)
+endef
+
 # layout views and parasitics, one session for each timing view, then the views read back by OpenROAD
 run_views = mkdir -p $(BUILD_DIR)/views/logs && for view in block slow typical fast; do VIEW=$$view laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD_DIR)/views/logs/$$view.log $(FLOW_DIR)/lib/views.tcl || exit 1; done && VIEW=check openroad -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD_DIR)/views/logs/check.log $(FLOW_DIR)/lib/views.tcl
 
