@@ -18,7 +18,7 @@ LOGS := $(BUILD_DIR)/logs
 SETUP := $(FLOW_DIR)/$(DESIGN)/setup.tcl
 LIBRARY := $(FLOW_DIR)/lib/common.tcl $(SETUP)
 
-.PHONY: all synth floorplan scan power_grid place ci-flow check equivalence ci picture views clean FORCE
+.PHONY: all synth floorplan scan power_grid place ci-flow check equivalence ci picture views region-trial merge-region merge-figures clean FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -187,6 +187,26 @@ signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gd
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
+
+# trial of a region under the tag pins for the queues and the tree, judged at placement (runs/region-1.rst)
+REGION_TRIAL := build/region-trial
+MERGE_REGION_DENSITY ?= 0.5
+FIGURES_STAGE ?= 3_place
+
+region-trial: $(BUILD_DIR)/3_place.odb
+	rm -rf $(REGION_TRIAL)
+	$(MAKE) --no-print-directory merge-figures
+	$(MAKE) --no-print-directory power_grid BUILD_DIR=$(REGION_TRIAL)
+	$(MAKE) --no-print-directory merge-region BUILD_DIR=$(REGION_TRIAL)
+	$(MAKE) --no-print-directory place merge-figures BUILD_DIR=$(REGION_TRIAL)
+
+merge-region:
+	@mkdir -p $(LOGS)
+	MERGE_REGION_DENSITY=$(MERGE_REGION_DENSITY) $(call run_layout_script,$(FLOW_DIR)/$(DESIGN)/merge_region.tcl,merge_region)
+
+merge-figures:
+	@mkdir -p $(LOGS)
+	FIGURES_STAGE=$(FIGURES_STAGE) $(call run_layout_script,$(FLOW_DIR)/$(DESIGN)/merge_figures.tcl,merge_figures_$(FIGURES_STAGE))
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -295,9 +295,11 @@ From north to south the block holds:
 #. the histogram row: the four 256x16 macros in orientation R0, pins facing south,
 #. the pair band, about 150 um tall: capture registers, pair queues, histogram and sweep logic, and the SRAM data registers,
 #. the lookup row: the four 512x16 macros mirrored (MX), pins facing north into the band,
-#. the south region: the taggers in channel order from west to east, the reorder queues and merge tree clustered in the east under the tag pins, and the register file and register port in the west.
+#. the south region: the taggers, the reorder queues, the merge tree and the output registers, the register file and the register port, placed by the timing-driven placer without regions.
 
-Pair p's two macros stand in column p, under channels 2p and 2p+1. Between the columns, vertical channels of at least 50 um carry the TDC signals down to the band and the fine times down to the taggers on Metal2 and Metal4, because the macros block Metal1 to Metal4 and Metal5 runs east to west. The tag bus rises through a macro-free strip of about 250 um east of column 3. The macros keep halos, and placement blockages keep logic out of the vertical channels.
+Pair p's two macros stand in column p, under channels 2p and 2p+1. Between the columns, vertical channels of at least 50 um carry the TDC signals down to the band and the fine times down to the taggers on Metal2 and Metal4, because the macros block Metal1 to Metal4 and Metal5 runs east to west. The tag bus rises through a macro-free strip of 250 um east of column 3. The macros keep halos, and placement blockages keep logic out of the vertical channels.
+
+The strip is a routing channel. Above the south region it carries the 54 routed nets of the tag bus to the pins in the north-east corner, 15 clock nets and 6 scan nets, and 278 nets between the east end of the pair band and the south region, which pass east of the column 3 macros (route-3, 353 nets in all). The queues, the tree and the output registers are not fenced under the tag pins. A region for them in the south-east corner, with and without the strip, was tried at global placement (runs region-1a and region-1b). It cost 0.22 to 0.28 ns on the compare, select and pop loop, up to 0.17 ns on ``tag_ready`` and 4 to 5% of wire, and gained at most 0.01 ns on the tag outputs, because it moves the queues away from the taggers and packs the entry registers more densely. The placer alone puts the merge registers in the south region with a median at x = 1665 um, and the tag outputs then meet their budget with more than 1 ns to spare after the clock tree.
 
 The north edge carries, from west to east, TDC channels 0 to 3 (each as ``tdc_valid[n]`` then ``tdc_code[8n+7:8n]``), ``core_clk`` and ``epoch``, channels 4 to 7, and then the tag bus (``tag_valid``, ``tag_ready``, ``tag_flag``, ``tag_channel``, ``tag_time[0]`` to ``tag_time[47]``). The west edge carries the register port, ``core_rst_n`` and the test pins. Signals use Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 straps running north to south and Metal5 straps over the macros to reach their Metal4 supply pins. The block's supply pins are on TopMetal1, and TopMetal2 is left to the chip.
 

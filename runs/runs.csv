@@ -6,3 +6,5 @@ route-2,2026-12-25,c7b8097 with the flow in the working tree,GDS; slack electric
 route-3,2026-12-25,c7b8097 with the flow in the working tree,GDS and whole sign-off (make signoff),1.122,0.000,0.121,0,0,1137084,"data slew held to 0.75 ns in the flow; hold margin 0.15 ns; 0.70 ns left with 12 % more wire capacitance (flow estimate); every check passed but record"
 eco-1,2026-12-25,77994f9 with the ECO in the working tree,ECO to GDS; whole sign-off stopped in DRC,0.680,0.000,0.117,,0,1154702,"kit update at 12 % more capacitance on Metal1 to Metal5; 3332 XOR2 and XNOR2 replaced in place by two gates each; 4926 cells added, 16 resized, 3 moved; no withdrawn cell left"
 signoff-1,2026-12-25,77994f9,whole sign-off with --record,1.122,0.000,0.121,0,0,1137084,SIGNOFF PASS of the frozen design (route-3): 29 checks passed; figures written to runs/signoff.csv; 76 minutes
+region-1a,2026-12-26,ad4d12c with the trial scripts in the working tree,global placement; clock tree repair stopped (RSZ-0060),0.483,0.000,,123,,,"queues, tree and output registers in a 60% region in the south-east corner; loop +0.688 ns against +0.968 ns without; clock tree skew 1.6 ns"
+region-1b,2026-12-26,ad4d12c with the trial scripts in the working tree,global placement; clock tree repair stopped (RSZ-0060),0.349,0.000,,14,,,"the same group in a 50% region with the tag strip; loop +0.751 ns, tag_ready +1.543 ns against +1.712 ns; not adopted (runs/region-1.rst)"
