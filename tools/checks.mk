@@ -4,6 +4,7 @@ CHECK_NETLIST ?= $(BUILD_DIR)/6_final.v
 CHECK_LAYOUT ?= $(BUILD_DIR)/6_final.odb
 CHECK_GDS ?= $(BUILD_DIR)/6_final.gds
 CHECK_SDC ?= constraints/$(DESIGN)_func.sdc
+CHECK_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 UTILIZATION_STAGE ?= final
 CHECK_TIMEOUT ?= 1800
 PYTHON_EXE ?= python3
@@ -69,9 +70,9 @@ check-utilization:
 
 check-clock-tree:
 	$(call check_step,$@,$(CHECKS_DIR)/clock_tree_slow.log,env CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_CORNER=slow \
-	    CHECK_SPEF=$(CHECKS_DIR)/clock_tree_slow.spef CHECK_SDC=$(CHECK_SDC) $(CHECK_LAYPNR) checks/clock_tree.tcl)
+	    CHECK_SPEF=$(CHECKS_DIR)/clock_tree_slow.spef CHECK_SDC=$(CHECK_SDC) CHECK_RULES=$(CHECK_RULES) $(CHECK_LAYPNR) checks/clock_tree.tcl)
 	$(call check_step,$@,$(CHECKS_DIR)/clock_tree_fast.log,env CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_CORNER=fast \
-	    CHECK_SPEF=$(CHECKS_DIR)/clock_tree_fast.spef CHECK_SDC=$(CHECK_SDC) $(CHECK_LAYPNR) checks/clock_tree.tcl)
+	    CHECK_SPEF=$(CHECKS_DIR)/clock_tree_fast.spef CHECK_SDC=$(CHECK_SDC) CHECK_RULES=$(CHECK_RULES) $(CHECK_LAYPNR) checks/clock_tree.tcl)
 	@grep -h '^corner ' $(CHECKS_DIR)/clock_tree_slow.log
 	@grep -h -E '^(slow|fast) ' $(CHECKS_DIR)/clock_tree_slow.log $(CHECKS_DIR)/clock_tree_fast.log
 	@echo "PASS $@: $(call pass_text,$(CHECKS_DIR)/clock_tree_slow.log); $(call pass_text,$(CHECKS_DIR)/clock_tree_fast.log)"

@@ -25,8 +25,36 @@ define run_layout_script
 laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(LOGS)/$(2).log $(1)
 endef
 
-# layout views and parasitics, one session for each timing view, then the views read back by OpenROAD
-run_views = mkdir -p $(BUILD_DIR)/views/logs && for view in block slow typical fast; do VIEW=$$view laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD_DIR)/views/logs/$$view.log $(FLOW_DIR)/lib/views.tcl || exit 1; done && VIEW=check openroad -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD_DIR)/views/logs/check.log $(FLOW_DIR)/lib/views.tcl
+# Layout views and parasitics, the constraints of each mode and one session for each timing model,
+# then every view read back by OpenROAD. The folder is emptied first, so no model of an earlier
+# layout is left beside the new ones, and each model is checked even after one has failed.
+VIEWS_OUT = $(BUILD_DIR)/views
+VIEWS_ENV =
+VIEW_MODELS := $(foreach mode,func shift,$(addprefix $(mode)_,slow typical fast))
+run_views = rm -rf $(VIEWS_OUT) && mkdir -p $(VIEWS_OUT)/logs && for view in block func shift $(VIEW_MODELS); do \
+	VIEW=$$view VIEWS_DIR=$(VIEWS_OUT) $(VIEWS_ENV) laypnr -no_init -no_splash -exit -threads $(THREADS) \
+	-log $(VIEWS_OUT)/logs/$$view.log $(FLOW_DIR)/lib/views.tcl || exit 1; \
+	done && status=0 && for view in check $(addprefix check_,$(VIEW_MODELS)); do \
+	VIEW=$$view VIEWS_DIR=$(VIEWS_OUT) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	-log $(VIEWS_OUT)/logs/$$view.log $(FLOW_DIR)/lib/views.tcl || status=1; \
+	done && exit $$status
+
+# the read-back on bad copies of the func slow model, where it must fail
+VIEWS_BAD = $(CHECKS_DIR)/bad/views
+
+check-views-bad:
+	@passed=""; for fault in slow_arc missing_pin missing_model; do \
+	    folder=$(VIEWS_BAD)/$$fault; rm -rf $$folder && mkdir -p $$folder/logs || exit 1; \
+	    cp -r $(VIEWS_OUT)/check $(VIEWS_OUT)/$(DESIGN).lef $$folder/ || exit 1; \
+	    tclsh tests/cases/liberty_faults.tcl $$fault $(VIEWS_OUT)/$(DESIGN)_func_slow.lib $$folder/$(DESIGN)_func_slow.lib || exit 1; \
+	    if VIEW=check_func_slow VIEWS_DIR=$$folder openroad -no_init -no_splash -exit -threads 1 \
+	        $(FLOW_DIR)/lib/views.tcl > $$folder/logs/check.log 2>&1; then passed="$$passed $$fault"; fi; \
+	    echo "$$fault: $$(grep -m1 '^Error' $$folder/logs/check.log)"; \
+	done; \
+	test -z "$$passed" || { echo "FAIL $@: the read-back passed$$passed"; exit 1; }
+	@echo "PASS $@: the read-back failed on every bad model"
+
+.PHONY: check-views-bad
 
 # $(1) is the placed DEF, $(2) the report
 define run_check
