@@ -18,7 +18,7 @@ LOGS := $(BUILD_DIR)/logs
 SETUP := $(FLOW_DIR)/$(DESIGN)/setup.tcl
 LIBRARY := $(FLOW_DIR)/lib/common.tcl $(SETUP)
 
-.PHONY: all synth floorplan scan power_grid place ci-flow check equivalence ci picture views region-trial merge-region merge-figures clean FORCE
+.PHONY: all synth floorplan scan power_grid place ci-flow check equivalence ci picture views signoff frozen-signoff region-trial merge-region merge-figures clean FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -179,13 +179,19 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/lib/picture.tcl
 
 picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
-# the whole sign-off, on a layout rebuilt from the sources
-# the project's own checks and the ECO's sign-off run after it, whatever its verdict, and any failing fails the target
+# The whole sign-off of the frozen block and of the ECO, side by side, on layouts rebuilt from the
+# sources. Each runs the project's own checks after it, whatever its verdict, and any failing fails the
+# target. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 7
+
 signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png views
+	$(MAKE) --no-print-directory -j 2 --output-sync=target frozen-signoff eco-signoff
+
+frozen-signoff:
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 # trial of a region under the tag pins for the queues and the tree, judged at placement (runs/region-1.rst)

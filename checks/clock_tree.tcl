@@ -77,7 +77,7 @@ unset_timing_derate
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 if {[design_is_routed]} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(CHECK_RULES)
     write_spef $::env(CHECK_SPEF)
     read_spef $::env(CHECK_SPEF)
     set wires "extracted"

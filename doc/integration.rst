@@ -3,39 +3,55 @@ Schist-TTM integration
 
 Schist-TTM is delivered to the chip as a flat hard block with eight two-port SRAMs inside. The TDC front end abuts its north edge and the sifting block takes the tag stream from the same edge, further east. The register port, the resets and the test pins enter from the west. The chip connects the block's supplies on TopMetal1 and keeps TopMetal2 over the block for its own routing.
 
-The figures below come from run route-3, the layout from which the views are written. Its sign-off figures, and the items that keep it from being signed off, are listed in the README.
+Two databases are handed off. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The sign-off figures of each database, and the items that keep it from being signed off, are listed in the README.
 
 Views
 -----
 
-``make views`` writes every view from the final database into ``build/schist_ttm/views/``. It takes under a minute once the final database and GDS exist.
+``make views`` writes every view of the frozen block from its final database and GDS into ``build/schist_ttm/views/``. ``make eco-views`` writes the same set from ``build/eco/final.odb`` and ``build/eco/final.gds`` into ``build/eco/views/``. It takes whatever ``build/eco`` holds and never runs the ECO again. Both targets empty their folder first, so no model of an earlier layout is left in it. With ``THREADS=4``, ``make views`` took 54 s and ``make eco-views`` 76 s.
 
-============================== ======================================================================
-File                           Content
-============================== ======================================================================
-``schist_ttm.gds``             layout, with the kit's cells and SRAMs merged in
-``schist_ttm.lef``             abstract: outline, signal and supply pins, obstructions, antenna data
-``schist_ttm.v``               netlist of every cell, fill included, with supply connections (LVS)
-``schist_ttm_logic.v``         netlist without fill cells and supply connections (simulation, timing)
-``schist_ttm_slow.spef``       extracted parasitics, capacitance times 1.12
-``schist_ttm_typical.spef``    extracted parasitics, nominal
-``schist_ttm_fast.spef``       extracted parasitics, capacitance times 0.88
-``schist_ttm_slow.lib``        timing model, slow corner
-``schist_ttm_typical.lib``     timing model, typical corner
-``schist_ttm_fast.lib``        timing model, fast corner
-``schist_ttm.sdc``             func mode as timed on the layout, with propagated clocks
-``constraints/``               both mode constraints as written, and the model constraints
-``schist_ttm.pins``            pin order: each signal pin with its edge, layer and position
-``views.rpt``                  outline, pin counts and port slack of the block on its own parasitics
-``views_check.rpt``            read-back of the LEF and the three Liberty files
-============================== ======================================================================
+Note that the synthesis stamp holds ``THREADS``, so ``make views`` with another value than the build's starts the flow again from synthesis. The runs above were given ``-o build/schist_ttm/6_final.odb -o build/schist_ttm/6_final.gds`` to avoid that.
 
-The target reads the LEF back with the kit's LEFs and fails unless every signal pin lies on the north or west edge, the supply pins are on TopMetal1 alone, Metal1 to TopMetal1 are blocked over the whole outline and nothing is on TopMetal2. It then reads the three Liberty files with OpenSTA and times a wrapper around the slow model against the port budgets.
+================================= ==========================================================================
+File                              Content
+================================= ==========================================================================
+``schist_ttm.gds``                layout, with the kit's cells and SRAMs merged in
+``schist_ttm.lef``                abstract: outline, signal and supply pins, obstructions, antenna data
+``schist_ttm.v``                  netlist of every cell, fill included, with supply connections (LVS)
+``schist_ttm_logic.v``            netlist without fill cells and supply connections (simulation, timing)
+``schist_ttm_slow.spef``          extracted parasitics, slow corner
+``schist_ttm_typical.spef``       extracted parasitics, typical corner
+``schist_ttm_fast.spef``          extracted parasitics, fast corner
+``schist_ttm_func_slow.lib``      timing model, func mode, slow corner
+``schist_ttm_func_typical.lib``   timing model, func mode, typical corner
+``schist_ttm_func_fast.lib``      timing model, func mode, fast corner
+``schist_ttm_shift_slow.lib``     timing model, shift mode, slow corner
+``schist_ttm_shift_typical.lib``  timing model, shift mode, typical corner
+``schist_ttm_shift_fast.lib``     timing model, shift mode, fast corner
+``schist_ttm_func.sdc``           func mode as timed on the layout, with propagated clocks
+``schist_ttm_shift.sdc``          shift mode as timed on the layout, with propagated clocks
+``constraints/``                  both mode constraints as written, and the model constraints of each mode
+``schist_ttm.pins``               pin order: each signal pin with its edge, layer and position
+``views.rpt``                     outline, pins, parasitics and the port timing of both modes on the layout
+``views_check.rpt``               read-back of the LEF and of the six Liberty files
+================================= ==========================================================================
+
+The folders ``check/``, ``derated/`` and ``logs/`` hold the inputs of the read-back, the derated copies of the kit's libraries and the logs. They are not handed off.
+
+The frozen block is extracted once with the kit's nominal rules, and the slow and fast files scale that capacitance as sign-off does. The ECO's rule files already carry the spread of their RC corner and the update's 12% on Metal1 to Metal5, so each corner of the ECO database is extracted with its own file and nothing is scaled.
+
+======== ========================================== =================================================
+Corner   Frozen block                               ECO database
+======== ========================================== =================================================
+slow     nominal rules, capacitance times 1.12      ``build/eco/kit/rcx_patterns_update_max.rules``
+typical  nominal rules                              ``build/eco/kit/rcx_patterns_update_nom.rules``
+fast     nominal rules, capacitance times 0.88      ``build/eco/kit/rcx_patterns_update_min.rules``
+======== ========================================== =================================================
 
 Outline and pins
 ----------------
 
-The outline is 2525.04 x 1262.52 um with its origin at the south-west corner. Signal pins are 0.2 um wide and 1 um deep, 128 on the north edge on Metal4 at a pitch of 3.84 um and 100 on the west edge on Metal3 at a pitch of 3.78 um. The north edge holds, from west to east, TDC channels 0 to 3, ``core_clk`` and ``epoch``, channels 4 to 7 and the tag bus. The west edge holds the register port, the resets and the test pins. The exact positions are in ``schist_ttm.pins``, which is written from the database, with north pins listed by x and west pins by y.
+The outline is 2525.04 x 1262.52 um with its origin at the south-west corner. Signal pins are 0.2 um wide and 1 um deep, 128 on the north edge on Metal4 at a pitch of 3.84 um and 100 on the west edge on Metal3 at a pitch of 3.78 um. The north edge holds, from west to east, TDC channels 0 to 3, ``core_clk`` and ``epoch``, channels 4 to 7 and the tag bus. The west edge holds the register port, the resets and the test pins. The exact positions are in ``schist_ttm.pins``, which is written from the database, with north pins listed by x and west pins by y. The file is the same for both databases.
 
 ================ ====== ============ ==========================================
 Pin              Edge   Position um  Note
@@ -63,26 +79,18 @@ Clocks and port budgets
 
 ``core_clk`` enters from the north beside the TDC channels, and ``reg_clk`` from the west. The two clocks are asynchronous in operation. The block builds its own trees, and the sixteen SRAM clock pins are driven on a separate branch that arrives ahead of the registers.
 
-The port budgets of the block constraints count from the mean arrival of the clock at the block's registers, not from the clock pin. The timing views start their arcs at the clock pin and include the tree, so a chip timed with them needs no correction. A chip that balances its own clock tree against the block takes the mean arrival below as the block's insertion delay.
+The port budgets of the block constraints count from the mean arrival of the clock at the block's registers, not from the clock pin. The timing models start their arcs at the clock pin and include the tree, so a chip timed with them needs no correction. A chip that balances its own clock tree against the block takes the mean arrival below as the block's insertion delay.
 
-============================ ======== ======== ========
-Corner                       slow     typical  fast
-============================ ======== ======== ========
-mean ``core_clk`` arrival ns 1.353    0.850    0.565
-============================ ======== ======== ========
+=============================== ======== ======== ========
+Mean arrival ns                 slow     typical  fast
+=============================== ======== ======== ========
+``core_clk``, frozen block      1.353    0.850    0.565
+``core_clk``, ECO database      1.397    0.876    0.580
+``reg_clk``, frozen block       0.364    0.233    0.161
+``reg_clk``, ECO database       0.371    0.237    0.164
+=============================== ======== ======== ========
 
-These are measured with the ideal input transition of the timing views. With the block constraints' input driver on ``core_clk`` the slow figure is 1.493 ns.
-
-The slow view gives these figures for the two ports that bound the TDC and tag interfaces, at a load of 15 fF on ``tag_valid``:
-
-======================================= ========== ===========================================
-Arc in ``schist_ttm_slow.lib``          Value      Against the budget
-======================================= ========== ===========================================
-``core_clk`` to ``tag_valid``           2.127 ns   0.774 ns after the mean arrival, 4.01 ns allowed
-setup of ``tdc_valid[6]`` (worst bit)   1.265 ns   2.24 ns left after 3.4 ns from the mean arrival
-======================================= ========== ===========================================
-
-The block's own timing of the same paths on its slow parasitics, with its input drivers and 5% derates, left 3.090 ns at ``tag_valid`` and 2.065 ns from ``tdc_valid`` (``views.rpt``).
+These are printed by the model sessions of ``make views`` and ``make eco-views`` (``logs/func_slow.log`` and so on) and repeated in ``views_check.rpt``. They are taken midway between the early and late arrivals, with the ideal input transition of the models. With the block constraints' input driver on ``core_clk`` the slow figure is 1.493 ns for the frozen block and 1.544 ns for the ECO database (``views.rpt``).
 
 Resets and test pins
 --------------------
@@ -104,21 +112,60 @@ Chain Flops Content
 Timing views
 ------------
 
-Each Liberty file is written in a session of its own with one corner loaded, because a session with several corners gives the fast view the slow clock-to-output. The constraints are the func mode without the ``set_driving_cell`` lines (``constraints/schist_ttm_model.sdc``), so no input driver is counted into the arcs. Clocks are propagated, and the arcs from ``core_clk`` include the block's clock tree.
+Each Liberty file is written in a session of its own with exactly one corner and one mode loaded, because a session with several corners gives the fast view the slow corner's clock-to-output and hides hold misses. A model's constraints are those of its mode (``constraints/schist_ttm_func.sdc`` or ``constraints/schist_ttm_shift.sdc``) without the ``set_driving_cell`` lines, so no input driver is counted into the arcs, and without the ``set_timing_derate`` lines, whose derate is put into the libraries instead (below). They are kept as ``constraints/schist_ttm_func_model.sdc`` and ``constraints/schist_ttm_shift_model.sdc``. Clocks are propagated, and the arcs from ``core_clk`` and ``reg_clk`` include the block's clock trees. Each library is named after its file, such as ``schist_ttm_shift_fast``, and holds the cell ``schist_ttm``.
 
-======= ==================== ==================== ==================
-View    Cells                SRAMs                Wire capacitance
-======= ==================== ==================== ==================
-slow    1.08 V, 125 C        1.08 V, 125 C        1.12 times nominal
-typical 1.2 V, 25 C          1.2 V, 25 C          nominal
-fast    1.32 V, -40 C        1.32 V, -55 C        0.88 times nominal
-======= ==================== ==================== ==================
+======= ==================== ==================== ============================
+View    Cells                SRAMs                Parasitics
+======= ==================== ==================== ============================
+slow    1.08 V, 125 C        1.08 V, 125 C        ``schist_ttm_slow.spef``
+typical 1.2 V, 25 C          1.2 V, 25 C          ``schist_ttm_typical.spef``
+fast    1.32 V, -40 C        1.32 V, -55 C        ``schist_ttm_fast.spef``
+======= ==================== ==================== ============================
+
+The models carry the on-chip variation derate of sign-off, 0.95 on early and 1.05 on late delays (``timing_derate`` in ``flow/schist_ttm/setup.tcl``). The model writer applies ``set_timing_derate`` to the setup and hold arcs of the inputs and to the clock pins' minimum period and pulse width, but it leaves the clock-to-output arcs and the clock tree arcs as they are without it. Each model session therefore reads copies of its corner's cell and SRAM libraries with every delay table scaled, by 0.95 as its min library and by 1.05 as its max library. The late arcs of a model then come out about 1.05 times and the early arcs about 0.95 times those written without a derate. Timing checks and slews in the copies are not scaled, as the derate of sign-off leaves them, and wire delays are not scaled on their own.
 
 Note the following when the views are used:
 
-* The arcs carry no on-chip variation derate. The chip applies its own derate to the block as to any cell.
+* The derate is in the arcs. A chip that derates every cell must set a derate of 1.0 on the ``schist_ttm`` cell, or the block is derated twice.
 * The models leave out the path exceptions that end on a clock (``-to``), which are the bounds of the crossings between ``reg_clk`` and ``core_clk`` inside the block. The arcs at the ports do not use them.
-* There is no timing view of the shift mode. Scan shift is timed flat, with the netlist and SPEF files and ``constraints/schist_ttm_shift.sdc``.
-* ``schist_ttm.sdc`` and the copies of the mode constraints name register clock pins inside the block as the reference of the port budgets, so they serve flat timing only. The copies source the SDC helper of the sign-off command for ``at_mean_arrival``, and the written file has it resolved.
+* Both modes hold ``test_mode`` and ``scan_en`` by case analysis, as sign-off does (0 in func, 1 in shift), so no model has an arc on either pin. The scan enable can only be timed flat, with the netlist and SPEF files. In the func models the chain ends are constant too, so ``scan_in`` and ``scan_out`` have arcs in the shift models alone.
+* ``schist_ttm_func.sdc``, ``schist_ttm_shift.sdc`` and the copies of the mode constraints name register clock pins inside the block as the reference of the port budgets, so they serve flat timing only. The copies source the SDC helper of the sign-off command for ``at_mean_arrival``, and the written files have it resolved.
 * The fast SRAM views are characterized at -55 C, against -40 C for the cells.
-* The Liberty files are read back and checked against the budgets above, but the block has not yet been timed inside a chip top.
+
+Read-back check
+---------------
+
+Both targets end with a read-back of the abstract and of every model in OpenSTA, which writes ``views_check.rpt``. The target fails on a missing file, cell or pin, a figure that cannot be read, or a negative slack. Every model is checked even after one has failed.
+
+The LEF is read with the kit's LEFs, and the check fails unless every signal pin lies on the north or west edge, the supply pins are on TopMetal1 alone, Metal1 to TopMetal1 are blocked over the whole outline and nothing is on TopMetal2.
+
+Each model is then read on its own into a wrapper that connects every port of the LEF, and every port of the LEF must be a pin of the model. The wrapper takes the clocks, clock uncertainties, output load and port delays of its mode from ``constraints/schist_ttm_func.sdc`` or ``constraints/schist_ttm_shift.sdc`` as written. The budgets count from the mean clock arrival and the arcs from the clock pin, so each input delay has the mean arrival of its clock at that corner added and each output delay has it taken off. Setup is timed on the slow models, and hold on the typical and fast ones. The report gives every port with a budget, bus by bus, with its worst slack, or as held by case analysis, or as without an arc. A port that the block's own timing of the mode reaches (``check/func.ports`` and ``check/shift.ports``) but that has no arc in the model fails the check. In every model ``reg_wdata[31:20]``, which no register reads, has no arc. The func models have none on the scan ports either, and the func mode gives ``core_rst_n`` and ``reg_rst_n`` no budget.
+
+The worst slack of each model, from ``views_check.rpt`` of ``make views`` and ``make eco-views``:
+
+============== ====== ============================== ==============================
+Model          Check  Frozen block                   ECO database
+============== ====== ============================== ==============================
+func slow      setup  1.690 ns at ``tag_ready``      1.606 ns at ``tag_ready``
+func typical   hold   0.267 ns at ``reg_req``        0.271 ns at ``reg_req``
+func fast      hold   0.158 ns at ``reg_req``        0.161 ns at ``reg_req``
+shift slow     setup  22.983 ns at ``core_rst_n``    22.709 ns at ``core_rst_n``
+shift typical  hold   0.255 ns at ``reg_rst_n``      0.259 ns at ``reg_rst_n``
+shift fast     hold   0.152 ns at ``reg_rst_n``      0.155 ns at ``reg_rst_n``
+============== ====== ============================== ==============================
+
+The scan ports of the shift models, setup on the slow model and hold on the fast one:
+
+================= ========== ============= ============ =========== ==========
+Port              Clock      Frozen setup  Frozen hold  ECO setup   ECO hold
+================= ========== ============= ============ =========== ==========
+``scan_in[*]``    core_clk   27.861 ns     0.205 ns     27.767 ns   0.211 ns
+``scan_out[7:1]`` core_clk   27.686 ns     0.383 ns     27.556 ns   0.397 ns
+``scan_out[0]``   reg_clk    27.946 ns     0.352 ns     27.893 ns   0.369 ns
+================= ========== ============= ============ =========== ==========
+
+The block's own timing of its ports on the slow parasitics, with its input drivers and derates, is in ``views.rpt``. In the func mode it left 1.581 ns from the inputs and 2.541 ns at ``tag_time[34]`` on the frozen block, and 1.493 ns and 2.460 ns on the ECO database.
+
+``make check-views-bad`` runs the read-back of the func slow model on three bad copies that ``tests/cases/liberty_faults.tcl`` makes from the views (``VIEWS_OUT``, the frozen block's by default). Every arc to ``tag_valid`` is 10 ns slower in the first, ``tag_ready`` is left out of the cell in the second, and the third has no model file. The target passes only if the read-back fails on each. On the frozen views it failed with a setup slack of -6.870 ns at ``tag_valid``, with ``tag_ready`` missing from the model and with no model file, and on the ECO views of eco-1 (``VIEWS_OUT=build/eco/views``) the first slack was -6.901 ns.
+
+The models are checked against the block's own budgets only. The block has not yet been timed inside a chip top.

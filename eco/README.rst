@@ -48,22 +48,49 @@ Flow
 
 ``make eco`` runs ``flow/schist_ttm/eco.tcl`` on a copy of ``build/schist_ttm/6_final.odb`` in memory and
 writes ``build/eco/final.{odb,def,v,gds}``. The steps are: timing of the frozen layout at the raised
-capacitance, removal of the fill, the replacements, design repair, setup and hold repair with the
-frozen flow's margins in both modes at both corners, legalization, incremental global routing, and a
-detailed route of every net whose pins changed. Before legalization every placed cell is locked
-except the new and resized ones, so no other cell moves. The fill is then placed again.
+capacitance, removal of the fill, the replacements, design repair, setup and hold repair in both modes
+at both corners, legalization, incremental global routing, and a detailed route of every net whose pins
+changed. The fill is then placed again.
 
-``build/eco/reports/eco_changed_cells.txt`` lists every replaced, resized and moved instance, and
-``build/eco/reports/eco.rpt`` gives the timing before and after.
+Repair may add buffers but may not resize or move any cell of the frozen layout or any replacing gate,
+because these are marked dont_touch before it starts. A cell that grows no longer fits its place, and
+legalization would then move it or its neighbours. Before legalization every placed cell is locked
+except the new ones, so only new cells move.
+
+Design and setup repair keep the frozen flow's margins. Hold is repaired only where sign-off would read a
+miss. On the frozen layout at the raised capacitance the flow's worst hold was +0.120 ns and sign-off's
++0.114 ns, and at the scan inputs, where sign-off's worst endpoints lie, the flow read up to 45 ps more
+optimistically than sign-off (run eco-1). The ECO therefore repairs hold below 50 ps in the flow's
+figures, not below the frozen flow's 150 ps.
+
+Changed instances
+-----------------
+
+``make eco`` writes every changed instance with its kind of change to
+``build/eco/reports/eco_changed_cells.txt``, one line each (``replaced _038030_``). Run eco-2 gave:
+
+=========== ====== ============================================================
+Change      Cells  Content
+=========== ====== ============================================================
+replaced    3,332  ``sg13g2_a21oi_1`` and ``sg13g2_o21ai_1`` on the withdrawn gates' names and places
+added       3,384  1,418 ``sg13g2_nor2_1`` and 1,914 ``sg13g2_nand2_1`` beside them, 52 buffers
+resized     0
+moved       0
+removed     0
+=========== ====== ============================================================
+
+The 52 buffers split the loads of nets whose fanout the replacements raised over the kit's limit of 8
+(46) or whose slew or load rose (6). Hold repair found no endpoint below its margin. 12,394 nets were
+routed again.
 
 Sign-off
 --------
 
 ``signoff/schist_ttm_eco.toml`` signs off the ECO database with the frozen block's locked limits, modes,
 crossings and allowances. Its ``[frozen]`` table keeps the outline, the pins, their order and the
-placement of every macro and cell of the frozen layout. The three cells that repair resized and
-legalization moved are listed under ``except``, and their names must be updated there whenever the
-ECO's repair changes. The replaced gates keep their places and names, so they need no entry.
+placement of every macro and cell of the frozen layout. The ECO writes the frozen cells that it moved or
+removed into ``build/eco/frozen.toml``, which the configuration includes as the table's ``except`` list,
+so the list follows every rebuild. In eco-2 the list is empty.
 
 ``make eco-signoff`` runs the whole sign-off of the ECO database and ``make check-withdrawn-cells``, which
 fails when a withdrawn cell is instantiated in the ECO netlist or called in its GDS. Given the frozen

@@ -14,6 +14,10 @@ set eco_build_dir build/eco
 set rules_spread [dict create max [dict get $corner_capacitance_scale slow] nom 1.0 min [dict get $corner_capacitance_scale fast]]
 set update_extraction_rules $eco_build_dir/kit/rcx_patterns_update_nom.rules
 
+# Hold is repaired only where sign-off would read a miss. The flow reads hold up to 45 ps more
+# optimistically than sign-off at the scan inputs (run eco-1), so its margin is 50 ps.
+set eco_hold_margin 0.05
+
 # frozen database
 set frozen_dir build/schist_ttm
 set frozen_database $frozen_dir/6_final.odb

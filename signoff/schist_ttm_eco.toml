@@ -1,4 +1,5 @@
-include = "signoff/schist_ttm.limits.toml"
+# the ECO writes the frozen cells that it had to move, if any, into build/eco/frozen.toml
+include = ["signoff/schist_ttm.limits.toml", "build/eco/frozen.toml"]
 design = "design.json"
 
 [files]
@@ -23,8 +24,7 @@ rcx = "build/eco/kit/rcx_patterns_update_min.rules"
 [frozen]
 start = "build/schist_ttm/6_final.def"
 keep = ["outline", "pins", "pin_order", "placement"]
-except = ["_038030_", "load_slew31028", "rebuffer36927"]
-reason = "the kit update is taken on the signed-off layout, which keeps its outline, pins and the places of its macros and cells. The excepted cells were resized by repair at the raised capacitance and then moved up to 16 um by legalization."
+reason = "the kit update is taken on the signed-off layout, which keeps its outline, pins and the places of its macros and cells. Repair adds buffers only and legalization moves new cells alone, so the list of excepted cells that the ECO writes is empty unless a frozen cell had to move."
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

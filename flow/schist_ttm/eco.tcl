@@ -98,10 +98,12 @@ if {[llength $left]} {
 }
 report "[llength $replaced_names] withdrawn gates replaced"
 
-# repair at the update's capacitance
+# Repair at the update's capacitance adds buffers only. Every cell of the frozen layout and every
+# replacing gate is kept as it is, because a cell that grows no longer fits its place.
+set_dont_touch [get_cells *]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Only new and resized cells may move: every other placed cell is locked for legalization, and the
 # replacing gates keep the withdrawn cells' places.
@@ -130,7 +132,7 @@ legalize $fixed
 check_placement -verbose
 
 # changed cells and their nets
-set added 0
+set added {}
 set resized {}
 set moved {}
 set changed_nets [dict create]
@@ -150,7 +152,7 @@ foreach inst [$block getInsts] {
             continue
         }
     } else {
-        incr added
+        lappend added $name
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -159,13 +161,25 @@ foreach inst [$block getInsts] {
         }
     }
 }
-report "cells added $added, resized [llength $resized], moved [llength $moved]"
+set removed {}
+dict for {name place} $frozen_places {
+    if {[$block findInst $name] eq "NULL" && $name ni $replaced_names} {
+        lappend removed $name
+    }
+}
+report "cells added [llength $added], resized [llength $resized], moved [llength $moved], removed [llength $removed]"
 set file [open $build_dir/reports/eco_changed_cells.txt w]
-foreach {kind names} [list replaced $replaced_names resized $resized moved $moved] {
+foreach {kind names} [list replaced $replaced_names added $added resized $resized moved $moved removed $removed] {
     foreach name $names {
         puts $file "$kind $name"
     }
 }
+close $file
+
+# frozen cells that moved or went, for the sign-off's frozen check
+set file [open $build_dir/frozen.toml w]
+puts $file "\[frozen\]"
+puts $file "except = \[[join [lmap name [concat $moved $removed] {format {"%s"} $name}] {, }]\]"
 close $file
 
 # route the changed nets again
