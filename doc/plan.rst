@@ -322,7 +322,7 @@ Static IR drop              3% of the supply on each rail
 
 The sixteen SRAM clock pins hang on a branch of their own from the ``core_clk`` port, one trunk buffer and one buffer per column, and arrive about 1.1 ns ahead of the registers at the slow corner (route-3: 0.52 to 0.55 ns against 1.60 to 1.78 ns). The early clock adds that time to the ``A_DOUT`` paths into the data registers and to hold at the SRAM inputs, and takes it from setup at the SRAM inputs, which the macros' negative setup times and the registered address and control paths leave room for. The flow holds the slew on data pins to 0.75 ns, so that long nets are buffered or their drivers sized rather than left at the cells' own limits.
 
-The late kit update, taken by ECO after sign-off, withdraws the drive-1 XOR2 and XNOR2, the four-input mux and the longest delay cell, and raises the unit capacitance of Metal1 to Metal5 by 12%. The frozen design keeps a setup margin of at least 0.3 ns (3.5% of the period) at the slow corner and a utilization below 60%, so the replacement cells and the slower wires fit without moving the floorplan. Route-3 meets setup by 1.12 ns at sign-off, and the flow's own timing of the same layout with 1.2544 times the extracted capacitance (the slow corner's 1.12 times the update's 1.12) reads +0.70 ns. That figure is the flow's estimate, not a sign-off result.
+The late kit update, taken by ECO after sign-off, withdraws the drive-1 XOR2 and XNOR2, the four-input mux and the longest delay cell, and raises the unit capacitance of Metal1 to Metal5 by 12%. The frozen design keeps a setup margin of at least 0.3 ns (3.5% of the period) at the slow corner and a utilization below 60%, so the replacement cells and the slower wires fit without moving the floorplan. Route-3 meets setup by 1.12 ns at sign-off, and the flow's own timing of the same layout with 1.2544 times the extracted capacitance (the slow corner's 1.12 times the update's 1.12) reads +0.70 ns. That figure is the flow's estimate. The ECO database of run eco-2 signed off at +0.697 ns (run signoff-eco-1).
 
 RTL freeze
 ----------

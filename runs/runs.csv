@@ -8,3 +8,6 @@ eco-1,2026-12-25,77994f9 with the ECO in the working tree,ECO to GDS; whole sign
 signoff-1,2026-12-25,77994f9,whole sign-off with --record,1.122,0.000,0.121,0,0,1137084,SIGNOFF PASS of the frozen design (route-3): 29 checks passed; figures written to runs/signoff.csv; 76 minutes
 region-1a,2026-12-26,ad4d12c with the trial scripts in the working tree,global placement; clock tree repair stopped (RSZ-0060),0.483,0.000,,123,,,"queues, tree and output registers in a 60% region in the south-east corner; loop +0.688 ns against +0.968 ns without; clock tree skew 1.6 ns"
 region-1b,2026-12-26,ad4d12c with the trial scripts in the working tree,global placement; clock tree repair stopped (RSZ-0060),0.349,0.000,,14,,,"the same group in a 50% region with the tag strip; loop +0.751 ns, tag_ready +1.543 ns against +1.712 ns; not adopted (runs/region-1.rst)"
+eco-2,2026-12-26,9502efe,ECO to GDS; sign-off work run and own checks,0.697,0.000,0.110,,0,1143513,"buffers alone and hold below 50 ps; 3384 cells added (3332 first gates, 52 buffers), none resized or moved; 13783 nets rerouted"
+signoff-2,2026-12-26,b226386,whole sign-off with --record,1.122,0.000,0.121,0,0,1137084,SIGNOFF PASS of the frozen design under the corrected limits (cells 48000 and the outline goal); 29 checks passed; make checks passed; 72 minutes
+signoff-eco-1,2026-12-26,9502efe,whole ECO sign-off with --record,0.697,0.000,0.110,0,0,1143513,SIGNOFF PASS of the eco-2 database at the update's capacitance; 30 checks passed with the frozen table; make eco-checks passed; 72 minutes

@@ -1,7 +1,7 @@
 name,figure,value
-schist_ttm,bench_cycles,26349
+schist_ttm,bench_cycles,26354
 schist_ttm,bench_merge_mtags_per_s,117.51
-schist_ttm,bench_sustained_mhits_per_s,109.77
+schist_ttm,bench_sustained_mhits_per_s,109.78
 schist_ttm,cell_area_um2,1.13708e+06
 schist_ttm,core_area_um2,3.02401e+06
 schist_ttm,die_area_um2,3.18791e+06
@@ -10,8 +10,24 @@ schist_ttm,exceptions,16
 schist_ttm,hold_slack_ns,0.120995
 schist_ttm,max_delays_ns,33.51
 schist_ttm,period_ns,8.51
-schist_ttm,power_mw,33.7404
+schist_ttm,power_mw,33.6178
 schist_ttm,setup_slack_ns,1.12244
 schist_ttm,synth_cells,47988
 schist_ttm,timed_endpoints,47585
 schist_ttm,wire_length_um,3.52575e+06
+schist_ttm_eco,bench_cycles,26354
+schist_ttm_eco,bench_merge_mtags_per_s,117.51
+schist_ttm_eco,bench_sustained_mhits_per_s,109.78
+schist_ttm_eco,cell_area_um2,1.14351e+06
+schist_ttm_eco,core_area_um2,3.02401e+06
+schist_ttm_eco,die_area_um2,3.18791e+06
+schist_ttm_eco,excepted_endpoints,1296
+schist_ttm_eco,exceptions,16
+schist_ttm_eco,hold_slack_ns,0.110486
+schist_ttm_eco,max_delays_ns,33.51
+schist_ttm_eco,period_ns,8.51
+schist_ttm_eco,power_mw,34.1198
+schist_ttm_eco,setup_slack_ns,0.697243
+schist_ttm_eco,synth_cells,47988
+schist_ttm_eco,timed_endpoints,47585
+schist_ttm_eco,wire_length_um,3.57493e+06

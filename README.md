@@ -4,28 +4,41 @@ Schist-TTM is the photon time-tag calibration and merge block of a discrete-vari
 
 ![Routed layout](runs/layout.png)
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the hand-off views that `make views` writes, are in [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit c430d84.
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the hand-off views that `make views` and `make eco-views` write, are in [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit c430d84. The kit update is taken by an ECO on the frozen layout ([eco/README.rst](eco/README.rst)), and the chip takes the ECO database.
 
 ## Status
 
-The frozen design is signed off: the whole sign-off run signoff-1 (commit 77994f9, RTL frozen at c430d84) ended in SIGNOFF PASS with the project's own checks passing. The block as a whole is **not signed off**, because the ECO for the late kit update is not signed off yet; the open items are in [signoff/pending](signoff/pending).
+Release 1.0 is the commit tagged `1.0`. Both databases are signed off at the same locked limits: the frozen block by the whole sign-off run signoff-2 (commit b226386) and the ECO database for the late kit update by signoff-eco-1 (commit 9502efe), each ending in SIGNOFF PASS with the project's own checks passing. Nothing is open in `signoff/pending` or `tb/pending`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Frozen block | ECO database (kit update, 12% more capacitance) |
 |---|---|---|---|
-| Core clock setup, slow corner, 5% OCV, both modes | 8.51 ns met | +1.122 ns (func), +5.508 ns (shift) | signoff-1, 77994f9 |
-| Hold at slow and fast corners, both modes | met | +0.121 ns (fast corner) | signoff-1, 77994f9 |
-| Uncertainty, port budgets, drivers and loads | as specified | sdc, constrained, exceptions pass | signoff-1, 77994f9 |
-| Skew at port registers | within limit | 0.078 ns; register skew 0.197 ns | signoff-1, 77994f9 |
-| Starting utilization | 53% | 52.80% at the floorplan; 56.91% routed | route-3, e92e9c5 |
-| Outline | 2:1 | 2525.04 x 1262.52 um | route-3, e92e9c5 |
-| Static IR drop | 3% per rail | 0.23% (VDD), 0.22% (VSS) | signoff-1, 77994f9 |
-| Hold buffers | under 8% of cell area | 0.77% | route-3, `make checks`, d91a35c |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS clean | signoff-1, 77994f9 |
-| Sustained hit rate | 100 M hits/s | 109.77 M tags/s delivered, none lost | signoff-1, 77994f9 |
-| Merge rate | 117.5 M tags/s | 117.51 M tags/s | signoff-1, 77994f9 |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 99.3% branches; 27 of 30, 18 of 20 | signoff-1, 77994f9 |
-| Cells | 48,000 planned at REORDER_DEPTH 10 (first estimate about 32,000; reasons in runs/synth-1.rst) | 47,988 | signoff-1, 77994f9 |
-| ECO for the late kit update | every target at 12% more capacitance, no withdrawn cell | no withdrawn cell; setup +0.680 ns, hold +0.117 ns at the raised capacitance; whole ECO sign-off not finished (runs/eco-1.rst) | eco-1, a04e051 |
+| Core clock setup, slow corner, 5% OCV | 8.51 ns met | +1.122 ns func, +5.508 ns shift (signoff-2, b226386) | +0.697 ns func, +5.403 ns shift (signoff-eco-1, 9502efe) |
+| Hold at every corner, both modes | met | +0.121 ns, fast corner (signoff-2, b226386) | +0.110 ns, fast corner (signoff-eco-1, 9502efe) |
+| Uncertainty, port budgets, drivers and loads | as specified | sdc, constrained, exceptions pass (signoff-2, b226386) | pass (signoff-eco-1, 9502efe) |
+| Skew at port registers, slow corner | 0.5 ns | 0.078 ns (signoff-2, b226386) | 0.094 ns (signoff-eco-1, 9502efe) |
+| Register clock skew, slow corner | | 0.218 ns (`make checks`, b226386) | 0.213 ns (`make eco-checks`, 9502efe) |
+| Starting utilization | 53% | 52.80% at the floorplan (route-3) | same layout |
+| Utilization, routed | | 56.91% (`make checks`, b226386) | 57.13% (`make eco-checks`, 9502efe) |
+| Outline | 2:1, die at most 3,187,914 um2 | 2525.04 x 1262.52 um (signoff-2, b226386) | unchanged, frozen check (signoff-eco-1, 9502efe) |
+| Static IR drop | 3% per rail | 0.23% VDD, 0.22% VSS (signoff-2, b226386) | 0.23% VDD, 0.22% VSS (signoff-eco-1, 9502efe) |
+| Hold buffers | under 8% of cell area | 0.77% (`make checks`, b226386) | 0.76% (`make eco-checks`, 9502efe) |
+| DRC and LVS | clean | 0 markers, LVS clean (signoff-2, b226386) | 0 markers, LVS clean (signoff-eco-1, 9502efe) |
+| Withdrawn cells | none in the ECO | 3,332 XOR2 and XNOR2 | none (signoff-eco-1 and `make eco-checks`, 9502efe) |
+| Sustained hit rate | 100 M hits/s | 109.78 M tags/s, none lost (signoff-2, b226386) | 109.78 M tags/s (signoff-eco-1, 9502efe) |
+| Merge rate | 117.5 M tags/s | 117.51 M tags/s (signoff-2, b226386) | 117.51 M tags/s (signoff-eco-1, 9502efe) |
+| Coverage | 90% lines and branches | 100%, 99.3% (signoff-2, b226386) | 100%, 99.3% (signoff-eco-1, 9502efe) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (signoff-2, b226386) | 27 of 30, 18 of 20 (signoff-eco-1, 9502efe) |
+| Cells | 48,000 planned, at most 72,000 | 47,988 synthesized, 45,357 without buffers and ties (signoff-2, b226386) | same netlist, 3,384 cells added by the ECO (eco-2) |
+| Power, workload, typical corner | | 33.62 mW (signoff-2, b226386) | 34.12 mW (signoff-eco-1, 9502efe) |
+
+The planned size was corrected from the first estimate of about 32,000 cells to 48,000 after the first synthesis, at REORDER_DEPTH 10, the least depth of the operating range (runs/synth-1.rst). The floorplan's tag strip stays a routing channel: a region for the merge logic under the tag pins was tried at placement and not adopted (runs/region-1.rst).
+
+Open points, none of which a sign-off check measures:
+
+* The IR drop assumes that the chip feeds every TopMetal1 strap at both ends, where the strap meets the core ring.
+* The kit's density rules were not run, and the block has no metal fill. Fill is left to the chip.
+* Five mutants survive the testbench in the sign-off draw: a stale-tag compare in the tree stuck at 0 (numbers 5 and 90, which the interface rules give no way to reach), the first synchronizer flop of the register request without reset (10), a tagger's `tag_valid` without reset (24) and the tree's `stale_present` without reset (106).
+* The timing models have been read back against the block's own budgets, not timed inside a chip top, and `scan_en` and `test_mode` have no arcs (doc/integration.rst).
 
 Every run is in [runs/runs.csv](runs/runs.csv), and the runs that decided something have a record beside it.
 
@@ -38,7 +51,9 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 | `make ci` | the test command of CI: sign-off of the testbench, coverage and mutants, the flow through global placement, equivalence of the placed netlist, early sign-off and the floorplan check |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make ci-flow` | synthesis, floorplan, scan, power grid and global placement into `build/schist_ttm/` |
-| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, the whole sign-off run, the project's own checks ([checks/README.rst](checks/README.rst)), then the ECO and its sign-off |
+| `make views` | the hand-off views of the frozen block into `build/schist_ttm/views/` |
 | `make eco` | the ECO for the late kit update on the frozen database, into `build/eco/` ([eco/README.rst](eco/README.rst)) |
+| `make eco-views`, `make eco-checks` | the hand-off views of the ECO database, and the project's own checks on it |
+| `make signoff` | every stage from a clean checkout to GDS and the views, then side by side the whole sign-off of the frozen block with the project's own checks ([checks/README.rst](checks/README.rst)), and the ECO with its views, its whole sign-off and its own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 
-`build/` may be a link to a cache folder. Each stage runs again when the content of its inputs changes.
+`build/` may be a link to a cache folder. Each stage runs again when the content of its inputs changes. The synthesis stage holds the thread count among its settings, so the flow is built at `THREADS=8` (the default) and repeats exactly at that count.
