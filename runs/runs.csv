@@ -11,3 +11,4 @@ region-1b,2026-12-26,ad4d12c with the trial scripts in the working tree,global p
 eco-2,2026-12-26,9502efe,ECO to GDS; sign-off work run and own checks,0.697,0.000,0.110,,0,1143513,"buffers alone and hold below 50 ps; 3384 cells added (3332 first gates, 52 buffers), none resized or moved; 13783 nets rerouted"
 signoff-2,2026-12-26,b226386,whole sign-off with --record,1.122,0.000,0.121,0,0,1137084,SIGNOFF PASS of the frozen design under the corrected limits (cells 48000 and the outline goal); 29 checks passed; make checks passed; 72 minutes
 signoff-eco-1,2026-12-26,9502efe,whole ECO sign-off with --record,0.697,0.000,0.110,0,0,1143513,SIGNOFF PASS of the eco-2 database at the update's capacitance; 30 checks passed with the frozen table; make eco-checks passed; 72 minutes
+release-1,2026-12-26,ce7c615 (tag 1.0),make signoff SIGNOFF_FLAGS=--release from a fresh clone,1.122,0.000,0.121,0,0,1137084,"SIGNOFF PASS of both databases under the release bars (ECO: +0.697 ns, +0.110 ns, 1143513 um2); own checks passed; layouts identical to route-3 and eco-2; 39 minutes"

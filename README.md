@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.0 is the commit tagged `1.0`. Both databases are signed off at the same locked limits: the frozen block by the whole sign-off run signoff-2 (commit b226386) and the ECO database for the late kit update by signoff-eco-1 (commit 9502efe), each ending in SIGNOFF PASS with the project's own checks passing. Nothing is open in `signoff/pending` or `tb/pending`.
+Release 1.0 is commit ce7c615, tagged `1.0`. Run release-1 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`) rebuilt both layouts bit for bit from it in 39 minutes and passed the release bars on both (runs/release-1.rst). Both databases are signed off at the same locked limits: the frozen block by the whole sign-off run signoff-2 (commit b226386) and the ECO database for the late kit update by signoff-eco-1 (commit 9502efe), each ending in SIGNOFF PASS with the project's own checks passing. Nothing is open in `signoff/pending` or `tb/pending`.
 
 | Target | Limit | Frozen block | ECO database (kit update, 12% more capacitance) |
 |---|---|---|---|
