@@ -12,3 +12,4 @@ eco-2,2026-12-26,9502efe,ECO to GDS; sign-off work run and own checks,0.697,0.00
 signoff-2,2026-12-26,b226386,whole sign-off with --record,1.122,0.000,0.121,0,0,1137084,SIGNOFF PASS of the frozen design under the corrected limits (cells 48000 and the outline goal); 29 checks passed; make checks passed; 72 minutes
 signoff-eco-1,2026-12-26,9502efe,whole ECO sign-off with --record,0.697,0.000,0.110,0,0,1143513,SIGNOFF PASS of the eco-2 database at the update's capacitance; 30 checks passed with the frozen table; make eco-checks passed; 72 minutes
 release-1,2026-12-26,ce7c615 (tag 1.0),make signoff SIGNOFF_FLAGS=--release from a fresh clone,1.122,0.000,0.121,0,0,1137084,"SIGNOFF PASS of both databases under the release bars (ECO: +0.697 ns, +0.110 ns, 1143513 um2); own checks passed; layouts identical to route-3 and eco-2; 39 minutes"
+signoff-tb-1,2026-12-26,7618d0b with the testbench in the working tree,"bench, coverage, mutants and gate simulation",,,,,,,"+test=resets catches mutant 10; 28 of 30 and 18 of 20 mutants caught; workload unchanged at 26354 cycles"

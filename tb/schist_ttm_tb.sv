@@ -2026,6 +2026,35 @@ module schist_ttm_tb;
     model.bound = seen[5:0];
   endtask
 
+  // the core leaves reset at the second core_clk edge after the release, and the first synchronizer
+  // stage takes the request at the edge after that, so the withdrawal falls between those two edges
+  task automatic withdraw_after_core_release(real delay);
+    logic [31:0] written;
+    logic [31:0] seen;
+    written = 32'(44 + int'(delay));
+    fork
+      begin
+        @(cycle_done);
+        #(1.3);
+        core_reset_now(40);
+        repeat (2)
+          @(posedge core_clk);
+        #(delay);
+        assert_reg_reset(REG_RESET_CYCLES);
+      end
+      begin
+        wait_cycles(6);
+        cut_access(1, ADDR_BOUND, written);
+      end
+    join
+    if (access_done)
+      fail("write withdrawn by reg_rst_n was acknowledged");
+    read_reg(ADDR_BOUND, seen);
+    if (seen != 16)
+      fail($sformatf("BOUND reads %0d after a write withdrawn by reg_rst_n before the core sampled it, expected 16", seen));
+    model.bound = seen[5:0];
+  endtask
+
   // resets alone, together, in mid-traffic and in each cycle of a transfer
   task automatic test_resets();
     logic [31:0] held;
@@ -2189,6 +2218,10 @@ module schist_ttm_tb;
     model.bound = 16;
     model.write_register(ADDR_BOUND, 32'd33, edge_count, edge_count);
     check_reg(ADDR_BOUND);
+
+    // a write that waits in core_rst_n and is withdrawn as the core leaves reset
+    for (int k = 0; k < 4; k++)
+      withdraw_after_core_release(0.6 + 2.0 * k);
 
     // traffic again after all resets
     bring_up_again();

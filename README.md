@@ -27,7 +27,7 @@ Release 1.0 is commit ce7c615, tagged `1.0`. Run release-1 (`make signoff SIGNOF
 | Sustained hit rate | 100 M hits/s | 109.78 M tags/s, none lost (signoff-2, b226386) | 109.78 M tags/s (signoff-eco-1, 9502efe) |
 | Merge rate | 117.5 M tags/s | 117.51 M tags/s (signoff-2, b226386) | 117.51 M tags/s (signoff-eco-1, 9502efe) |
 | Coverage | 90% lines and branches | 100%, 99.3% (signoff-2, b226386) | 100%, 99.3% (signoff-eco-1, 9502efe) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (signoff-2, b226386) | 27 of 30, 18 of 20 (signoff-eco-1, 9502efe) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (signoff-2, b226386); 28 of 30 with the testbench after 1.0 (signoff-tb-1) | 27 of 30, 18 of 20 (signoff-eco-1, 9502efe) |
 | Cells | 48,000 planned, at most 72,000 | 47,988 synthesized, 45,357 without buffers and ties (signoff-2, b226386) | same netlist, 3,384 cells added by the ECO (eco-2) |
 | Power, workload, typical corner | | 33.62 mW (signoff-2, b226386) | 34.12 mW (signoff-eco-1, 9502efe) |
 
@@ -37,7 +37,7 @@ Open points, none of which a sign-off check measures:
 
 * The IR drop assumes that the chip feeds every TopMetal1 strap at both ends, where the strap meets the core ring.
 * The kit's density rules were not run, and the block has no metal fill. Fill is left to the chip.
-* Five mutants survive the testbench in the sign-off draw: a stale-tag compare in the tree stuck at 0 (numbers 5 and 90, which the interface rules give no way to reach), the first synchronizer flop of the register request without reset (10), a tagger's `tag_valid` without reset (24) and the tree's `stale_present` without reset (106).
+* Four mutants survive the testbench in the sign-off draw, and none can be reached within the interface rules: a stale-tag compare in the tree stuck at 0 (numbers 5 and 90), and a tagger's `tag_valid` and the tree's `stale_present` without reset (24 and 106), which load 0 at the first edge of a reset. A fifth, the register request's first synchronizer flop without reset (10), is caught by `+test=resets` since the commit after 1.0 (runs/mutants-1.rst).
 * The timing models have been read back against the block's own budgets, not timed inside a chip top, and `scan_en` and `test_mode` have no arcs (doc/integration.rst).
 
 Every run is in [runs/runs.csv](runs/runs.csv), and the runs that decided something have a record beside it.
