@@ -31,7 +31,8 @@ Figure                            signoff-2 (frozen) signoff-eco-1 (ECO)
 Setup, func, slow corner          +1.122 ns          +0.697 ns
 Setup, shift, slow corner         +5.508 ns          +5.403 ns
 Hold, worst (fast corner)         +0.121 ns          +0.110 ns
-Port register skew, slow corner   0.078 ns           0.094 ns
+Port register skew, func, slow    0.078 ns           0.094 ns
+Port register skew, shift, slow   0.078 ns           0.098 ns
 Clock-pin slew, typical corner    59.7 ps            62.0 ps
 Static IR drop, worst rail        0.23%              0.23%
 Power, workload                   33.62 mW           34.12 mW
@@ -40,6 +41,15 @@ Wire length                       3,525,750 um       3,574,930 um
 Withdrawn cells                   3,332              0
 DRC markers, LVS                  0, clean           0, clean
 ================================= ================== =====================
+
+Sign-off's figure ``port_skew_ns`` is the largest skew at port registers over both modes. On the ECO
+database it comes from the shift mode, in which all 2,490 registers that touch a port count and the
+limit is 1.2 ns (0.098 ns at ``g_tagger[7].u_tagger.dropped``). The functional mode's item, whose limit
+is 0.5 ns, reads 0.094 ns over its 170 port registers. The recorded report holds both (0.093716 ns
+and 0.098058 ns). An earlier version of this table gave only the functional item, so a fresh-clone
+release run that reported the overall figure, 0.098 ns, seemed to differ by 4 ps on the same layout.
+A run reproduces 0.098 ns as ``port_skew_ns`` and 0.094 ns as the functional item. On the frozen
+block the two modes read 0.078 ns (0.077803 ns) and 0.078 ns (0.078488 ns).
 
 The flow's estimate of +0.70 ns for the frozen layout at the raised capacitance (specification, section
 Budgets) lies within 3 ps of sign-off's +0.697 ns on the ECO database. Density rules were not run, and the block has no metal fill.

@@ -15,7 +15,7 @@ Release 1.0 is commit ce7c615, tagged `1.0`. Run release-1 (`make signoff SIGNOF
 | Core clock setup, slow corner, 5% OCV | 8.51 ns met | +1.122 ns func, +5.508 ns shift (signoff-2, b226386) | +0.697 ns func, +5.403 ns shift (signoff-eco-1, 9502efe) |
 | Hold at every corner, both modes | met | +0.121 ns, fast corner (signoff-2, b226386) | +0.110 ns, fast corner (signoff-eco-1, 9502efe) |
 | Uncertainty, port budgets, drivers and loads | as specified | sdc, constrained, exceptions pass (signoff-2, b226386) | pass (signoff-eco-1, 9502efe) |
-| Skew at port registers, slow corner | 0.5 ns | 0.078 ns (signoff-2, b226386) | 0.094 ns (signoff-eco-1, 9502efe) |
+| Skew at port registers, slow corner | 0.5 ns func, 1.2 ns shift | 0.078 ns func, 0.078 ns shift (signoff-2, b226386) | 0.094 ns func, 0.098 ns shift (signoff-eco-1, 9502efe) |
 | Register clock skew, slow corner | | 0.218 ns (`make checks`, b226386) | 0.213 ns (`make eco-checks`, 9502efe) |
 | Starting utilization | 53% | 52.80% at the floorplan (route-3) | same layout |
 | Utilization, routed | | 56.91% (`make checks`, b226386) | 57.13% (`make eco-checks`, 9502efe) |
