@@ -16,9 +16,11 @@ export DESIGN BUILD_DIR FLOW_DIR THREADS DIE_AREA SDC_FILE SHIFT_SDC_FILE RTL_FI
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 SETUP := $(FLOW_DIR)/$(DESIGN)/setup.tcl
-LIBRARY := $(FLOW_DIR)/lib/common.tcl $(SETUP)
+# other designs' settings and scripts that a design's setup or clock script sources
+SETUP_INCLUDES ?=
+LIBRARY := $(FLOW_DIR)/lib/common.tcl $(SETUP) $(SETUP_INCLUDES)
 
-.PHONY: all synth floorplan scan power_grid place ci-flow check equivalence ci picture views signoff frozen-signoff region-trial merge-region merge-figures clean FORCE
+.PHONY: all synth floorplan scan power_grid place ci-flow check equivalence ci picture views signoff frozen-signoff region-trial merge-region merge-figures placement-figures power_sources clean FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -62,9 +64,15 @@ $(STAMPS)/2_3_power_grid.hash: $(BUILD_DIR)/2_2_scan.odb $(FLOW_DIR)/lib/power_g
 $(BUILD_DIR)/2_3_power_grid.odb: $(STAMPS)/2_3_power_grid.hash
 	$(call run_layout,power_grid,2_3_power_grid)
 
+# supply sources for sign-off's IR drop analysis, read off the grid
+$(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/2_3_power_grid.def flow/lib/power_sources.py
+	python3 flow/lib/power_sources.py $< $(call setup_value,supply_pin_layer) \
+	    $$(echo 'source $(SETUP); puts [expr {$$ring_width / 2.0}]' | tclsh) $@
+
 floorplan: $(BUILD_DIR)/2_1_floorplan.odb
 scan: $(BUILD_DIR)/2_2_scan.odb
 power_grid: $(BUILD_DIR)/2_3_power_grid.odb
+power_sources: $(BUILD_DIR)/power_sources.toml
 
 # global placement, then scan chains stitched by location
 $(STAMPS)/3_1_global_place.hash: $(BUILD_DIR)/2_3_power_grid.odb $(FLOW_DIR)/lib/global_place.tcl $(LIBRARY) $(SDC_FILE) FORCE
@@ -142,7 +150,7 @@ setup_value = $(shell echo 'source $(SETUP); puts [join $$$(1)]' | tclsh)
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/lib/gds_merge.py $(SETUP)
 	klayout -zz -r $(FLOW_DIR)/lib/gds_merge.py -rd technology=$(call setup_value,klayout_technology) \
-	    -rd def_file=$< -rd gds_file=$@.new -rd top=$(DESIGN) \
+	    -rd def_file=$< -rd gds_file=$@.new -rd top=$(call setup_value,top) \
 	    -rd lef_files="$(call setup_value,tech_lef) $(call setup_value,cell_lef) $(call setup_value,macro_lefs)" \
 	    -rd cell_gds="$(call setup_value,cell_gds)" 2>&1 | tee $(LOGS)/6_gds.log
 	mv $@.new $@
@@ -210,6 +218,11 @@ merge-region:
 	@mkdir -p $(LOGS)
 	MERGE_REGION_DENSITY=$(MERGE_REGION_DENSITY) $(call run_layout_script,$(FLOW_DIR)/$(DESIGN)/merge_region.tcl,merge_region)
 
+# the derivative's figures at a placed stage (specification, Compact derivative, Judging at placement)
+placement-figures:
+	@mkdir -p $(LOGS)
+	FIGURES_STAGE=$(FIGURES_STAGE) $(call run_layout_script,$(FLOW_DIR)/$(DESIGN)/placement_figures.tcl,placement_figures_$(FIGURES_STAGE))
+
 merge-figures:
 	@mkdir -p $(LOGS)
 	FIGURES_STAGE=$(FIGURES_STAGE) $(call run_layout_script,$(FLOW_DIR)/$(DESIGN)/merge_figures.tcl,merge_figures_$(FIGURES_STAGE))
@@ -218,3 +231,43 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# The compact derivative (specification, section Compact derivative): release 1.0's design and
+# constraints in the chip's 2200 x 1100 um slot, on the kit's late release from the start, built into
+# build/schist_ttm_compact by the same stages. 'make compact-TARGET' makes TARGET for it.
+COMPACT := schist_ttm_compact
+COMPACT_VARIABLES := DESIGN=$(COMPACT) BUILD_DIR=build/$(COMPACT) \
+    SDC_FILE=constraints/schist_ttm_func.sdc SHIFT_SDC_FILE=constraints/schist_ttm_shift.sdc \
+    CHECK_SDC=constraints/schist_ttm_func.sdc SETUP_INCLUDES="flow/schist_ttm/setup.tcl flow/schist_ttm/clock.tcl eco/setup.tcl"
+
+compact-%: $(ECO_RULES)
+	$(MAKE) --no-print-directory $* $(COMPACT_VARIABLES)
+
+# The derivative's own checks: the floorplan at placement, then the final layout's as for the other
+# two databases, clock trees extracted with the update's nominal rules, and the withdrawn cells.
+COMPACT_DIR := build/$(COMPACT)
+COMPACT_CHECKS := $(COMPACT_VARIABLES) CHECKS_DIR=build/checks-compact CHECK_RULES=$(word 2,$(ECO_RULES))
+
+compact-checks: $(ECO_RULES)
+	@status=0; \
+	$(MAKE) --no-print-directory check $(COMPACT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory checks $(COMPACT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-withdrawn-cells $(COMPACT_CHECKS) \
+	    WITHDRAWN_NETLIST=$(COMPACT_DIR)/6_final.v WITHDRAWN_GDS=$(COMPACT_DIR)/6_final.gds || status=1; \
+	exit $$status
+
+# the derivative's layout, views and whole sign-off, then its own checks, each run to its end
+compact-signoff: $(ECO_RULES)
+	$(MAKE) --no-print-directory $(COMPACT_VARIABLES) $(COMPACT_DIR)/1_synth.v $(COMPACT_DIR)/6_final.def \
+	    $(COMPACT_DIR)/6_final.gds $(COMPACT_DIR)/6_final.png $(COMPACT_DIR)/power_sources.toml views
+	status=0; \
+	signoff run signoff/$(COMPACT).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	exit $$status
+
+# the derivative through placement, its floorplan check and the early sign-off
+compact-ci: $(ECO_RULES)
+	$(MAKE) --no-print-directory $(COMPACT_VARIABLES) ci-flow power_sources
+	signoff run signoff/$(COMPACT).toml --early $(COMPACT_DIR)/3_place.def
+
+.PHONY: compact-checks compact-signoff compact-ci

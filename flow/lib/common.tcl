@@ -52,6 +52,10 @@ proc set_wire_values {} {
         set corner slow
         regexp {(slow|fast)$} $scene -> corner
         set scale [dict get $::corner_capacitance_scale $corner]
+        # a design laid out on the kit's late release adds the update's capacitance to the estimates
+        if {[info exists ::wire_capacitance_update]} {
+            set scale [expr {$scale * $::wire_capacitance_update}]
+        }
         set scope [expr {[llength $scenes] > 1 ? [list -corner $scene] : {}}]
         set layers 0
         foreach line $lines {

@@ -2,10 +2,16 @@ source $::env(FLOW_DIR)/lib/common.tcl
 start_report 3_1_global_place
 open_stage 2_3_power_grid
 
-set_routing_layers -signal [join $signal_layers -]
-set_wire_rc -signal -layers $signal_rc_layers
-set_wire_rc -clock -layers $clock_rc_layers
-set_dont_use $dont_use_cells
+# The placer's timing takes the technology's layer values, or the flow's corner-scaled ones where
+# the design asks for them.
+if {[info exists placement_wire_values]} {
+    set_wire_values
+} else {
+    set_routing_layers -signal [join $signal_layers -]
+    set_wire_rc -signal -layers $signal_rc_layers
+    set_wire_rc -clock -layers $clock_rc_layers
+    set_dont_use $dont_use_cells
+}
 
 # the placer weights nets by timing but leaves the netlist as synthesized
 set placer_options [list -density $place_density -random_seed $place_seed -keep_resize_below_overflow 0]

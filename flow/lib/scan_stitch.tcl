@@ -311,9 +311,13 @@ check_supplies
 report_utilization
 check_macros
 if {$::env(SDC_FILE) ne ""} {
-    set_wire_rc -signal -layers $signal_rc_layers
-    set_wire_rc -clock -layers $clock_rc_layers
-    set_dont_use $dont_use_cells
+    if {[info exists placement_wire_values]} {
+        set_wire_values
+    } else {
+        set_wire_rc -signal -layers $signal_rc_layers
+        set_wire_rc -clock -layers $clock_rc_layers
+        set_dont_use $dont_use_cells
+    }
     read_constraints $::env(SDC_FILE)
     check_endpoints
     report_placed_timing

@@ -82,9 +82,9 @@ proc read_block_lef {} {
         error "no file $lef"
     }
     read_lef $lef
-    set master [[ord::get_db] findMaster $::design]
+    set master [[ord::get_db] findMaster $::top]
     if {$master eq "NULL"} {
-        error "$::design.lef holds no macro $::design"
+        error "$::design.lef holds no macro $::top"
     }
     return $master
 }
@@ -302,7 +302,7 @@ if {$view eq "block"} {
 
     # Rules given by corner already hold that corner's capacitance, so each corner is extracted with
     # its own file and nothing is scaled. Otherwise the nominal extraction is scaled as sign-off does.
-    set corner_rules [setting VIEWS_RULES {}]
+    set corner_rules [setting VIEWS_RULES [expr {[info exists ::views_rules] ? $::views_rules : {}}]]
     if {[llength $corner_rules]} {
         foreach corner $corners {
             set rules [dict get $corner_rules $corner]
@@ -461,7 +461,7 @@ if {$view eq "block"} {
             dict set ports $base width [expr {$bit + 1}]
         }
     }
-    report [format "LEF macro %s, %.2f x %.2f um, pins: %s" $design $width $height $pin_edges]
+    report [format "LEF macro %s, %.2f x %.2f um, pins: %s" $top $width $height $pin_edges]
 
     # every routing layer that the block uses is blocked over the whole outline
     set blocked {}
@@ -490,7 +490,7 @@ if {$view eq "block"} {
         puts $wrapper "  [dict get $entry direction] $range$base;"
     }
     set connections [lmap base [dict keys $ports] {format ".%s(%s)" $base $base}]
-    puts $wrapper "  $design u_block ([join $connections {, }]);"
+    puts $wrapper "  $top u_block ([join $connections {, }]);"
     puts $wrapper "endmodule"
     close $wrapper
     close $report
@@ -507,9 +507,9 @@ if {$view eq "block"} {
         error "no model $library"
     }
     read_liberty $library
-    set cell [get_lib_cells -quiet $design\_$model/$design]
+    set cell [get_lib_cells -quiet $design\_$model/$top]
     if {![llength $cell]} {
-        error "no cell $design in $library"
+        error "no cell $top in $library"
     }
     set model_pins [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]
     set missing {}
