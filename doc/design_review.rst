@@ -58,3 +58,50 @@ DR-13   An epoch ending at count 999: with ``E`` the last count, a high     ``E`
 ======= ========================================================== ======== ============================================================ ================================
 
 DR-1 to DR-8 come from the first review and DR-9 to DR-13 from the second.
+
+Compact derivative floorplan
+----------------------------
+
+The floorplan of the compact derivative (specification, section Compact derivative) was reviewed
+before its first placement by a reviewer who had no part in it and worked from the requirements and
+the specification alone, with the kit's LEF and Liberty. Each finding came with its own figures, and
+the specification was corrected before the placement of run compact-1.
+
+======= ========================================================== ======== ============================================================ ================================
+Finding Failing case                                               Severity Fix                                                          Covered by
+======= ========================================================== ======== ============================================================ ================================
+CD-1    The derivative starts at 70.42% while the requirements     high     No change to the limits. The 53% set 1.0's outline at RTL    ``make compact-check``
+        set 53% at RTL freeze, and the plan keeps 1.0's limits.             freeze. The derivative's outline is the slot, the die-area   (floorplan check at 70.5% +-1)
+                                                                            goal of its limits, and the specification now says that its
+                                                                            starting utilization follows from the slot.
+CD-2    The slot had no stated source in the plan.                 medium   The section cites the die-area goal of the derivative's      ``signoff/schist_ttm_compact.toml``
+                                                                            limits, 2,420,000 um2.                                       (goals)
+CD-3    A placer target of 80% leaves the south region at 78% at   high     The target density is 72%, derived from the area at the      compact-1, placement figures
+        placement and 86% routed, so nothing moves to the band,             first placement, so the south region ends near 80% routed.
+        strip or west area as planned.
+CD-4    The south region goes from 58% to 80% routed density with  medium   Go and no-go figures at the trial global route and an        compact-1, placement figures
+        no go figure and no fallback.                                       ordered list of fallbacks are stated.
+CD-5    The strip's 353 nets of region-1 contradict the 61 nets    medium   Recounted: 345 nets have a wire in the strip above the south runs/plan-figures-route-3.txt
+        that cross the lookup row in the strip.                             region, and 61 and 67 cross a cut at the rows' middles. The
+                                                                            strip is sized by its pins, the channels by the cuts.
+CD-6    The routed growth comes from route-3 at the kit's first    medium   Route-3 barred every delay cell, as the derivative does.     compact-1 and the derivative's
+        capacitance and may miss the update's repair.                       The ECO's further 0.57% is carried as a margin (76.2%), and  ``make compact-checks``
+                                                                            the hold-cell share is measured by the derivative's checks.
+CD-7    The clock reach was taken to the south-west corner (2,080  low      2,214 um to the south-east corner against 2,542 um in 1.0;   the derivative's clock tree
+        um), not the farthest, the south-east (2,212 um).                   the SRAM branch's lead is measured again after the tree.     check
+CD-8    The strap counts may be swapped (29 VDD and 28 VSS with    low      The offsets are stated; the generator counts 29 VSS and 28   ``make compact-power_sources``
+        the platform's default offset).                                     VDD straps on the derivative's grid, VSS first at 33.76 um.
+CD-9    The IR estimate gives no absolute power.                   low      1.0's 33.6 mW (signoff-2) and about 1 mA a strap are stated. the derivative's sign-off (ir)
+CD-10   The stated gap widths (64, 50, 40, 229.7 um) differ from   low      A table of all eight macro origins, with the gaps worked     ``make compact-floorplan``
+        the column coordinates (63.89, 49.97, 39.89, 229.97 um).            from it.                                                     (floorplan report)
+CD-11   The track grid behind the pin pitches and the track        low      The flow's grid (0.48 um in x, 0.42 um in y) is stated with  ``make compact-check``
+        counts is not stated.                                               the pins' track multiples.                                   (pin layers and sides)
+CD-12   The west pin count is not derived.                         low      100 pins spanning 374.2 um of the south region's 534.3 um.   ``make compact-check``
+======= ========================================================== ======== ============================================================ ================================
+
+The reviewer also worked cases that showed no fault: the core and macro areas, the vertical stack of
+rows, the rows of each area, the north pins over their columns and the strip, the escape of the TDC
+nets over the flush histogram row on Metal3 and Metal5, the macros' blockage of Metal1 to Metal4 and
+their pin edges, the 2.5 usable tracks per um, the 428 SRAM pins per column against the band's
+tracks, the withdrawn cells, the clock tree's five levels, and the ``tag_ready`` distance (543 um
+against 560 um in 1.0).

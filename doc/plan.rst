@@ -324,6 +324,201 @@ The sixteen SRAM clock pins hang on a branch of their own from the ``core_clk`` 
 
 The late kit update, taken by ECO after sign-off, withdraws the drive-1 XOR2 and XNOR2, the four-input mux and the longest delay cell, and raises the unit capacitance of Metal1 to Metal5 by 12%. The frozen design keeps a setup margin of at least 0.3 ns (3.5% of the period) at the slow corner and a utilization below 60%, so the replacement cells and the slower wires fit without moving the floorplan. Route-3 meets setup by 1.12 ns at sign-off, and the flow's own timing of the same layout with 1.2544 times the extracted capacitance (the slow corner's 1.12 times the update's 1.12) reads +0.70 ns. That figure is the flow's estimate. The ECO database of run eco-2 signed off at +0.697 ns (run signoff-eco-1).
 
+Compact derivative
+------------------
+
+The chip's next revision gives the block a slot of 2200 x 1100 um, 24% less than the 1.0 outline, and
+its layouts take the kit's late release from the start. The compact derivative is the same design in
+that slot: the RTL frozen at c430d84 with ``REORDER_DEPTH`` 10, the same bench runs, constraints by
+mode and targets. Its configuration is ``schist_ttm_compact``, whose limits are those of release 1.0
+with the die-area goal at 2,420,000 um2, the slot. The 53% starting utilization set 1.0's outline at
+RTL freeze; the derivative's outline is the slot, and its starting utilization follows from it.
+Release 1.0's frozen and ECO databases stay as they are, and the derivative's layout scripts
+(``flow/schist_ttm_compact``) stand beside theirs.
+
+Kit update
+~~~~~~~~~~
+
+The four withdrawn cells (``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux4_1`` and
+``sg13g2_dlygate4sd3_1``) are barred from synthesis and from every layout stage: scan stitching,
+the clock tree, every repair and the fill, which uses fill cells alone. Without the XOR cells,
+synthesis maps the adders and comparators to NAND, NOR and AOI gates: the derivative's netlist has
+51,459 cells and 867,878 um2 against 1.0's 48,127 cells and 860,779 um2 (+0.8% area). The flow's wire
+estimates at both corners and its extraction use the update's capacitance, 1.12 times the kit's on
+Metal1 to Metal5, from the rules that ``eco/scale_rules.tcl`` writes from the kit's nominal rules, and
+sign-off extracts each corner with the same files as the ECO database.
+
+Outline and area budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is the whole slot, 2200.00 x 1100.00 um (2:1). The core keeps 1.0's margins for the ring,
+which gives 4,499 sites by 279 rows, 2159.52 x 1054.62 um = 2,277,473 um2. Cell areas are those of
+the derivative's synthesis with the scan flops' extra area, and the growth after it is 1.0's
+(route-3): +1.4% from scan stitching and port buffers at the first placement, and +12.3% in all once
+repaired, with the clock trees and hold buffers, routed. Route-3 was repaired at the kit's first
+capacitance, but with every delay cell barred, as here. Its ECO to the update's capacitance (eco-2)
+added 0.57% of cell area, so the routed figure may reach about 1,151,000 um2 (76.2%).
+
+====================================== ==================== =================================
+Item                                   1.0 (route-3)        Compact derivative
+====================================== ==================== =================================
+core                                   3,024,010 um2        2,277,473 um2
+macros                                 584,009 um2          584,009 um2
+cells at the floorplan, with scan      1,012,774 um2        1,019,867 um2
+utilization at the floorplan           52.80%               70.42%
+cells at the first placement           1,026,753 um2        about 1,034,000 um2 (71.0%)
+cells routed                           1,137,084 um2        about 1,145,000 um2 (75.9%)
+====================================== ==================== =================================
+
+Utilization counts cells and macros over the core, as in 1.0. The rows that placement can use are
+less: the macros, their 10 um halos and the channels take 744,000 um2 of the core. The rows left
+(floorplan database of the derivative, rows cut around the halos) are:
+
+=========================== ============================= ============ ============= ===============
+Area                        Extent                        Rows, um2    1.0 share of  Planned cells,
+                                                                       cells routed  density
+=========================== ============================= ============ ============= ===============
+south region                2159.5 x 534.3 um, below the  1,152,750    86.8%         about 920,000,
+                            lookup row's halo                                        80%
+pair band                   four columns, 130.7 um        215,888      11.2%         about 150,000,
+                            between the halos                                        70%
+tag strip above the south   229.7 x 520.3 um              117,206      0.4%          about 55,000,
+region                                                                               47%
+west area above the south   96.0 x 520.3 um               47,848       1.6%          about 20,000,
+region                                                                               42%
+channels                    64, 50 and 40 um wide, at     68,361       none          at most 6,800
+                            most 10% density
+all                                                       1,602,052                  about 1,145,000,
+                                                                                     74.7% of the
+                                                                                     rows outside the
+                                                                                     channels
+=========================== ============================= ============ ============= ===============
+
+1.0 put 87% of its cells in the south region (``flow/schist_ttm_compact/plan_figures.py`` on
+route-3, runs/plan-figures-route-3.txt). That share would fill the derivative's south region to 86%, so the plan moves about 74,000
+um2 out of it: about 52,000 um2 into the strip and the west area above the south region, next to the
+merge logic at the east end and the register port at the west edge, and about 22,000 um2 into the
+band, which it packs to 70% against 59% in 1.0 (127,618 um2 in the same 215,888 um2 of rows). No
+region or padding moves them. Global placement works on the area at the first placement, 67.4% of the
+usable rows, and its target density is 72%: at 1.0's share the south region would hold 898,000 um2,
+78% of its rows, so the target pushes about 68,000 um2 out of it into the band, the strip and the west
+area, and the south region ends near 80% once repaired.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The arrangement is 1.0's, closed up: four columns, one per pair, each a 256x16 histogram macro (R0,
+pins on its south edge facing the band) over a 512x16 lookup macro (MX, pins on its north edge facing
+the band), with the 150.7 um pair band between them. The histogram row stands flush with the core's
+north edge on the row grid (top edge 2.9 um below it, which holds no row), which gains the 10 um halo
+that 1.0 kept there. The lookup macro is 17.34 um narrower and stands 8.64 um (18 sites) in from its
+column's west edge. The south region lies below y = 557.00 um, the lookup row's halo.
+
+====== ======================== ====================== =====================================
+Column Histogram macro (R0)     Lookup macro (MX)      Gap to the east, histogram and lookup
+====== ======================== ====================== =====================================
+0      116.16, 937.44           124.80, 567.00         63.89 and 81.23 um (channel 1)
+1      600.00, 937.44           608.64, 567.00         49.97 and 67.31 um (channel 2)
+2      1069.92, 937.44          1078.56, 567.00        39.89 and 57.23 um (channel 3)
+3      1529.76, 937.44          1538.40, 567.00        229.97 and 238.67 um (tag strip)
+====== ======================== ====================== =====================================
+
+Origins are in um. The west area is 96.00 um wide at the histogram row and 104.64 um at the lookup row.
+
+Channels and tag strip
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macros block Metal1 to Metal4, and Metal5 runs east to west, so every net that crosses a macro
+row does so on Metal2 or Metal4 in a gap between the macros. A gap of w um holds w / 0.48 tracks on
+each of the two layers; with the flow's global-route adjustments (Metal2 0.65, Metal4 0.15) that is
+2.5 usable tracks per um. The demand is what route-3 routed across each row
+(``flow/schist_ttm_compact/plan_figures.py``: nets with a vertical wire across the row's middle):
+
+============ ============================= ================== ========================================
+Gap          1.0 nets crossing             Derivative's gap   Usable tracks
+             (histogram row, lookup row)   (hist., lookup)    (histogram row, lookup row)
+============ ============================= ================== ========================================
+west         13, 89                        96.0, 104.6 um     240, 261
+channel 1    18, 159                       63.9, 81.2 um      159, 203
+channel 2    20, 84                        50.0, 67.3 um      124, 168
+channel 3    18, 38                        39.9, 57.2 um      99, 143
+east strip   67, 61                        230.0, 238.7 um    574, 596
+============ ============================= ================== ========================================
+
+The TDC channels enter above their column and reach the band through the nearest channel or gap
+(18 to 20 nets each in 1.0). The lookup row carries the fine times and counters from the band down to
+the taggers and the register file. Channel 1 carried the most (159 nets), so the channels narrow
+from west to east (64, 50 and 40 um), each with at least 1.28 times the tracks that its 1.0 nets
+used (channel 1 at the lookup row: 203 tracks for 159 nets). Placement blockages at 10% keep logic out of them, as in 1.0.
+
+In route-3, 345 nets had a wire in the strip above the south region (353 by the count of
+runs/region-1.rst, which took the strip's full height): the 54 tag nets, clock and scan nets, and nets
+between the east end of the band and the south region. Most of them enter and leave the strip
+sideways or end on its cells, and only 61 cross a horizontal cut at the lookup row's middle and 67 at
+the histogram row's, which at 2.5 usable tracks per um need 27 um. The tag pins set the width: 54
+pins at 3.84 um span 203.5 um, and with 10 um clear of column 3's halo the strip must be at least 225
+um wide. It is 229.97 um, the width that the west area and channels leave.
+
+Pins
+~~~~
+
+The pin order and edges are 1.0's: on the north edge, TDC channels 0 to 7 from the west, each pair's
+two channels over its column, ``core_clk`` and ``epoch`` over the middle of channel 2, then the tag
+bus over the strip; the register port, ``core_rst_n`` and the test pins on the west edge, centred on
+the south region. The pitches are 1.0's, 3.84 um on Metal4 in the north (8 tracks of 0.48 um) and
+3.78 um on Metal3 in the west (9 tracks of 0.42 um), on the flow's track grid of 0.48 um in x and
+0.42 um in y for Metal1 to Metal5. The north edge holds 128 pins (a pair's 18 span 69.1 um over its
+column, the 54 tag pins 203.5 um over the strip), and the west edge 100, which span 374.2 um of the
+south region's 534.3 um. The positions follow from the columns and are found by query on the
+layout, as in 1.0.
+
+Power grid
+~~~~~~~~~~
+
+The grid is 1.0's: Metal1 rails, a Metal5 and TopMetal1 core ring, TopMetal1 straps of 2.2 um at a
+pitch of 75.6 um north to south (VSS from x = 33.76 um and VDD from 71.56 um, 29 VSS and 28 VDD
+straps across the core), and Metal5 straps at 25 um
+over the macros to reach their Metal4 supply pins. The chip feeds each TopMetal1 strap at both ends,
+where its grid meets the ring. Sign-off's sources are not typed: ``flow/lib/power_sources.py`` reads
+the power grid stage's DEF and writes a source at each end of every full-height TopMetal1 strap into
+``build/schist_ttm_compact/power_sources.toml``, which the configuration includes. It counts 28 VDD and
+29 VSS straps on the derivative's grid, and on 1.0's grid it gives the same 33 strap positions per net
+as 1.0's typed list.
+
+Route-3 dropped 0.23% of the supply with 1,262 um straps at this pitch, at 33.6 mW in the workload
+(run signoff-2, typical corner), about 28 mA or 1 mA a strap. The derivative draws about the same
+power from 0.75 times the core area, so each strap serves 1.33 times the current density over
+0.87 times the length, about 1.15 times the current. The drop along a strap fed at both ends grows
+with its current times its length, about 1.0 times 1.0's, so the plan expects 0.2 to 0.3%, well inside
+the 3% limit. The pitch stays at 75.6 um.
+
+Clock
+~~~~~
+
+The clock trees are 1.0's (``flow/schist_ttm/clock.tcl``): the register tree from ``core_clk`` on
+the north edge with clusters of at most eight sinks, and the SRAM clock pins on a branch of their own,
+one trunk buffer and one buffer per column. The core is 325 um narrower and 163 um lower than 1.0's,
+so the farthest corner of the core (south-east) lies about 2,214 um from the clock pin (Manhattan),
+against 2,542 um (south-west) in 1.0. With the kit's fanout limit of 8, the 10,471 sinks need five
+levels, as in 1.0. The SRAM branch's lead of about 1.1 ns is measured again after the tree against the
+budgets of the ``A_DOUT`` paths and of hold at the SRAM inputs.
+
+Judging at placement
+~~~~~~~~~~~~~~~~~~~~
+
+Each floorplan is judged after global placement and a trial global route: overflow and the congested
+cells at the mouths of the band and the channels, the compare, select and pop loop of the tree, the
+watermark fan-out, the tag outputs and ``tag_ready``, and the enables of the taggers' clock gates
+(the worst path of eco-2). Detailed routing starts only with no overflow and timing nearly met, and
+the last violations are repaired by a scripted ECO stage on the routed database.
+
+A floorplan goes on when its trial global route has no overflow outside a few cells that detailed
+routing can clear, no congested cell in the south region, and setup within 0.3 ns of met at the
+global route. Otherwise, in this order: the band gives up rows to the south region (each 3.78 um row
+is about 8,160 um2), channel 1 widens at the strip's expense down to its 225 um, and the density
+target moves. Three different floorplans that miss are recorded with their figures before the miss
+is declared.
+
 RTL freeze
 ----------
 
