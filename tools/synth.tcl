@@ -29,7 +29,12 @@ if {$::env(SDC_FILE) ne ""} {
     read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 }
 
-synthesize -stages $build_dir/synth_stages
+# a design may ask for more search where its logic is deep
+set effort {}
+if {[info exists synthesis_effort]} {
+    set effort [list -effort $synthesis_effort]
+}
+synthesize {*}$effort -stages $build_dir/synth_stages
 write_netlist $build_dir/1_synth.v
 
 report_cell_usage > $build_dir/reports/1_synth.rpt
