@@ -132,6 +132,7 @@ $(STAMPS)/5_route.hash: $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/lib/fill.tcl $(LI
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/5_route.hash
 	$(call run_layout,fill,5_route)
 
+grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 
 # final database, netlist and DEF
@@ -180,6 +181,7 @@ ci-flow: synth floorplan scan power_grid place check
 ci: ci-flow equivalence
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 4
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def
+	$(MAKE) --no-print-directory compact-ci
 
 # pictures of the placed and the final layout
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/lib/picture.tcl
@@ -187,14 +189,14 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/lib/picture.tcl
 
 picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
-# The whole sign-off of the frozen block and of the ECO, side by side, on layouts rebuilt from the
-# sources. Each runs the project's own checks after it, whatever its verdict, and any failing fails the
+# The whole sign-off of the frozen block, of the ECO and of the compact derivative, side by side, on
+# layouts rebuilt from the sources. Each runs the project's own checks after it, whatever its verdict, and any failing fails the
 # target. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 5
 
 signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png views
-	$(MAKE) --no-print-directory -j 2 --output-sync=target frozen-signoff eco-signoff
+	$(MAKE) --no-print-directory -j 3 --output-sync=target frozen-signoff eco-signoff compact-signoff
 
 frozen-signoff:
 	status=0; \

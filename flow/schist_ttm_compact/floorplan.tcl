@@ -102,6 +102,12 @@ for {set pair 1} {$pair < 4} {incr pair} {
         -region [list [microns $west] [expr {$lut_y - $macro_halo}] [microns $east] $core_y1]
 }
 
+# The nets from the east end of the band to the south region run down the strip along column 3 and
+# turn at its south-east corner, so cells are kept sparse there to leave them Metal2.
+set corner_x [microns [expr {max([[[lindex $hist 3] getBBox] xMax], [[[lindex $lut 3] getBBox] xMax])}]]
+create_blockage -max_density $strip_corner_density -region [list $corner_x [expr {$south_top - $strip_corner_size / 2}] \
+    [expr {$corner_x + $strip_corner_size}] [expr {$lut_y + $strip_corner_size}]]
+
 # pins
 proc place_pin_row {names side layer start pitch} {
     set die_y1 [[[ord::get_db_block] getDieArea] yMax]

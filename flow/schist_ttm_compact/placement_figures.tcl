@@ -22,7 +22,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -variable route_log [list global_route -congestion_report_file $build_dir/reports/placement_figures_${stage}_congestion.rpt -verbose]
+tee -variable route_log [list global_route -congestion_report_file $build_dir/reports/placement_figures_${stage}_congestion.rpt -verbose -allow_congestion]
 if {![regexp {\nTotal\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+([0-9]+) /\s+([0-9]+) /\s+([0-9]+)} $route_log -> horizontal vertical overflow]} {
     error "no congestion summary in the global router's output"
 }
@@ -58,6 +58,10 @@ report "merge registers [llength $merge_registers], watermark registers [llength
 
 tee -variable text {report_worst_slack -max -digits 3}
 report "whole design worst slack [lindex $text end] ns"
+tee -variable text {report_tns -digits 3}
+report "total negative slack [lindex $text end] ns"
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/reports/placement_figures_${stage}_paths.rpt
+report_checks -path_delay max -fields {fanout cap slew} -digits 3 >> $build_dir/reports/placement_figures_${stage}_paths.rpt
 worst_slack "tag outputs" -to [get_ports {tag_valid tag_flag tag_channel* tag_time*}]
 worst_slack "tag_ready" -from [get_ports tag_ready]
 worst_slack "queue and tree loop" -from $loop_registers -to $loop_registers

@@ -19,17 +19,23 @@ set die_area {0 0 2200.0 1100.0}
 if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
     set die_area $::env(DIE_AREA)
 }
+# Without the drive-1 XOR cells the taggers' 48-bit sums are built from NAND, NOR and AOI gates, and
+# synthesis searches longer for the faster form.
+set synthesis_effort high
+
 # starting utilization that the slot gives, at the floorplan (specification, Compact derivative)
 set target_utilization 0.705
 
 # macro rows and channels (specification, Compact derivative, Floorplan)
 set macro_halo 10.0
 set pair_band_height 150.0
-set channel_widths {64.0 50.0 40.0}
-set min_channel_width 40.0
-set west_width_target 96.0
+set channel_widths {84.0 50.0 50.0}
+set min_channel_width 39.5
+set west_width_target 66.0
 set tag_strip_width 225.0
 set channel_max_density 10
+set strip_corner_size 80.0
+set strip_corner_density 30
 
 # placement at the slot's density
 set place_density 0.72
