@@ -3,7 +3,16 @@ Schist-TTM integration
 
 Schist-TTM is delivered to the chip as a flat hard block with eight two-port SRAMs inside. The TDC front end abuts its north edge and the sifting block takes the tag stream from the same edge, further east. The register port, the resets and the test pins enter from the west. The chip connects the block's supplies on TopMetal1 and keeps TopMetal2 over the block for its own routing.
 
-Two databases are handed off. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The sign-off figures of each database, and the items that keep it from being signed off, are listed in the README.
+Three databases are handed off. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The compact derivative, the same design laid out in the smaller slot of the chip's next revision on the kit's late release, is the third (section Compact derivative below). The sign-off figures of each database, and the items that keep it from being signed off, are listed in the README.
+
+================== ================================== ======================== ===========================
+Chip revision      Slot                               Database                 Views
+================== ================================== ======================== ===========================
+current            2525.04 x 1262.52 um               ECO database (eco-2)     ``make eco-views``
+next               2200 x 1100 um                     compact derivative       ``make compact-views``
+================== ================================== ======================== ===========================
+
+The frozen block is kept as the reference that the ECO starts from. It uses the four cells that the kit's late release withdraws, so no chip takes it.
 
 Views
 -----
@@ -169,3 +178,66 @@ The block's own timing of its ports on the slow parasitics, with its input drive
 ``make check-views-bad`` runs the read-back of the func slow model on three bad copies that ``tests/cases/liberty_faults.tcl`` makes from the views (``VIEWS_OUT``, the frozen block's by default). Every arc to ``tag_valid`` is 10 ns slower in the first, ``tag_ready`` is left out of the cell in the second, and the third has no model file. The target passes only if the read-back fails on each. On the frozen views it failed with a setup slack of -6.870 ns at ``tag_valid``, with ``tag_ready`` missing from the model and with no model file, and on the ECO views of eco-1 (``VIEWS_OUT=build/eco/views``) the first slack was -6.901 ns.
 
 The models are checked against the block's own budgets only. The block has not yet been timed inside a chip top.
+
+Compact derivative
+------------------
+
+The compact derivative is built into ``build/schist_ttm_compact`` by ``make compact-gds`` and its views
+by ``make compact-views`` into ``build/schist_ttm_compact/views/``, with the same files and read-back as
+the other two. The files are named ``schist_ttm_compact*``, and the LEF macro and the Liberty cell are
+``schist_ttm``, as in the other databases, so the chip's netlist is unchanged. Every corner is
+extracted with the update's rules of its RC corner, the same files as the ECO database's. The figures
+below come from the layout of commit 17c0043 (runs/compact-route-1.rst).
+
+The outline is 2200.00 x 1100.00 um, the whole slot. The pin edges, order, layers, sizes and pitches
+are those of the other databases, and the positions follow the derivative's columns:
+
+================ ====== ================= ================ ==========================================
+Pin              Edge   1.0 position um   Compact, um      Note
+================ ====== ================= ================ ==========================================
+``tdc_valid[0]`` north  398.40            89.76            first pin from the west
+``tdc_valid[2]`` north  878.40            593.76           first pin over column 1
+``core_clk``     north  1322.40           1032.48          over channel 2, between channels 3 and 4
+``tdc_valid[6]`` north  1838.40           1533.60          first pin over column 3
+``tdc_code[63]`` north  2250.24           1945.44          last TDC pin
+``tag_valid``    north  2277.60           1962.72          first pin of the tag bus
+``tag_time[47]`` north  2481.12           2166.24          last pin to the east
+``reg_clk``      west   553.56            477.96           highest pin
+``core_rst_n``   west   247.38            171.78
+``scan_out[7]``  west   179.34            103.74           lowest pin
+================ ====== ================= ================ ==========================================
+
+The north pins lie at y = 1099.50 um and the west pins at x = 0.50 um (pin centres). The exact
+positions are in ``schist_ttm_compact.pins``. ``VDD`` and ``VSS`` are on TopMetal1 as in the other
+databases, with 28 ``VDD`` and 29 ``VSS`` straps at the same pitch and x positions, running from y =
+6.18 um to 1093.80 um. Sign-off feeds each strap at both of its ends, 2.5 um inside them, as written
+by ``flow/lib/power_sources.py`` from the grid into ``build/schist_ttm_compact/power_sources.toml``.
+
+The mean clock arrival at the registers, from the model sessions of ``make compact-views``:
+
+=============================== ======== ======== ========
+Mean arrival ns                 slow     typical  fast
+=============================== ======== ======== ========
+``core_clk``, compact           1.684    1.048    0.684
+``reg_clk``, compact            0.366    0.233    0.160
+=============================== ======== ======== ========
+
+The read-back of the derivative's models, from ``views_check.rpt``:
+
+============== ====== ==============================
+Model          Check  Compact derivative
+============== ====== ==============================
+func slow      setup  1.315 ns at ``epoch``
+func typical   hold   0.204 ns at ``tag_time[38]``
+func fast      hold   0.117 ns at ``tag_time[38]``
+shift slow     setup  23.762 ns at ``core_rst_n``
+shift typical  hold   0.204 ns at ``tag_time[38]``
+shift fast     hold   0.117 ns at ``tag_time[38]``
+============== ====== ==============================
+
+In the shift models the scan inputs leave 28.125 ns of setup and 0.188 ns of hold at the fast corner,
+and the scan outputs 27.508 ns and 0.285 ns. The block's own timing of its func ports on the slow
+parasitics left 1.166 ns from the inputs and 3.157 ns at ``tag_valid`` (``views.rpt``).
+``make compact-check-views-bad`` failed on all three bad models, with a setup slack of -6.868 ns at
+``tag_valid`` on the first.
+
