@@ -65,7 +65,9 @@ Compact derivative floorplan
 The floorplan of the compact derivative (specification, section Compact derivative) was reviewed
 before its first placement by a reviewer who had no part in it and worked from the requirements and
 the specification alone, with the kit's LEF and Liberty. Each finding came with its own figures, and
-the specification was corrected before the placement of run compact-1.
+the specification was corrected before the placement of run compact-1. The trials at the global route
+then widened channels 1 and 3 from the west area (runs/compact-1.rst), and the specification gives the
+floorplan as built.
 
 ======= ========================================================== ======== ============================================================ ================================
 Finding Failing case                                               Severity Fix                                                          Covered by
@@ -83,7 +85,7 @@ CD-4    The south region goes from 58% to 80% routed density with  medium   Go a
         no go figure and no fallback.                                       ordered list of fallbacks are stated.
 CD-5    The strip's 353 nets of region-1 contradict the 61 nets    medium   Recounted: 345 nets have a wire in the strip above the south runs/plan-figures-route-3.txt
         that cross the lookup row in the strip.                             region, and 61 and 67 cross a cut at the rows' middles. The
-                                                                            strip is sized by its pins, the channels by the cuts.
+                                                                            strip is sized by its pins, the channels by the cuts.        runs compact-1 to compact-5
 CD-6    The routed growth comes from route-3 at the kit's first    medium   Route-3 barred every delay cell, as the derivative does.     compact-1 and the derivative's
         capacitance and may miss the update's repair.                       The ECO's further 0.57% is carried as a margin (76.2%), and  ``make compact-checks``
                                                                             the hold-cell share is measured by the derivative's checks.

@@ -342,8 +342,10 @@ Kit update
 The four withdrawn cells (``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux4_1`` and
 ``sg13g2_dlygate4sd3_1``) are barred from synthesis and from every layout stage: scan stitching,
 the clock tree, every repair and the fill, which uses fill cells alone. Without the XOR cells,
-synthesis maps the adders and comparators to NAND, NOR and AOI gates: the derivative's netlist has
-51,459 cells and 867,878 um2 against 1.0's 48,127 cells and 860,779 um2 (+0.8% area). The flow's wire
+synthesis maps the adders and comparators to NAND, NOR and AOI gates. Synthesis searches longer
+for the derivative (high effort, 976 fewer cells and 0.15 ns more setup at the global route than the
+default in runs compact-1 and compact-2), and its netlist has 50,475 cells and 862,568 um2 against
+1.0's 47,988 cells and 860,779 um2. The flow's wire
 estimates at both corners and its extraction use the update's capacitance, 1.12 times the kit's on
 Metal1 to Metal5, from the rules that ``eco/scale_rules.tcl`` writes from the kit's nominal rules, and
 sign-off extracts each corner with the same files as the ECO database.
@@ -370,6 +372,11 @@ cells at the first placement           1,026,753 um2        about 1,034,000 um2 
 cells routed                           1,137,084 um2        about 1,145,000 um2 (75.9%)
 ====================================== ==================== =================================
 
+The plan's figures were worked from a first synthesis of 867,878 um2 at the default effort, which
+gave 70.42% at the floorplan. The netlist that was laid out gives 70.19% at the floorplan (1,014,556
+um2 with scan), 70.80% at the first placement (1,028,542 um2) and 76.83% routed (1,165,712 um2, run
+compact-5), 1.2% above the plan's routed estimate.
+
 Utilization counts cells and macros over the core, as in 1.0. The rows that placement can use are
 less: the macros, their 10 um halos and the channels take 744,000 um2 of the core. The rows left
 (floorplan database of the derivative, rows cut around the halos) are:
@@ -384,22 +391,28 @@ pair band                   four columns, 130.7 um        215,888      11.2%    
                             between the halos                                        70%
 tag strip above the south   229.7 x 520.3 um              117,206      0.4%          about 55,000,
 region                                                                               47%
-west area above the south   96.0 x 520.3 um               47,848       1.6%          about 20,000,
-region                                                                               42%
-channels                    64, 50 and 40 um wide, at     68,361       none          at most 6,800
+west area above the south   66.0 x 520.3 um               32,187       1.6%          about 20,000,
+region                                                                               62%
+channels                    84, 50 and 50 um wide, at     84,021       none          at most 8,400
                             most 10% density
 all                                                       1,602,052                  about 1,145,000,
-                                                                                     74.7% of the
+                                                                                     75.4% of the
                                                                                      rows outside the
                                                                                      channels
 =========================== ============================= ============ ============= ===============
+
+The rows are those of the floorplan as built. The reviewed plan had a west area of 96 um and channels
+of 64, 50 and 40 um (47,848 and 68,361 um2 of rows); the floorplan trials moved 30 um of the west area
+into channels 1 and 3 (section Channels and tag strip). Routed, run compact-5 put 902,613 um2 (78.3%)
+in the south region, 175,650 um2 (81.4%) in the band, 71,870 um2 (61.3%) in the strip and 15,578 um2
+(48.4%) in the west area, by ``flow/schist_ttm_compact/plan_figures.py`` on its final DEF.
 
 1.0 put 87% of its cells in the south region (``flow/schist_ttm_compact/plan_figures.py`` on
 route-3, runs/plan-figures-route-3.txt). That share would fill the derivative's south region to 86%, so the plan moves about 74,000
 um2 out of it: about 52,000 um2 into the strip and the west area above the south region, next to the
 merge logic at the east end and the register port at the west edge, and about 22,000 um2 into the
 band, which it packs to 70% against 59% in 1.0 (127,618 um2 in the same 215,888 um2 of rows). No
-region or padding moves them. Global placement works on the area at the first placement, 67.4% of the
+region or padding moves them. Global placement works on the area at the first placement, about 68% of the
 usable rows, and its target density is 72%: at 1.0's share the south region would hold 898,000 um2,
 78% of its rows, so the target pushes about 68,000 um2 out of it into the band, the strip and the west
 area, and the south region ends near 80% once repaired.
@@ -417,13 +430,13 @@ column's west edge. The south region lies below y = 557.00 um, the lookup row's 
 ====== ======================== ====================== =====================================
 Column Histogram macro (R0)     Lookup macro (MX)      Gap to the east, histogram and lookup
 ====== ======================== ====================== =====================================
-0      116.16, 937.44           124.80, 567.00         63.89 and 81.23 um (channel 1)
-1      600.00, 937.44           608.64, 567.00         49.97 and 67.31 um (channel 2)
-2      1069.92, 937.44          1078.56, 567.00        39.89 and 57.23 um (channel 3)
+0      85.92, 937.44            94.56, 567.00          84.05 and 101.39 um (channel 1)
+1      589.92, 937.44           598.56, 567.00         49.97 and 67.31 um (channel 2)
+2      1059.84, 937.44          1068.48, 567.00        49.97 and 67.31 um (channel 3)
 3      1529.76, 937.44          1538.40, 567.00        229.97 and 238.67 um (tag strip)
 ====== ======================== ====================== =====================================
 
-Origins are in um. The west area is 96.00 um wide at the histogram row and 104.64 um at the lookup row.
+Origins are in um. The west area is 65.76 um wide at the histogram row and 74.40 um at the lookup row.
 
 Channels and tag strip
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -431,31 +444,38 @@ Channels and tag strip
 The macros block Metal1 to Metal4, and Metal5 runs east to west, so every net that crosses a macro
 row does so on Metal2 or Metal4 in a gap between the macros. A gap of w um holds w / 0.48 tracks on
 each of the two layers; with the flow's global-route adjustments (Metal2 0.65, Metal4 0.15) that is
-2.5 usable tracks per um. The demand is what route-3 routed across each row
-(``flow/schist_ttm_compact/plan_figures.py``: nets with a vertical wire across the row's middle):
+2.5 usable tracks per um. The demand was first taken from what route-3 routed across each row
+(``flow/schist_ttm_compact/plan_figures.py``: nets with a vertical wire across the row's middle), and
+the routed derivative's own crossings are given beside it:
 
-============ ============================= ================== ========================================
-Gap          1.0 nets crossing             Derivative's gap   Usable tracks
-             (histogram row, lookup row)   (hist., lookup)    (histogram row, lookup row)
-============ ============================= ================== ========================================
-west         13, 89                        96.0, 104.6 um     240, 261
-channel 1    18, 159                       63.9, 81.2 um      159, 203
-channel 2    20, 84                        50.0, 67.3 um      124, 168
-channel 3    18, 38                        39.9, 57.2 um      99, 143
-east strip   67, 61                        230.0, 238.7 um    574, 596
-============ ============================= ================== ========================================
+============ ==================== ==================== ================== ==========================
+Gap          1.0 nets crossing    compact-5 nets       Derivative's gap   Usable tracks
+             (hist., lookup row)  (hist., lookup row)  (hist., lookup)    (hist., lookup row)
+============ ==================== ==================== ================== ==========================
+west         13, 89               13, 57               65.8, 74.4 um      164, 186
+channel 1    18, 159              18, 209              84.0, 101.4 um     210, 253
+channel 2    20, 84               20, 77               50.0, 67.3 um      124, 168
+channel 3    18, 38               18, 143              50.0, 67.3 um      124, 168
+east strip   67, 61               125, 358             230.0, 238.7 um    574, 596
+============ ==================== ==================== ================== ==========================
 
 The TDC channels enter above their column and reach the band through the nearest channel or gap
-(18 to 20 nets each in 1.0). The lookup row carries the fine times and counters from the band down to
-the taggers and the register file. Channel 1 carried the most (159 nets), so the channels narrow
-from west to east (64, 50 and 40 um), each with at least 1.28 times the tracks that its 1.0 nets
-used (channel 1 at the lookup row: 203 tracks for 159 nets). Placement blockages at 10% keep logic out of them, as in 1.0.
+(18 to 20 nets each). The lookup row carries the fine times and counters from the band down to the
+taggers and the register file. The reviewed plan sized the channels on route-3's counts at 64, 50
+and 40 um, each with at least 1.28 times the tracks of its 1.0 nets. The trials at global route
+(runs/compact-1.rst) overflowed at both mouths of channel 1 and then of channel 3, because the denser
+derivative sends more nets through them: channel 1 is 84 um and channel 3 50 um, taken from the west
+area, whose 89 nets of route-3 fit its 186 tracks. Placement blockages at 10% keep logic out of the
+channels, as in 1.0. The nets from the band's east end come down the strip along column 3 and turn
+west at its south-east corner, so an 80 um square there, from the lookup row's halo into the south
+region, holds cells at 30% at most.
 
 In route-3, 345 nets had a wire in the strip above the south region (353 by the count of
 runs/region-1.rst, which took the strip's full height): the 54 tag nets, clock and scan nets, and nets
 between the east end of the band and the south region. Most of them enter and leave the strip
 sideways or end on its cells, and only 61 cross a horizontal cut at the lookup row's middle and 67 at
-the histogram row's, which at 2.5 usable tracks per um need 27 um. The tag pins set the width: 54
+the histogram row's, which at 2.5 usable tracks per um need 27 um. The derivative places 6% of its
+cells in the strip, so 358 of its nets cross there, 60% of its tracks. The tag pins set the width: 54
 pins at 3.84 um span 203.5 um, and with 10 um clear of column 3's halo the strip must be at least 225
 um wide. It is 229.97 um, the width that the west area and channels leave.
 

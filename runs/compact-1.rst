@@ -5,7 +5,9 @@ The compact derivative (specification, section Compact derivative) was taken fro
 global route five times, each run judged at the global route stage before any detailed routing. All
 runs share the outline (2200 x 1100 um, core 2159.52 x 1054.62 um), the macro rows, the band of
 150.67 um, the placer's target density of 72% and the kit update's capacitance in every estimate.
-They differ in synthesis effort and in the widths between the columns.
+They differ in synthesis effort and in the widths between the columns. compact-3 and compact-4 ran
+from the working tree between commits 9b45aa7 and 17c0043, whose settings they differ from only as
+the table says.
 
 =========== ========== ====================== ========= ===================================
 Run         Synthesis  Channels 1 to 3, west  Commit    Other change

@@ -13,3 +13,10 @@ signoff-2,2026-12-26,b226386,whole sign-off with --record,1.122,0.000,0.121,0,0,
 signoff-eco-1,2026-12-26,9502efe,whole ECO sign-off with --record,0.697,0.000,0.110,0,0,1143513,SIGNOFF PASS of the eco-2 database at the update's capacitance; 30 checks passed with the frozen table; make eco-checks passed; 72 minutes
 release-1,2026-12-26,ce7c615 (tag 1.0),make signoff SIGNOFF_FLAGS=--release from a fresh clone,1.122,0.000,0.121,0,0,1137084,"SIGNOFF PASS of both databases under the release bars (ECO: +0.697 ns, +0.110 ns, 1143513 um2); own checks passed; layouts identical to route-3 and eco-2; 39 minutes"
 signoff-tb-1,2026-12-26,7618d0b with the testbench in the working tree,"bench, coverage, mutants and gate simulation",,,,,,,"+test=resets catches mutant 10; 28 of 30 and 18 of 20 mutants caught; workload unchanged at 26354 cycles"
+compact-1,2026-12-26,9b45aa7,global route,0.407,0.000,0.150,39,,1162611,"compact derivative, reviewed floorplan (channels 64, 50, 40 um; west 96 um), synthesis at medium effort; overflow at channel 1's mouths and column 3's south-east corner (runs/compact-1.rst)"
+compact-2,2026-12-26,9b45aa7 with synthesis effort high in the working tree,global route,0.557,0.000,0.150,36,,1157582,"synthesis at high effort: 50483 cells against 51459; overflow 36"
+compact-3,2026-12-26,working tree between 9b45aa7 and 17c0043,global route,0.497,0.000,0.150,8,,1163629,"channel 1 at 84 um, west 76 um: channel 1 clear, 7 of 8 congested cells at column 3's south-east corner"
+compact-4,2026-12-26,working tree between 9b45aa7 and 17c0043,global route,0.493,0.000,0.150,10,,1156286,"cells at 30% in an 80 um square at column 3's corner: corner clear, channel 3 overflows at both mouths"
+compact-5,2026-12-26,17c0043,detailed route and final,0.769,0.000,0.121,2,0,1165712,"channel 3 at 50 um, west 66 um: overflow 2 (Metal3, one track each) at global route, +0.386 ns; routed with 0 router and 0 antenna violations; flow's extracted timing at the update's capacitance"
+signoff-compact-1,2026-12-26,17c0043,whole sign-off with --record,0.842,0.000,0.107,0,0,1165712,SIGNOFF PASS of the compact derivative (compact-5) at the update's capacitance: 29 checks passed; make compact-checks and make compact-views passed; 58 minutes (runs/compact-route-1.rst)
+ci-compact-1,2026-12-26,59a844c,make ci from a fresh clone with an empty HOME,,,,,,,"13 passed, 0 failed in 636 s, with the compact derivative through placement, its floorplan check and early sign-off, and a whole sign-off running beside it"

@@ -15,6 +15,22 @@ schist_ttm,setup_slack_ns,1.12244
 schist_ttm,synth_cells,47988
 schist_ttm,timed_endpoints,47585
 schist_ttm,wire_length_um,3.52575e+06
+schist_ttm_compact,bench_cycles,26354
+schist_ttm_compact,bench_merge_mtags_per_s,117.51
+schist_ttm_compact,bench_sustained_mhits_per_s,109.78
+schist_ttm_compact,cell_area_um2,1.16571e+06
+schist_ttm_compact,core_area_um2,2.27747e+06
+schist_ttm_compact,die_area_um2,2.42e+06
+schist_ttm_compact,excepted_endpoints,1296
+schist_ttm_compact,exceptions,16
+schist_ttm_compact,hold_slack_ns,0.10744
+schist_ttm_compact,max_delays_ns,33.51
+schist_ttm_compact,period_ns,8.51
+schist_ttm_compact,power_mw,34.6544
+schist_ttm_compact,setup_slack_ns,0.842394
+schist_ttm_compact,synth_cells,50475
+schist_ttm_compact,timed_endpoints,47585
+schist_ttm_compact,wire_length_um,3.66047e+06
 schist_ttm_eco,bench_cycles,26354
 schist_ttm_eco,bench_merge_mtags_per_s,117.51
 schist_ttm_eco,bench_sustained_mhits_per_s,109.78
