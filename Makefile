@@ -273,3 +273,18 @@ compact-ci: $(ECO_RULES)
 	signoff run signoff/$(COMPACT).toml --early $(COMPACT_DIR)/3_place.def
 
 .PHONY: compact-checks compact-signoff compact-ci
+
+# the source generator on grids without straps, where it must stop
+check-power-sources-bad: $(BUILD_DIR)/2_3_power_grid.def
+	@mkdir -p $(BUILD_DIR)/bad
+	@sed -E '/(ROUTED|NEW) TopMetal1 [0-9]+ \+ SHAPE STRIPE/d' $< > $(BUILD_DIR)/bad/no_straps.def
+	@awk '/^    - VSS /{skip=1} skip && /;[[:space:]]*$$/{skip=0; next} !skip' $< > $(BUILD_DIR)/bad/no_ground.def
+	@passed=""; for fault in no_straps no_ground; do \
+	    if python3 flow/lib/power_sources.py $(BUILD_DIR)/bad/$$fault.def TopMetal1 2.5 $(BUILD_DIR)/bad/$$fault.toml \
+	        > $(BUILD_DIR)/bad/$$fault.log 2>&1; then passed="$$passed $$fault"; fi; \
+	    echo "$$fault: $$(tail -1 $(BUILD_DIR)/bad/$$fault.log)"; \
+	done; \
+	test -z "$$passed" || { echo "FAIL $@: the generator wrote sources for$$passed"; exit 1; }
+	@echo "PASS $@: the generator stopped on every bad grid"
+
+.PHONY: check-power-sources-bad

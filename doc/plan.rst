@@ -503,7 +503,8 @@ where its grid meets the ring. Sign-off's sources are not typed: ``flow/lib/powe
 the power grid stage's DEF and writes a source at each end of every full-height TopMetal1 strap into
 ``build/schist_ttm_compact/power_sources.toml``, which the configuration includes. It counts 28 VDD and
 29 VSS straps on the derivative's grid, and on 1.0's grid it gives the same 33 strap positions per net
-as 1.0's typed list.
+as 1.0's typed list. It stops on a grid without TopMetal1 straps and on one without a ground net,
+which ``make compact-check-power-sources-bad`` gives it.
 
 Route-3 dropped 0.23% of the supply with 1,262 um straps at this pitch, at 33.6 mW in the workload
 (run signoff-2, typical corner), about 28 mA or 1 mA a strap. The derivative draws about the same
