@@ -375,10 +375,10 @@ cells routed                           1,137,084 um2        about 1,145,000 um2 
 The plan's figures were worked from a first synthesis of 867,878 um2 at the default effort, which
 gave 70.42% at the floorplan. The netlist that was laid out gives 70.19% at the floorplan (1,014,556
 um2 with scan), 70.80% at the first placement (1,028,542 um2) and 76.83% routed (1,165,712 um2, run
-compact-5), 1.2% above the plan's routed estimate.
+compact-5), 1.3% above the plan's upper estimate of 1,151,000 um2.
 
 Utilization counts cells and macros over the core, as in 1.0. The rows that placement can use are
-less: the macros, their 10 um halos and the channels take 744,000 um2 of the core. The rows left
+less: the macros, their 10 um halos and the channels take 759,000 um2 of the core. The rows left
 (floorplan database of the derivative, rows cut around the halos) are:
 
 =========================== ============================= ============ ============= ===============
@@ -467,8 +467,8 @@ and 40 um, each with at least 1.28 times the tracks of its 1.0 nets. The trials 
 derivative sends more nets through them: channel 1 is 84 um and channel 3 50 um, taken from the west
 area, whose 89 nets of route-3 fit its 186 tracks. Placement blockages at 10% keep logic out of the
 channels, as in 1.0. The nets from the band's east end come down the strip along column 3 and turn
-west at its south-east corner, so an 80 um square there, from the lookup row's halo into the south
-region, holds cells at 30% at most.
+west at its south-east corner, so an area there, 80 um wide east of the column and from y = 517 um to
+647 um (40 um into the south region, 80 um up the lookup row), holds cells at 30% at most.
 
 In route-3, 345 nets had a wire in the strip above the south region (353 by the count of
 runs/region-1.rst, which took the strip's full height): the 54 tag nets, clock and scan nets, and nets

@@ -16,7 +16,7 @@ compact-1   medium     64, 50, 40; 96 um      9b45aa7   the reviewed plan
 compact-2   high       64, 50, 40; 96 um      9b45aa7   synthesis effort in the working tree
 compact-3   high       84, 50, 40; 76 um      working   channel 1 widened
 compact-4   high       84, 50, 40; 76 um      working   cells at 30% at column 3's south-east
-                                                        corner (80 um square)
+                                                        corner (80 x 130 um)
 compact-5   high       84, 50, 50; 66 um      17c0043   channel 3 widened
 =========== ========== ====================== ========= ===================================
 
