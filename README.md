@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.1 is tagged `1.1`. It adds the compact derivative, signed off by the whole sign-off run signoff-compact-1 of its layout from commit 17c0043 (SIGNOFF PASS, 29 checks passed, with `make compact-checks` and the read-back of its views passing), and keeps release 1.0's two databases, whose layouts it rebuilds unchanged. The floorplan was reviewed before its first placement (doc/design_review.rst, CD-1 to CD-12), judged at the global route in five runs (runs/compact-1.rst), and routed with no violation, so no closing ECO stage was needed (runs/compact-route-1.rst).
+Release 1.1 is commit 1cd5a2f, tagged `1.1`. Run release-2 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`) rebuilt all three layouts from it in 43 minutes, passed the release bars on all three configurations with every own check passing, left the frozen and ECO layouts identical to release 1.0's, and reproduced every figure of the table below (runs/release-2.rst). Release 1.1 adds the compact derivative, signed off by the whole sign-off run signoff-compact-1 of its layout from commit 17c0043 (SIGNOFF PASS, 29 checks passed, with `make compact-checks` and the read-back of its views passing), and keeps release 1.0's two databases, whose layouts it rebuilds unchanged. The floorplan was reviewed before its first placement (doc/design_review.rst, CD-1 to CD-12), judged at the global route in five runs (runs/compact-1.rst), and routed with no violation, so no closing ECO stage was needed (runs/compact-route-1.rst). The skew at port registers is now given for each mode: the ECO database's 0.094 ns is the functional item and 0.098 ns, which a release run reports as `port_skew_ns`, the shift mode's, both in the same recorded report (runs/signoff-eco-1.rst).
 
 Release 1.0 is commit ce7c615, tagged `1.0`. Run release-1 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`) rebuilt both layouts bit for bit from it in 39 minutes and passed the release bars on both (runs/release-1.rst). Both databases are signed off at the same locked limits: the frozen block by the whole sign-off run signoff-2 (commit b226386) and the ECO database for the late kit update by signoff-eco-1 (commit 9502efe), each ending in SIGNOFF PASS with the project's own checks passing. Nothing is open in `signoff/pending` or `tb/pending`.
 
@@ -31,7 +31,7 @@ Release 1.0 is commit ce7c615, tagged `1.0`. Run release-1 (`make signoff SIGNOF
 | Sustained hit rate | 100 M hits/s | 109.78 M tags/s, none lost (signoff-2, b226386) | 109.78 M tags/s (signoff-eco-1, 9502efe) | 109.78 M tags/s (signoff-compact-1, 17c0043) |
 | Merge rate | 117.5 M tags/s | 117.51 M tags/s (signoff-2, b226386) | 117.51 M tags/s (signoff-eco-1, 9502efe) | 117.51 M tags/s (signoff-compact-1, 17c0043) |
 | Coverage | 90% lines and branches | 100%, 99.3% (signoff-2, b226386) | 100%, 99.3% (signoff-eco-1, 9502efe) | 100%, 99.3% (signoff-compact-1, 17c0043) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (signoff-2, b226386); 28 of 30 with the testbench after 1.0 (signoff-tb-1) | 27 of 30, 18 of 20 (signoff-eco-1, 9502efe) | 28 of 30, 18 of 20 (signoff-compact-1, 17c0043) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (signoff-2, b226386); 28 of 30 with the testbench after 1.0 (signoff-tb-1) | 27 of 30, 18 of 20 (signoff-eco-1, 9502efe); 28 of 30 with the testbench after 1.0 (release-2, 1cd5a2f) | 28 of 30, 18 of 20 (signoff-compact-1, 17c0043) |
 | Cells | 48,000 planned, at most 72,000 | 47,988 synthesized, 45,357 without buffers and ties (signoff-2, b226386) | same netlist, 3,384 cells added by the ECO (eco-2) | 50,475 synthesized, 47,643 without buffers and ties (signoff-compact-1, 17c0043) |
 | Power, workload, typical corner | | 33.62 mW (signoff-2, b226386) | 34.12 mW (signoff-eco-1, 9502efe) | 34.65 mW (signoff-compact-1, 17c0043) |
 
