@@ -63,8 +63,8 @@ Compact derivative floorplan
 ----------------------------
 
 The floorplan of the compact derivative (specification, section Compact derivative) was reviewed
-before its first placement by a reviewer who had no part in it and worked from the requirements and
-the specification alone, with the kit's LEF and Liberty. Each finding came with its own figures, and
+before its first placement, apart from its derivation, from the requirements and the specification
+alone, with the kit's LEF and Liberty. Each finding came with its own figures, and
 the specification was corrected before the placement of run compact-1. The trials at the global route
 then widened channels 1 and 3 from the west area (runs/compact-1.rst), and the specification gives the
 floorplan as built.
@@ -101,7 +101,7 @@ CD-11   The track grid behind the pin pitches and the track        low      The 
 CD-12   The west pin count is not derived.                         low      100 pins spanning 374.2 um of the south region's 534.3 um.   ``make compact-check``
 ======= ========================================================== ======== ============================================================ ================================
 
-The reviewer also worked cases that showed no fault: the core and macro areas, the vertical stack of
+The review also worked cases that showed no fault: the core and macro areas, the vertical stack of
 rows, the rows of each area, the north pins over their columns and the strip, the escape of the TDC
 nets over the flush histogram row on Metal3 and Metal5, the macros' blockage of Metal1 to Metal4 and
 their pin edges, the 2.5 usable tracks per um, the 428 SRAM pins per column against the band's
