@@ -42,6 +42,40 @@ global route overflow         39          36          8           10          2
 wire length, global route     4,800,387   4,830,377   4,795,796   4,890,380   4,879,471
 ============================= =========== =========== =========== =========== ===========
 
+Figures at placement
+--------------------
+
+``make compact-placement-figures`` repairs slew, load and fanout on a placed database, routes it
+globally with the flow's layer adjustments and times it at the slow corner on the global routes, with
+ideal clocks at placement and the built tree after it (``FIGURES_STAGE=4_cts``). It was run on the
+placements of compact-1 and compact-5, and on compact-5 after the clock tree and its repair.
+
+============================== ============= ============= =================
+Figure                         compact-1     compact-5     compact-5
+                               placement     placement     after the tree
+============================== ============= ============= =================
+worst slack                    -2.212 ns     +0.108 ns     +0.431 ns
+tag outputs                    +3.357 ns     +3.313 ns     +1.210 ns
+``tag_ready``                  +0.684 ns     +0.964 ns     +3.124 ns
+queue and tree loop            +0.679 ns     +0.507 ns     +0.821 ns
+watermark fan-out              +0.128 ns     +0.188 ns     +0.925 ns
+taggers' clock-gate enables    +1.236 ns     +0.828 ns     +0.752 ns
+SRAM read data                 +0.376 ns     +0.645 ns     +1.634 ns
+pair band to taggers           -2.212 ns     +0.147 ns     +0.431 ns
+global route overflow          216           230           2
+congested cells: lookup row    138           127           0
+and mouths, south region,      12            75            2
+band, strip                    6, 2          4, 8          0, 0
+============================== ============= ============= =================
+
+At placement the trial route runs on a netlist that has had no timing repair, and both floorplans
+overflowed in it, mostly at the mouths of the lookup row. The worst path of compact-1 ran from the
+band's east end (``g_pair[1].u_pair.look_use_table``) to ``g_tagger[2]``'s 48-bit sum, through a weak
+gate that drove 0.12 pF with a slew of 1.55 ns across the lookup row. compact-5 placed the same path
+0.15 ns inside the clock. After the tree, compact-5's trial route had 2 congested cells, both in the
+south region, and every figure met, the tightest being the taggers' clock-gate enables and the band
+to the taggers.
+
 Congestion
 ----------
 
