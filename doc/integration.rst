@@ -60,7 +60,7 @@ fast     nominal rules, capacitance times 0.88      ``build/eco/kit/rcx_patterns
 Outline and pins
 ----------------
 
-The outline is 2525.04 x 1262.52 um with its origin at the south-west corner. Signal pins are 0.2 um wide and 1 um deep, 128 on the north edge on Metal4 at a pitch of 3.84 um and 100 on the west edge on Metal3 at a pitch of 3.78 um. The north edge holds, from west to east, TDC channels 0 to 3, ``core_clk`` and ``epoch``, channels 4 to 7 and the tag bus. The west edge holds the register port, the resets and the test pins. The exact positions are in ``schist_ttm.pins``, which is written from the database, with north pins listed by x and west pins by y. The file is the same for both databases.
+The outline is 2525.04 x 1262.52 um with its origin at the south-west corner. Signal pins are 0.2 um wide and 1 um deep, 128 on the north edge on Metal4 at a pitch of 3.84 um and 100 on the west edge on Metal3 at a pitch of 3.78 um. The north edge holds, from west to east, TDC channels 0 to 3, ``core_clk`` and ``epoch``, channels 4 to 7 and the tag bus. The west edge holds the register port, the resets and the test pins. The exact positions are in ``schist_ttm.pins``, which is written from the database, with north pins listed by x and west pins by y. The file is the same for the frozen block and the ECO database; the compact derivative's pins are given in its own section below.
 
 ================ ====== ============ ==========================================
 Pin              Edge   Position um  Note
