@@ -21,3 +21,4 @@ compact-5,2026-12-26,17c0043,detailed route and final,0.769,0.000,0.121,2,0,1165
 signoff-compact-1,2026-12-26,17c0043,whole sign-off with --record,0.842,0.000,0.107,0,0,1165712,SIGNOFF PASS of the compact derivative (compact-5) at the update's capacitance: 29 checks passed; make compact-checks and make compact-views passed; 58 minutes (runs/compact-route-1.rst)
 ci-compact-1,2026-12-26,59a844c,make ci from a fresh clone with an empty HOME,,,,,,,"13 passed, 0 failed in 636 s, with the compact derivative through placement, its floorplan check and early sign-off, and a whole sign-off running beside it"
 release-2,2026-12-26,1cd5a2f (tag 1.1),make signoff SIGNOFF_FLAGS=--release from a fresh clone,0.842,0.000,0.107,0,0,1165712,"SIGNOFF PASS of all three under the release bars (frozen +1.122 ns, ECO +0.697 ns, compact +0.842 ns); own checks passed; frozen and ECO layouts identical to 1.0's and the compact one to signoff-compact-1's; 43 minutes"
+ci-compact-2,2026-12-26,4691c6d,make ci from a fresh clone with an empty HOME,,,,,,,"13 passed, 0 failed in 629 s, the compact derivative through placement with its floorplan check and early sign-off"
