@@ -35,7 +35,7 @@ Release 1.0 is commit ce7c615, tagged `1.0`. Run release-1 (`make signoff SIGNOF
 | Cells | 48,000 planned, at most 72,000 | 47,988 synthesized, 45,357 without buffers and ties (signoff-2, b226386) | same netlist, 3,384 cells added by the ECO (eco-2) | 50,475 synthesized, 47,643 without buffers and ties (signoff-compact-1, 17c0043) |
 | Power, workload, typical corner | | 33.62 mW (signoff-2, b226386) | 34.12 mW (signoff-eco-1, 9502efe) | 34.65 mW (signoff-compact-1, 17c0043) |
 
-The planned size was corrected from the first estimate of about 32,000 cells to 48,000 after the first synthesis, at REORDER_DEPTH 10, the least depth of the operating range (runs/synth-1.rst). In 1.0 the tag strip stays a routing channel: a region for the merge logic under the tag pins was tried at placement and not adopted (runs/region-1.rst). The compact derivative places 6% of its cells in its strip (runs/compact-route-1.rst).
+The planned size was corrected from the first estimate of about 32,000 cells to 48,000 after the first synthesis, at REORDER_DEPTH 10, the least depth of the operating range (runs/synth-1.rst). In 1.0 the tag strip stays a routing channel: a region for the merge logic under the tag pins was tried at placement and not adopted (runs/region-1.rst). The compact derivative places 6% of its cells in its strip (specification, section Compact derivative).
 
 Open points, none of which a sign-off check measures:
 
