@@ -208,6 +208,7 @@ frozen-signoff:
 REGION_TRIAL := build/region-trial
 MERGE_REGION_DENSITY ?= 0.5
 FIGURES_STAGE ?= 3_place
+FIGURES_SPEF ?=
 
 region-trial: $(BUILD_DIR)/3_place.odb
 	rm -rf $(REGION_TRIAL)
@@ -220,10 +221,11 @@ merge-region:
 	@mkdir -p $(LOGS)
 	MERGE_REGION_DENSITY=$(MERGE_REGION_DENSITY) $(call run_layout_script,$(FLOW_DIR)/$(DESIGN)/merge_region.tcl,merge_region)
 
-# the derivative's figures at a placed stage (specification, Compact derivative, Judging at placement)
+# the derivative's figures at a placed stage (specification, Compact derivative, Judging at placement),
+# or at a routed one on the flow's extracted parasitics given as FIGURES_SPEF
 placement-figures:
 	@mkdir -p $(LOGS)
-	FIGURES_STAGE=$(FIGURES_STAGE) $(call run_layout_script,$(FLOW_DIR)/$(DESIGN)/placement_figures.tcl,placement_figures_$(FIGURES_STAGE))
+	FIGURES_STAGE=$(FIGURES_STAGE) FIGURES_SPEF=$(FIGURES_SPEF) $(call run_layout_script,$(FLOW_DIR)/$(DESIGN)/placement_figures.tcl,placement_figures_$(FIGURES_STAGE))
 
 merge-figures:
 	@mkdir -p $(LOGS)
@@ -288,3 +290,85 @@ check-power-sources-bad: $(BUILD_DIR)/2_3_power_grid.def
 	@echo "PASS $@: the generator stopped on every bad grid"
 
 .PHONY: check-power-sources-bad
+
+# The 125 MHz grade (specification, section Speed grade at 125 MHz): the compact derivative's design,
+# slot and kit update with the core clock at 8.0 ns, from the grade's own design description and
+# constraints, built into build/schist_ttm_fast. 'make fast-TARGET' makes TARGET for it.
+FAST := schist_ttm_fast
+FAST_VARIABLES := DESIGN=$(FAST) BUILD_DIR=build/$(FAST) DESIGN_JSON=design_fast.json \
+    SDC_FILE=constraints/$(FAST)_func.sdc SHIFT_SDC_FILE=constraints/$(FAST)_shift.sdc \
+    CHECK_SDC=constraints/$(FAST)_func.sdc \
+    SETUP_INCLUDES="flow/schist_ttm/setup.tcl flow/schist_ttm/clock.tcl eco/setup.tcl flow/schist_ttm_compact/setup.tcl flow/schist_ttm_compact/floorplan.tcl flow/schist_ttm_compact/clock.tcl"
+
+fast-%: $(ECO_RULES)
+	$(MAKE) --no-print-directory $* $(FAST_VARIABLES)
+
+# the grade's own checks, as for the compact derivative
+FAST_DIR := build/$(FAST)
+FAST_CHECKS := $(FAST_VARIABLES) CHECKS_DIR=build/checks-fast CHECK_RULES=$(word 2,$(ECO_RULES))
+
+fast-checks: $(ECO_RULES)
+	@status=0; \
+	$(MAKE) --no-print-directory check $(FAST_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory checks $(FAST_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-withdrawn-cells $(FAST_CHECKS) \
+	    WITHDRAWN_NETLIST=$(FAST_DIR)/6_final.v WITHDRAWN_GDS=$(FAST_DIR)/6_final.gds || status=1; \
+	exit $$status
+
+# the grade's layout, views and whole sign-off, then its own checks, each run to its end
+fast-signoff: $(ECO_RULES)
+	$(MAKE) --no-print-directory $(FAST_VARIABLES) $(FAST_DIR)/1_synth.v $(FAST_DIR)/6_final.def \
+	    $(FAST_DIR)/6_final.gds $(FAST_DIR)/6_final.png $(FAST_DIR)/power_sources.toml views
+	status=0; \
+	signoff run signoff/$(FAST).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	exit $$status
+
+# the grade through placement, its floorplan check and the early sign-off
+fast-ci: $(ECO_RULES)
+	$(MAKE) --no-print-directory $(FAST_VARIABLES) ci-flow power_sources
+	signoff run signoff/$(FAST).toml --early $(FAST_DIR)/3_place.def
+
+# The compact derivative's routed layout timed by sign-off against the grade's constraints, ahead of
+# the grade's first placement (specification, Speed grade at 125 MHz, Timing budget): a copy of the
+# grade's configuration that reads the derivative's files.
+RETIME_DIR := build/fast-retime-compact
+fast-retime-compact: $(ECO_RULES)
+	$(MAKE) --no-print-directory $(COMPACT_VARIABLES) $(COMPACT_DIR)/1_synth.v $(COMPACT_DIR)/6_final.def \
+	    $(COMPACT_DIR)/6_final.gds $(COMPACT_DIR)/power_sources.toml
+	@mkdir -p $(RETIME_DIR)
+	sed 's|build/$(FAST)/|$(COMPACT_DIR)/|g' signoff/$(FAST).toml > $(RETIME_DIR)/config.toml
+	signoff run $(RETIME_DIR)/config.toml --only timing --out $(RETIME_DIR)/signoff -j $(SIGNOFF_JOBS)
+
+
+# the path classes of the same layout on the flow's extraction, at 8.51 ns and at 8.0 ns
+fast-retime-figures: $(ECO_RULES)
+	@mkdir -p $(RETIME_DIR)
+	for sdc in schist_ttm_func schist_ttm_fast_func; do \
+	    $(MAKE) --no-print-directory placement-figures $(COMPACT_VARIABLES) SDC_FILE=constraints/$$sdc.sdc \
+	        FIGURES_STAGE=6_final FIGURES_SPEF=$(COMPACT_DIR)/extracted_slow.spef || exit 1; \
+	    cp $(COMPACT_DIR)/reports/placement_figures_6_final.rpt $(RETIME_DIR)/figures_$$sdc.rpt; \
+	done
+
+.PHONY: fast-checks fast-signoff fast-ci fast-retime-compact fast-retime-figures
+
+# Latency and slew of the scan-enable network at the slow corner in each routed database, on the
+# flow's extraction of that database (doc/integration.rst, Test pins)
+SCAN_ENABLE_DIR := build/scan-enable
+SCAN_ENABLE_DATABASES := schist_ttm:build/schist_ttm/6_final.odb:build/schist_ttm/extracted_slow.spef \
+    schist_ttm_eco:build/eco/final.odb:build/eco/extracted_slow.spef \
+    schist_ttm_compact:build/schist_ttm_compact/6_final.odb:build/schist_ttm_compact/extracted_slow.spef \
+    schist_ttm_fast:build/schist_ttm_fast/6_final.odb:build/schist_ttm_fast/extracted_slow.spef
+
+scan-enable-figures:
+	@mkdir -p $(SCAN_ENABLE_DIR)/logs
+	for entry in $(SCAN_ENABLE_DATABASES); do \
+	    IFS=: read name database parasitics <<< "$$entry"; \
+	    SCAN_ENABLE_DB=$$database SCAN_ENABLE_SPEF=$$parasitics SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$$name.rpt \
+	    $(MAKE) --no-print-directory scan-enable-one DESIGN=schist_ttm BUILD_DIR=$(SCAN_ENABLE_DIR) LOG_NAME=$$name || exit 1; \
+	done
+
+scan-enable-one:
+	$(call run_layout_script,$(FLOW_DIR)/lib/scan_enable.tcl,scan_enable_$(LOG_NAME))
+
+.PHONY: scan-enable-figures scan-enable-one

@@ -10,27 +10,36 @@ if {[string match 4_* $stage]} {
     set_propagated_clock [all_clocks]
 }
 
-# the placed netlist is unbuffered, so its slew, load and fanout are repaired first, as the next stage does
-if {![string match 4_* $stage]} {
-    set_design_limits
-    estimate_parasitics -placement
-    repair_design
-}
+# A routed stage is timed on the flow's extracted parasitics, given as FIGURES_SPEF, and has no
+# trial route; a placed one is repaired and routed globally first.
+set routed [expr {[info exists ::env(FIGURES_SPEF)] && $::env(FIGURES_SPEF) ne ""}]
+if {$routed} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    read_spef $::env(FIGURES_SPEF)
+} else {
+    # the placed netlist is unbuffered, so its slew, load and fanout are repaired first, as the next stage does
+    if {![string match 4_* $stage]} {
+        set_design_limits
+        estimate_parasitics -placement
+        repair_design
+    }
 
-# global route of the stage as the flow runs it, with its congestion map
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+    # global route of the stage as the flow runs it, with its congestion map
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    tee -variable route_log [list global_route -congestion_report_file $build_dir/reports/placement_figures_${stage}_congestion.rpt -verbose -allow_congestion]
+    if {![regexp {\nTotal\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+([0-9]+) /\s+([0-9]+) /\s+([0-9]+)} $route_log -> horizontal vertical overflow]} {
+        error "no congestion summary in the global router's output"
+    }
+    if {![regexp {Total wirelength: ([0-9.]+) um} $route_log -> wirelength]} {
+        error "no wire length in the global router's output"
+    }
+    report "global route overflow $overflow, wire length $wirelength um"
+    estimate_parasitics -global_routing
 }
-tee -variable route_log [list global_route -congestion_report_file $build_dir/reports/placement_figures_${stage}_congestion.rpt -verbose -allow_congestion]
-if {![regexp {\nTotal\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+([0-9]+) /\s+([0-9]+) /\s+([0-9]+)} $route_log -> horizontal vertical overflow]} {
-    error "no congestion summary in the global router's output"
-}
-if {![regexp {Total wirelength: ([0-9.]+) um} $route_log -> wirelength]} {
-    error "no wire length in the global router's output"
-}
-report "global route overflow $overflow, wire length $wirelength um"
-estimate_parasitics -global_routing
 
 proc worst_slack {label args} {
     set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
@@ -70,46 +79,52 @@ worst_slack "watermark fan-out" -from $watermark
 worst_slack "tagger clock-gate enables" -to [get_pins -of_objects [get_cells -filter "ref_name == $clock_gate_cell" g_tagger*] -filter "name == GATE"]
 worst_slack "SRAM read data" -from [concat [get_cells -filter "ref_name == $hist_master" *] [get_cells -filter "ref_name == $lut_master" *]]
 worst_slack "pair band to taggers" -from [get_cells -filter "is_sequential" g_pair*] -to [get_cells -filter "is_sequential" g_tagger*]
+worst_slack "tagger to tagger" -from [get_cells -filter "is_sequential" g_tagger*] -to [get_cells -filter "is_sequential" g_tagger*]
+worst_slack "watermark count" -from $watermark -to $watermark
+worst_slack "TDC inputs and epoch" -from [get_ports {tdc_valid* tdc_code* epoch}]
+worst_slack "register port into core_clk" -from [get_cells {u_register_port.request_q* u_register_port.hold_*}] -to [get_clocks core_clk]
 
-# congested cells of the global route by area: the lookup row's gaps (the mouths of the band and the
-# channels), the band, the histogram row's gaps, the strip and west area, and the south region
-set macro_boxes {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+if {!$routed} {
+    # congested cells of the global route by area: the lookup row's gaps (the mouths of the band and the
+    # channels), the band, the histogram row's gaps, the strip and west area, and the south region
+    set macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+        }
     }
+    set macro_x0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
+    set macro_x1 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
+    set lookup_y0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
+    set lookup_y1 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 3}]]
+    set hist_y0 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 1}]]
+    set areas [dict create]
+    set congestion [open $build_dir/reports/placement_figures_${stage}_congestion.rpt]
+    while {[gets $congestion line] >= 0} {
+        if {![regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            continue
+        }
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        if {$y < $lookup_y0 - 30} {
+            set area "south region"
+        } elseif {$x < $macro_x0} {
+            set area "west area"
+        } elseif {$x > $macro_x1} {
+            set area "tag strip"
+        } elseif {$y < $lookup_y1} {
+            set area "lookup row and its mouths"
+        } elseif {$y < $hist_y0} {
+            set area "pair band"
+        } else {
+            set area "histogram row"
+        }
+        dict incr areas $area
+    }
+    close $congestion
+    report "congested cells by area: [expr {[dict size $areas] ? $areas : {none}}]"
 }
-set macro_x0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
-set macro_x1 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
-set lookup_y0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
-set lookup_y1 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 3}]]
-set hist_y0 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 1}]]
-set areas [dict create]
-set congestion [open $build_dir/reports/placement_figures_${stage}_congestion.rpt]
-while {[gets $congestion line] >= 0} {
-    if {![regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        continue
-    }
-    set x [expr {($x0 + $x1) / 2}]
-    set y [expr {($y0 + $y1) / 2}]
-    if {$y < $lookup_y0 - 30} {
-        set area "south region"
-    } elseif {$x < $macro_x0} {
-        set area "west area"
-    } elseif {$x > $macro_x1} {
-        set area "tag strip"
-    } elseif {$y < $lookup_y1} {
-        set area "lookup row and its mouths"
-    } elseif {$y < $hist_y0} {
-        set area "pair band"
-    } else {
-        set area "histogram row"
-    }
-    dict incr areas $area
-}
-close $congestion
-report "congested cells by area: [expr {[dict size $areas] ? $areas : {none}}]"
 
 # where the merge cells sit
 set x0 1e9
