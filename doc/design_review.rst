@@ -107,3 +107,67 @@ nets over the flush histogram row on Metal3 and Metal5, the macros' blockage of 
 their pin edges, the 2.5 usable tracks per um, the 428 SRAM pins per column against the band's
 tracks, the withdrawn cells, the clock tree's five levels, and the ``tag_ready`` distance (543 um
 against 560 um in 1.0).
+
+125 MHz grade
+-------------
+
+The grade's section of the specification (Speed grade at 125 MHz) was reviewed before the grade's
+first placement, apart from its derivation, from the requirements and the specification alone,
+working concrete cases with their arithmetic. GR-1 and GR-2 were found while the job was planned and
+are the grade's bench weaknesses. GR-3 to GR-12 are the review's findings, and the specification was
+corrected for each before the first placement.
+
+======= ========================================================== ======== ============================================================ ================================
+Finding Failing case                                               Severity Fix                                                          Covered by
+======= ========================================================== ======== ============================================================ ================================
+GR-1    The workload run checks at least 0.851 hits a cycle and    low      The locked testbench stays as it is. The check is stricter   ``+test=workload`` at 8.51 ns in
+        reports a miss as "under 100 M hits/s". At 8.0 ns 0.851             than the grade needs, and its message states the 8.51 ns     the compact derivative's
+        hits a cycle is 106 M hits/s, so the text is wrong for              rate. Listed as a weakness of the grade's bench runs.        sign-off
+        the grade.
+GR-2    The calibration run (seed 7) writes its disable 347.5      medium   The locked testbench stays as it is. The race is exercised   ``+test=calibrate +seed=7`` at
+        ``reg_clk`` periods after the enable, about 1,021 core              on the same RTL by the 8.51 ns runs of the other             8.51 ns in the compact
+        cycles at 8.51 ns but about 1,086 at 8.0 ns: every                  configurations, and the grade's record and the README list   derivative's sign-off
+        window has timed out before the write lands, so the                 it as a weakness of the grade's bench runs.
+        race of abandon against timeout is not exercised on the
+        grade, though the run passes.
+GR-3    The fine unit is 1/4096 of a period, 2.078 ps at 8.51 ns   medium   The ranges table gives the fine unit at both periods, and    doc/integration.rst, grade
+        and 1.953 ps at 8.0 ns. A dead time of 30 ns written as             the section says that values in fine units and cycles keep   section; the grade's bench runs
+        14,439 units gives 28.2 ns on the grade.                            their counts, so software converts times with the grade's    at ``+period_ns=8.0``
+                                                                            unit. The integration notes give the least bit.
+GR-4    The macros' minimum cycle and pulse widths at 8.0 ns had   medium   The Liberty gives no minimum period and a minimum pulse      the grade's sign-off
+        no row: each phase loses 0.255 ns.                                  width of 0.4 ns at the slow corner, against about 4.0 ns     (pulse-width report)
+                                                                            a phase at 8.0 ns (3.98 ns on the baseline). Stated.
+GR-5    The grade's limits were not stated, and the list of        medium   The section states the limits (8.0 ns, at least 125 M        ``signoff lock``; the grade's
+        places that assume 8.51 ns left out the limits file.                tags/s, the slot's area goal, all else the derivative's)     configuration
+                                                                            and lists the limits.
+GR-6    The port-budget table took the 0.25 ns uncertainty off     low      Every row is given after the uncertainty: 4.86 and 4.35 ns   the grade's sign-off (port
+        two rows only: the TDC and tag-bus rows read 4.60 and               in, 4.01 and 3.50 ns out.                                    budgets, slack)
+        3.75 ns where 4.35 and 3.50 ns are left.
+GR-7    The section gave a lead of 1.4 ns for the SRAM branch,     low      The lead is given as measured on compact-5 (1.44 ns), with   fast-retime-1; the grade's
+        the rest of the specification about 1.1 ns, and setup at            a row for the SRAM inputs (+0.839 ns at 8.0 ns).             clock tree check
+        the SRAM inputs, which the lead shortens, had no row.
+GR-8    The queue loop's fix named the distance from the queues    low      The cause is given as for the taggers' gates: the gate is    the grade's runs (placement
+        to the tree, but its worst path lies inside one queue,              clocked one tree level above its flops. The fix is repair    figures, routed sign-off)
+        from an entry's stored flag to the next entry's gate.               of the enable logic at 8.0 ns.
+GR-9    The useful-skew fallback on the last-tag gate also         low      The fallback rebuilds the tree under the gate faster by the  the grade's runs, if used
+        delays its flops by about 0.1 ns unless their subtree is            same time, and hold is recorded at the enable and at the
+        rebuilt, so a path through the same difference gains                last-tag flops.
+        nothing and hold into the last tag loses 0.1 ns.
+GR-10   The band-to-tagger fallback widened channel 1 or 3, but    low      The fallback is the adder, by synthesis and repair at        the grade's runs
+        the path starts at pair 3 and runs down the tag strip,              8.0 ns, and the floorplan stays as built.
+        which has tracks to spare, and 5.9 ns of it is the
+        adder.
+GR-11   The go criterion of -0.3 ns at the global route passed a   low      The derivative's layout timed with the grade's constraints   fast-retime-1, the grade's runs
+        run about 0.18 ns worse than the derivative's own layout            is the grade's baseline, and a run goes on to detailed
+        timed at 8.0 ns (+0.259 ns flow, +0.332 ns sign-off).               routing only at -0.12 ns or better at the global route.
+GR-12   The crossing rule said "one period of the destination      low      The rule reads one functional period of the destination      ``constraints/schist_ttm_fast_shift.sdc``;
+        clock", while shift runs both clocks at 40 ns and keeps             clock, in both modes.                                        the grade's sign-off
+        the bounds at 8.0 and 25 ns.                                                                                                     (exceptions)
+======= ========================================================== ======== ============================================================ ================================
+
+The review also worked cases that showed no fault: the ranges at 8.0 ns (136, 88, 160 and 184 ns,
+2.05, 8.19 and 4.10 us, 64 ns), the merge rate of 125 M tags/s and the workload's 106 M hits/s, the
+reset hold (58 ns inside 64 ns, while seven cycles would not do), the ``tag_ready`` and ``A_DOUT``
+budgets, the 0.51 ns loss of every class, power (36.86 mW) and IR drop (0.21%), the offset of the
+go criterion, the calibration race's arithmetic, the dead-time rule of one hit in three cycles, the
+epoch spacing, and the fact that hold, shift, scan and clock gating do not depend on the period.

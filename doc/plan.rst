@@ -540,6 +540,200 @@ is about 8,160 um2), channel 1 widens at the strip's expense down to its 225 um,
 target moves. Three different floorplans that miss are recorded with their figures before the miss
 is declared.
 
+Speed grade at 125 MHz
+----------------------
+
+The chip's faster grade takes a 1 GHz source, so its core clock runs at 125 MHz (8.0 ns). The grade
+is the compact derivative's design in the same slot: the RTL frozen at c430d84 with
+``REORDER_DEPTH`` 10, the same pin edges and order, the kit update from synthesis on, and every target
+of this specification except the period and the merge rate, which become 8.0 ns and at least 125 M
+tags/s (one tag a cycle). Its configuration is ``schist_ttm_fast``, whose limits are the compact
+derivative's with ``core_clk`` at 8.0 ns in the functional mode and the merge-rate goal at 125 M
+tags/s: the die-area goal stays at the slot's 2,420,000 um2, and every other limit is unchanged. The
+configuration reads the design description ``design_fast.json``, whose bench runs take
+``+period_ns=8.0``, and the constraints
+``constraints/schist_ttm_fast_func.sdc`` and ``constraints/schist_ttm_fast_shift.sdc``. Its layout
+scripts (``flow/schist_ttm_fast``) read the compact derivative's with the grade's settings. The
+8.51 ns files, and the frozen, ECO and compact layouts, stay as they are.
+
+Port budgets and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets stay in ns as at 117.5 MHz, since the TDC's clock-to-output and the sifting block's
+input paths do not change with the period: 3.4 ns into the channels and ``epoch``, 4.25 ns out of the
+tag bus and into ``tag_ready``. What is left inside the block, after the 0.25 ns setup uncertainty,
+therefore shrinks by the full 0.51 ns:
+
+=============================== ===================== =====================
+Path                            at 8.51 ns            at 8.0 ns
+=============================== ===================== =====================
+TDC channels and ``epoch`` in   4.86 ns               4.35 ns
+tag bus out                     4.01 ns               3.50 ns
+``tag_ready`` to the output     4.01 ns               3.50 ns
+registers
+SRAM ``A_DOUT`` to a register   8.26 ns               7.75 ns
+=============================== ===================== =====================
+
+``reg_clk`` keeps its 25 ns period, its 11 ns port budgets and its uncertainties, and shift keeps
+40 ns. Each crossing is bounded by one functional period of its destination clock, in both modes
+(shift runs both clocks at 40 ns, but keeps the functional bounds): the register port's request,
+write flag, address and data into ``core_clk`` by 8.0 ns, the acknowledge and read data into
+``reg_clk`` by 25 ns.
+
+The SRAMs' Liberty gives no minimum period, only a minimum pulse width of 0.4 ns on ``A_CLK`` and
+``B_CLK`` at the slow corner. At 8.0 ns each phase lasts about 4.0 ns at the pins (3.98 ns high on
+the derivative's layout timed with the grade's constraints), so the macros' own cycle is not the
+limit. Their access time is, through the ``A_DOUT`` paths below.
+
+Ranges in cycles at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and the depth are unchanged, so every range that this specification gives in cycles stays the
+same in cycles and shrinks in time by 8.0 / 8.51, and so does the fine unit of 1/4096 of a period.
+The chip checks its cable and readout skew against the grade's column. Every value in fine units
+(``tag_time``, ``OFFSET``, ``DEAD_TIME``, ``AFTERPULSE``) and in cycles (``BOUND``, the calibration
+timeout) keeps its count and changes its time, so the chip's software converts times with the grade's
+unit: a dead time of 30 ns is 14,439 units at 8.51 ns but 15,360 at 8.0 ns, and the first value
+would give only 28.2 ns on the grade.
+
+======================================= ============ ============== ==============
+Range                                   cycles       at 8.51 ns     at 8.0 ns
+======================================= ============ ============== ==============
+fine unit (``tag_time`` least bit)      1/4096       2.078 ps       1.953 ps
+offset spread (operating range, depth   17           145 ns         136 ns
+10)
+offset spread at depths 8, 11, 12       11, 20, 23   94, 170, 196   88, 160, 184
+                                                     ns             ns
+dead-time and afterpulse windows, at    256          2.18 us        2.05 us
+most
+calibration window timeout              1,024        8.71 us        8.19 us
+shortest epoch                          512          4.36 us        4.10 us
+``core_rst_n`` held at least            8            68 ns          64 ns
+merge rate, one tag a cycle             1            117.5 M/s      125 M/s
+sustained hit rate of the workload run  0.851 a      100 M/s        106 M/s
+                                        cycle
+======================================= ============ ============== ==============
+
+The reset hold still covers its reason at 8.0 ns: two ``reg_clk`` periods for the port to lower its
+request and one core period for the crossing are 58 ns, inside 64 ns.
+
+Places that assume 8.51 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every file of the design, bench, checks and constraints was searched for 8.51, 117.5 and times
+derived from them:
+
+* The RTL counts cycles only (windows, timeouts, epochs, watermark); no constant in it depends on the
+  period.
+* The locked limits of the other configurations (``core_clk`` at 8.51 ns, merge rate of 117.5 M
+  tags/s), ``design.json`` (clock period and target) and ``constraints/schist_ttm_func.sdc``
+  (``core_period``), ``constraints/schist_ttm_shift.sdc`` (the 8.51 ns bound on the register port's
+  paths into the core): the grade has its own four files at 8.0 ns.
+* The testbench defaults to 8.51 ns when ``+period_ns`` is absent; the grade's runs all pass it. The
+  workload run checks that at least 0.851 hits a cycle were offered and reports this as "100 M
+  hits/s", which at 8.0 ns is 106 M hits/s: the check is stricter than the grade needs and its message
+  states the 8.51 ns rate. The calibration run (seed 7) places its disable write 347.5 ``reg_clk``
+  periods after the enable to race each window's abandon against the 1,024-cycle timeout: about 1,021
+  core cycles at 8.51 ns but about 1,086 at 8.0 ns, so every window has timed out before the write
+  lands and the race is not exercised at the grade's period, though the run passes. The testbench is
+  locked: both stay as weaknesses of the grade's bench runs, covered on the same RTL by the 8.51 ns
+  runs of the other configurations (design review GR-1 and GR-2).
+* The own bench targets (``tools/bench.mk``) default to ``PERIOD_NS`` 8.51; the grade's sign-off
+  reads its runs from its design description, not from them.
+* The reset check in four-state simulation (``checks/reset_x_tb.sv``) clocks the core at 8.51 ns. It
+  is a zero-delay simulation of the RTL and the netlist, whose result does not depend on the period,
+  and it runs unchanged on the grade.
+* Interface description, Clocks: the core clock is listed at 8.51 ns; the grade's integration notes
+  give 8.0 ns.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The budget starts from the compact derivative's routed layout (run compact-5), timed on the flow's
+extraction at the update's capacitance, slow corner, by path class at 8.51 ns and with the grade's
+constraints at 8.0 ns (``make fast-retime-figures``, run fast-retime-1). Sign-off's timing of the same
+layout with the grade's configuration (``make fast-retime-compact``) reads +0.332 ns against +0.842
+ns at 8.51 ns. Every class loses exactly the 0.51 ns, as it must on one layout:
+
+================================== ========== ========== ================================================
+Path class                         8.51 ns    8.0 ns     Worst path at 8.0 ns, cause and planned fix
+================================== ========== ========== ================================================
+watermark count                    +0.769     +0.259     ``u_merge.watermark_count[1]`` to ``[11]``: the
+                                                         load decision compares the 36-bit count plus
+                                                         ``BOUND`` with the capture count (37 and 38
+                                                         bits) and then enables 38 registers, about 40
+                                                         gate levels of 0.1 to 0.25 ns without the XOR
+                                                         cells: 7.1 ns of logic, little of it wire,
+                                                         though the 38 registers spread over 450 x 190
+                                                         um of the south region. Useful skew cannot help
+                                                         a loop on one register bank. Fix: synthesis and
+                                                         repair at 8.0 ns.
+queue and tree loop                +0.849     +0.339     an entry's stored flag to the next entry's
+                                                         clock-gate enable, inside one reorder queue.
+                                                         The gate is clocked one tree level above the
+                                                         entry's flops, so its enable has that level
+                                                         less. Fix: repair of the enable logic at 8.0
+                                                         ns.
+taggers' clock-gate enables        +0.823     +0.313     ``tagged_time[0]`` through the 48-bit
+                                                         difference to the tagger's last-tag gate, with
+                                                         the same cause. Fix: repair at 8.0 ns. Only if
+                                                         that misses, the gate's clock pin one buffer
+                                                         later with the tree under the gate rebuilt
+                                                         faster by the same time, so its flops keep
+                                                         their arrival; hold is then recorded at the
+                                                         enable and at the last-tag flops.
+pair band to taggers, the taggers' +0.849     +0.339     ``look_lut_fine`` at pair 3's end of the band
+48-bit sums                                              into a tagger's 48-bit sum (``tagged_time[47]``)
+                                                         down the tag strip, which has tracks to spare;
+                                                         5.9 ns of the path is the adder. Fix: the adder,
+                                                         by synthesis and repair at 8.0 ns. The floorplan
+                                                         stays as built.
+tag outputs                        +1.302     +0.792     ``tag_valid`` register to its pin.
+``tag_ready``                      +3.145     +2.635     the input to ``tag_time``'s enables.
+SRAM read data, SRAM branch early  +1.587     +1.077     ``A_DOUT`` of a lookup macro into the band.
+SRAM inputs                        +1.349     +0.839     the calibration's write data into a histogram
+                                                         macro's ``B_DIN``, which the early SRAM clock
+                                                         shortens.
+TDC channels and ``epoch``         +3.080     +2.570     ``epoch`` to the capture stage's clock gate.
+register port into ``core_clk``    +5.200     +4.690     held address to ``table_select``, against the
+(crossing bound)                                         8.0 ns bound.
+whole design                       +0.769     +0.259     the watermark count.
+================================== ========== ========== ================================================
+
+The SRAM clock branch leads the registers by 1.44 ns on compact-5 (0.48 ns at the macros against a
+mean of 1.92 ns at the registers, slow corner), more than the 1.1 ns of 1.0, since the derivative's
+register tree is as deep as 1.0's while the branch stays short. The lead adds to the ``A_DOUT`` paths
+and takes from the SRAM inputs, and both keep more than 0.8 ns at 8.0 ns, so the branch stays as
+built.
+
+No class fails at 8.0 ns on the derivative's own layout, and the tightest leave 0.26 to 0.34 ns on
+the flow's extraction (sign-off reads 0.07 ns better, +0.332 ns). That layout, timed with the grade's
+constraints, is the grade's baseline (run fast-retime-1), and a rebuilt layout must beat it. The
+grade's plan is the compact floorplan as built, with synthesis, placement, the tree's repair and the
+routing repair all working against 8.0 ns, which gives them the 0.51 ns to recover where the
+derivative's stopped at its own period. Hold keeps its budget: no useful skew is planned, and any that
+a failing class needs is recorded with the hold slack it takes.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+Power at the workload is almost all dynamic (leakage 0.015 mW of 34.65 mW in signoff-compact-1), so it
+rises with the clock to about 36.9 mW at 8.0 ns, and the static IR drop with it from 0.20% to about
+0.21%, against the 3% limit. The grid and its supply sources are the derivative's.
+
+Judging and going on
+~~~~~~~~~~~~~~~~~~~~
+
+Each run is judged at global placement and at the global route with the figures of Judging at
+placement above, read against 8.0 ns. On compact-5 the global route read 0.38 ns worse than the
+flow's extracted timing of the routed layout (+0.386 against +0.769 ns), so the baseline's global
+route would read about -0.12 ns at 8.0 ns. A run goes on to detailed routing with no overflow beyond
+a few cells, no congested cell in the south region, and setup at the global route of -0.12 ns or
+better. A class that misses is fixed at its cause as the table says, one fix a run. Three
+well-founded attempts that still miss leave the grade pending with its best figure, and only a path
+that placement and repair cannot close may then get an RTL change, as a patch on a copy for this
+grade alone.
+
 RTL freeze
 ----------
 
