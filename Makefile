@@ -182,6 +182,7 @@ ci: ci-flow equivalence
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 4
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def
 	$(MAKE) --no-print-directory compact-ci
+	$(MAKE) --no-print-directory fast-ci
 
 # pictures of the placed and the final layout
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/lib/picture.tcl
@@ -189,14 +190,14 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/lib/picture.tcl
 
 picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
-# The whole sign-off of the frozen block, of the ECO and of the compact derivative, side by side, on
-# layouts rebuilt from the sources. Each runs the project's own checks after it, whatever its verdict, and any failing fails the
-# target. SIGNOFF_FLAGS=--release applies the release bars.
+# The whole sign-off of the frozen block, of the ECO, of the compact derivative and of the 125 MHz
+# grade, side by side, on layouts rebuilt from the sources. Each runs the project's own checks after
+# it, whatever its verdict, and any failing fails the target. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 4
 
 signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png views
-	$(MAKE) --no-print-directory -j 3 --output-sync=target frozen-signoff eco-signoff compact-signoff
+	$(MAKE) --no-print-directory -j 4 --output-sync=target frozen-signoff eco-signoff compact-signoff fast-signoff
 
 frozen-signoff:
 	status=0; \

@@ -78,6 +78,7 @@ worst_slack "watermark fan-out" -from $watermark
 
 worst_slack "tagger clock-gate enables" -to [get_pins -of_objects [get_cells -filter "ref_name == $clock_gate_cell" g_tagger*] -filter "name == GATE"]
 worst_slack "SRAM read data" -from [concat [get_cells -filter "ref_name == $hist_master" *] [get_cells -filter "ref_name == $lut_master" *]]
+worst_slack "SRAM inputs" -to [concat [get_cells -filter "ref_name == $hist_master" *] [get_cells -filter "ref_name == $lut_master" *]]
 worst_slack "pair band to taggers" -from [get_cells -filter "is_sequential" g_pair*] -to [get_cells -filter "is_sequential" g_tagger*]
 worst_slack "tagger to tagger" -from [get_cells -filter "is_sequential" g_tagger*] -to [get_cells -filter "is_sequential" g_tagger*]
 worst_slack "watermark count" -from $watermark -to $watermark
