@@ -351,7 +351,17 @@ fast-retime-figures: $(ECO_RULES)
 	    cp $(COMPACT_DIR)/reports/placement_figures_6_final.rpt $(RETIME_DIR)/figures_$$sdc.rpt; \
 	done
 
-.PHONY: fast-checks fast-signoff fast-ci fast-retime-compact fast-retime-figures
+# The grade's layout signed off as the compact derivative at 8.51 ns: a copy of the derivative's
+# configuration that reads the grade's files, to show whether one database serves both grades.
+AT_COMPACT_DIR := build/fast-at-compact
+fast-at-compact-signoff: $(ECO_RULES)
+	$(MAKE) --no-print-directory $(FAST_VARIABLES) $(FAST_DIR)/1_synth.v $(FAST_DIR)/6_final.def \
+	    $(FAST_DIR)/6_final.gds $(FAST_DIR)/power_sources.toml
+	@mkdir -p $(AT_COMPACT_DIR)
+	sed 's|$(COMPACT_DIR)/|$(FAST_DIR)/|g' signoff/$(COMPACT).toml > $(AT_COMPACT_DIR)/config.toml
+	signoff run $(AT_COMPACT_DIR)/config.toml --out $(AT_COMPACT_DIR)/signoff -j $(SIGNOFF_JOBS)
+
+.PHONY: fast-checks fast-signoff fast-ci fast-retime-compact fast-retime-figures fast-at-compact-signoff
 
 # Latency and slew of the scan-enable network at the slow corner in each routed database, on the
 # flow's extraction of that database (doc/integration.rst, Test pins)

@@ -54,7 +54,7 @@ if {$scan_pins == 0} {
 set report [open $output w]
 puts $report [format "database %s" $database]
 puts $report [format "parasitics %s" $parasitics]
-puts $report [format "scan enable pins of the flops (%s) %d" $scan_enable_pin $scan_pins]
+puts $report [format "scan enable pins (%s) of the flops and clock gates %d" $scan_enable_pin $scan_pins]
 puts $report [format "latency from the port %.3f to %.3f ns" $earliest $latest]
 puts $report [format "worst slew %.3f ns at %s" $worst_slew $worst_pin]
 close $report
