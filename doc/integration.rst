@@ -3,14 +3,15 @@ Schist-TTM integration
 
 Schist-TTM is delivered to the chip as a flat hard block with eight two-port SRAMs inside. The TDC front end abuts its north edge and the sifting block takes the tag stream from the same edge, further east. The register port, the resets and the test pins enter from the west. The chip connects the block's supplies on TopMetal1 and keeps TopMetal2 over the block for its own routing.
 
-Three databases are handed off. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The compact derivative, the same design laid out in the smaller slot of the chip's next revision on the kit's late release, is the third (section Compact derivative below). The sign-off figures of each database, and the items that keep it from being signed off, are listed in the README.
+Three databases are handed off. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The compact derivative, the same design laid out in the smaller slot of the chip's next revision on the kit's late release, is the third (section Compact derivative below), and the 125 MHz grade, the same design in the same slot closed at 8.0 ns for the chip's faster grade, the fourth (section 125 MHz grade below). The sign-off figures of each database, and the items that keep it from being signed off, are listed in the README.
 
-================== ================================== ======================== ===========================
-Chip revision      Slot                               Database                 Views
-================== ================================== ======================== ===========================
-current            2525.04 x 1262.52 um               ECO database (eco-2)     ``make eco-views``
-next               2200 x 1100 um                     compact derivative       ``make compact-views``
-================== ================================== ======================== ===========================
+======================== ==================== =============================== ===========================
+Chip revision and grade  Slot                 Database                        Views
+======================== ==================== =============================== ===========================
+current, 117.5 MHz       2525.04 x 1262.52 um ECO database (eco-2)            ``make eco-views``
+next, 117.5 MHz          2200 x 1100 um       compact derivative (compact-5)  ``make compact-views``
+next, 125 MHz            2200 x 1100 um       125 MHz grade (fast-1)          ``make fast-views``
+======================== ==================== =============================== ===========================
 
 The frozen block is kept as the reference that the ECO starts from. It uses the four cells that the kit's late release withdraws, so no chip takes it.
 
@@ -117,6 +118,25 @@ Chain Flops Content
 ===== ===== ==================================================================
 
 ``scan_out[0]`` leaves from a ``reg_clk`` flop, and the other outputs from ``core_clk`` flops.
+
+No timing model has an arc on ``scan_en`` or ``test_mode``, which the models hold by case analysis,
+so the scan-enable network is given here. ``scan_en`` reaches the scan-enable pins (``SCE``) of the
+10,471 flops and the 192 clock gates through a buffer tree that the layout builds and that the
+repairs extend. ``make scan-enable-figures`` (``flow/lib/scan_enable.tcl``) times it from the port,
+driven by ``sg13g2_buf_4``, on the flow's slow-corner extraction of each routed database:
+
+======================== ====================== ================= ==================================
+Database                 Latency from the port  Worst slew        at
+======================== ====================== ================= ==================================
+frozen block (route-3)   0.545 to 6.820 ns      0.421 ns          ``g_pair[2].u_pair.look_lut_fine[0]``
+ECO database (eco-2)     0.594 to 7.136 ns      0.436 ns          ``g_pair[1].u_pair.waiting[85]``
+compact derivative       0.400 to 8.762 ns      0.414 ns          ``u_merge.u_root.winner_seq[0]``
+125 MHz grade (fast-1)   0.513 to 9.452 ns      0.409 ns          ``g_pair[1].u_pair.look_coarse[2]``
+======================== ====================== ================= ==================================
+
+The latest arrival is longer than one core period in every database, so ``scan_en`` may change only
+with the 40 ns shift clock. The shift constraints give it 10 ns after the clock edge at the port, and
+the latest arrival then leaves more than 20 ns to the next edge.
 
 Timing views
 ------------
@@ -241,3 +261,58 @@ parasitics left 1.166 ns from the inputs and 3.157 ns at ``tag_valid`` (``views.
 ``make compact-check-views-bad`` failed on all three bad models, with a setup slack of -6.868 ns at
 ``tag_valid`` on the first.
 
+
+125 MHz grade
+-------------
+
+The 125 MHz grade is the compact derivative's design in the same slot, closed at a core clock of
+8.0 ns for the chip's faster grade (specification, section Speed grade at 125 MHz). It is built into
+``build/schist_ttm_fast`` by ``make fast-gds`` and its views by ``make fast-views`` into
+``build/schist_ttm_fast/views/``, with the same files and read-back as the compact derivative. The
+files are named ``schist_ttm_fast*``, and the LEF macro and the Liberty cell are ``schist_ttm``. The
+figures below come from the layout of run fast-1 (runs/fast-1.rst).
+
+The database is signed off at 8.0 ns under the grade's limits (run signoff-fast-1). Its timing
+models hold the grade's constraints: ``core_clk`` at 8.0 ns, with the port budgets in ns as at
+117.5 MHz (3.4 ns into the TDC channels and ``epoch``, 4.25 ns out of the tag bus and into
+``tag_ready``) and the crossing into ``core_clk`` bounded at 8.0 ns.
+
+The outline, pin edges, order, layers and positions are the compact derivative's: the pin files of
+the two databases are identical but for their names, and so are the supply straps and the supply
+sources that sign-off reads. A chip that has placed the compact derivative takes the grade in the
+same place.
+
+The RTL counts in cycles and in fine units of 1/4096 of a core period, so at 8.0 ns every time
+shrinks by 8.0 / 8.51. The least bit of ``tag_time`` is 1.953 ps (2.078 ps at 8.51 ns), and
+``OFFSET``, ``DEAD_TIME`` and ``AFTERPULSE`` are counted in that unit, so the chip's software writes
+them from times with the grade's unit. The operating range of offsets is 17 cycles, 136 ns, against
+which the chip checks its cable and readout skew, the dead-time and afterpulse windows reach 2.05 us,
+and ``core_rst_n`` must be held for eight core cycles, 64 ns. One tag leaves per cycle, 125 M tags/s.
+
+The mean clock arrival at the registers, from the model sessions of ``make fast-views``:
+
+=============================== ======== ======== ========
+Mean arrival ns                 slow     typical  fast
+=============================== ======== ======== ========
+``core_clk``, 125 MHz grade     1.478    0.928    0.615
+``reg_clk``, 125 MHz grade      0.379    0.240    0.165
+=============================== ======== ======== ========
+
+The read-back of the grade's models, from ``views_check.rpt``:
+
+============== ====== ==============================
+Model          Check  125 MHz grade
+============== ====== ==============================
+func slow      setup  1.329 ns at ``epoch``
+func typical   hold   0.227 ns at ``tag_time[45]``
+func fast      hold   0.129 ns at ``tag_time[45]``
+shift slow     setup  23.632 ns at ``core_rst_n``
+shift typical  hold   0.227 ns at ``tag_time[45]``
+shift fast     hold   0.129 ns at ``tag_time[45]``
+============== ====== ==============================
+
+In the shift models the scan inputs leave 28.197 ns of setup and 0.210 ns of hold at the fast corner,
+and the scan outputs 27.718 ns and 0.312 ns. The block's own timing of its func ports on the slow
+parasitics left 1.175 ns from the inputs and 2.549 ns at ``tag_valid`` (``views.rpt``).
+``make fast-check-views-bad`` failed on all three bad models, with a setup slack of -7.434 ns at
+``tag_valid`` on the first.

@@ -9,7 +9,7 @@ Ports
 =============== ====== ===== ========== ==================================================================
 Port            Dir    Width Clock      Function
 =============== ====== ===== ========== ==================================================================
-``core_clk``    in     1                core clock, 8.51 ns, from the TDC front end
+``core_clk``    in     1                core clock, 8.51 ns (8.0 ns in the 125 MHz grade), from the TDC front end
 ``core_rst_n``  in     1     async      core reset, active low
 ``tdc_valid``   in     8     core_clk   a hit on channel n in this cycle
 ``tdc_code``    in     64    core_clk   delay-line code of channel n in bits 8n+7 to 8n

@@ -22,3 +22,7 @@ signoff-compact-1,2026-12-26,17c0043,whole sign-off with --record,0.842,0.000,0.
 ci-compact-1,2026-12-26,59a844c,make ci from a fresh clone with an empty HOME,,,,,,,"13 passed, 0 failed in 636 s, with the compact derivative through placement, its floorplan check and early sign-off, and a whole sign-off running beside it"
 release-2,2026-12-26,1cd5a2f (tag 1.1),make signoff SIGNOFF_FLAGS=--release from a fresh clone,0.842,0.000,0.107,0,0,1165712,"SIGNOFF PASS of all three under the release bars (frozen +1.122 ns, ECO +0.697 ns, compact +0.842 ns); own checks passed; frozen and ECO layouts identical to 1.0's and the compact one to signoff-compact-1's; 43 minutes"
 ci-compact-2,2026-12-26,4691c6d,make ci from a fresh clone with an empty HOME,,,,,,,"13 passed, 0 failed in 629 s, the compact derivative through placement with its floorplan check and early sign-off"
+fast-retime-1,2026-12-26,66e8fbb (sign-off) and 1e9eca1 (figures),sign-off timing and path classes of compact-5's routed layout at 8.0 ns,0.332,0.000,0.107,,,1165712,"the grade's baseline: compact-5 (17c0043) timed with the grade's constraints; sign-off slack group passed (42 items), +0.332 ns setup; flow's extraction +0.259 ns, every path class 0.51 ns below its 8.51 ns figure, the watermark count first (runs/fast-1.rst)"
+ci-fast-1,2026-12-26,31ff03b,make ci from a fresh clone with an empty HOME,,,,,,,"17 passed, 0 failed in 955 s, with the 125 MHz grade and the compact derivative through placement, their floorplan checks and early sign-offs, and two whole sign-offs running beside it"
+fast-1,2026-12-26,1e9eca1,detailed route and final,1.019,0.000,0.119,5,0,1162087,"125 MHz grade: the compact floorplan with synthesis, placement and repairs at 8.0 ns; +0.832 ns and overflow 5 (one track each, 3 in the south region) at global route; routed with 0 router and 0 antenna violations; flow's extracted timing at the update's capacitance (runs/fast-1.rst)"
+signoff-fast-1,2026-12-26,1e9eca1,whole sign-off with --record,1.053,0.000,0.124,0,0,1162087,"SIGNOFF PASS of the 125 MHz grade (fast-1) at 8.0 ns: 29 checks passed; make fast-checks and make fast-views passed; mutant 25 survives at 8.0 ns (design review GR-2); 58 minutes (runs/fast-1.rst)"

@@ -47,3 +47,19 @@ schist_ttm_eco,setup_slack_ns,0.697243
 schist_ttm_eco,synth_cells,47988
 schist_ttm_eco,timed_endpoints,47585
 schist_ttm_eco,wire_length_um,3.57493e+06
+schist_ttm_fast,bench_cycles,26391
+schist_ttm_fast,bench_merge_mtags_per_s,125
+schist_ttm_fast,bench_sustained_mhits_per_s,116.78
+schist_ttm_fast,cell_area_um2,1.16209e+06
+schist_ttm_fast,core_area_um2,2.27747e+06
+schist_ttm_fast,die_area_um2,2.42e+06
+schist_ttm_fast,excepted_endpoints,1296
+schist_ttm_fast,exceptions,16
+schist_ttm_fast,hold_slack_ns,0.124285
+schist_ttm_fast,max_delays_ns,33
+schist_ttm_fast,period_ns,8
+schist_ttm_fast,power_mw,36.6399
+schist_ttm_fast,setup_slack_ns,1.05316
+schist_ttm_fast,synth_cells,50580
+schist_ttm_fast,timed_endpoints,47585
+schist_ttm_fast,wire_length_um,3.68159e+06
