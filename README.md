@@ -12,6 +12,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
+Release 1.2 is tagged `1.2`. It adds the 125 MHz grade for the faster grade of the chip's next revision, the compact derivative's design in the same slot closed at 8.0 ns, signed off by the whole sign-off run signoff-fast-1 of its layout from commit 1e9eca1 (SIGNOFF PASS, 29 checks passed, with `make fast-checks` and the read-back of its views passing), and keeps release 1.1's three databases, whose layouts it rebuilds unchanged. The grade's section of the specification, with its timing budget by path class from the compact layout timed at 8.0 ns, was reviewed before the first placement (doc/design_review.rst, GR-1 to GR-12). Its one run was judged at the global route (+0.832 ns after the repair, five cells one track over capacity) and routed with no violation, so no closing ECO stage was needed; on the routed layout every path class of the budget is at least 0.94 ns inside the clock (runs/fast-1.rst). The grade keeps the derivative's pins and supplies. Its bench runs at 8.0 ns have two listed weaknesses, and one mutant survives there that the 8.51 ns runs catch (open points below). The integration notes now give the scan-enable network's latency and slew for each database, and the worst setup path of the compact derivative, the watermark count, has its line in the grade's budget.
+
 Release 1.1 is commit 1cd5a2f, tagged `1.1`. Run release-2 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`) rebuilt all three layouts from it in 43 minutes, passed the release bars on all three configurations with every own check passing, left the frozen and ECO layouts identical to release 1.0's, and reproduced every figure of the table below (runs/release-2.rst). Release 1.1 adds the compact derivative, signed off by the whole sign-off run signoff-compact-1 of its layout from commit 17c0043 (SIGNOFF PASS, 29 checks passed, with `make compact-checks` and the read-back of its views passing), and keeps release 1.0's two databases, whose layouts it rebuilds unchanged. The floorplan was reviewed before its first placement (doc/design_review.rst, CD-1 to CD-12), judged at the global route in five runs (runs/compact-1.rst), and routed with no violation, so no closing ECO stage was needed (runs/compact-route-1.rst). The skew at port registers is now given for each mode: the ECO database's 0.094 ns is the functional item and 0.098 ns, which a release run reports as `port_skew_ns`, the shift mode's, both in the same recorded report (runs/signoff-eco-1.rst).
 
 Release 1.0 is commit ce7c615, tagged `1.0`. Run release-1 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`) rebuilt both layouts bit for bit from it in 39 minutes and passed the release bars on both (runs/release-1.rst). Both databases are signed off at the same locked limits: the frozen block by the whole sign-off run signoff-2 (commit b226386) and the ECO database for the late kit update by signoff-eco-1 (commit 9502efe), each ending in SIGNOFF PASS with the project's own checks passing. Nothing is open in `signoff/pending` or `tb/pending`.
