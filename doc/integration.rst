@@ -277,6 +277,14 @@ models hold the grade's constraints: ``core_clk`` at 8.0 ns, with the port budge
 117.5 MHz (3.4 ns into the TDC channels and ``epoch``, 4.25 ns out of the tag bus and into
 ``tag_ready``) and the crossing into ``core_clk`` bounded at 8.0 ns.
 
+Whether the same database also serves 117.5 MHz was tried by run fast-at-compact-1 (``make
+fast-at-compact-signoff``), the compact derivative's configuration, limits, constraints at 8.51 ns and
+bench runs applied to the grade's files. Every check of the design passed (29), with setup at
++1.563 ns, hold at +0.124 ns, the merge rate at 117.51 M tags/s and power at 34.46 mW. The run still
+ended in SIGNOFF FAIL, because its copied configuration has no recorded row for the record check to
+compare against. The grade's database is therefore not signed off for 117.5 MHz, and the next
+revision's 117.5 MHz parts take the compact derivative's.
+
 The outline, pin edges, order, layers and positions are the compact derivative's: the pin files of
 the two databases are identical but for their names, and so are the supply straps and the supply
 sources that sign-off reads. A chip that has placed the compact derivative takes the grade in the

@@ -734,6 +734,15 @@ well-founded attempts that still miss leave the grade pending with its best figu
 that placement and repair cannot close may then get an RTL change, as a patch on a copy for this
 grade alone.
 
+As built
+~~~~~~~~
+
+The first run, fast-1, went on from its global route with +0.832 ns of setup and five cells one track
+over capacity, three of them in the south region, which the detailed router cleared as it had
+compact-5's two. Routed, every class of the budget kept at least 0.94 ns at 8.0 ns on the flow's
+extraction, the watermark count +1.361 ns, since the repairs worked against 8.0 ns. Sign-off read
++1.053 ns (run signoff-fast-1). No useful skew and no RTL change were needed (runs/fast-1.rst).
+
 RTL freeze
 ----------
 
