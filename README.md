@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.2 is tagged `1.2`. It adds the 125 MHz grade for the faster grade of the chip's next revision, the compact derivative's design in the same slot closed at 8.0 ns, signed off by the whole sign-off run signoff-fast-1 of its layout from commit 1e9eca1 (SIGNOFF PASS, 29 checks passed, with `make fast-checks` and the read-back of its views passing), and keeps release 1.1's three databases, whose layouts it rebuilds unchanged. The grade's section of the specification, with its timing budget by path class from the compact layout timed at 8.0 ns, was reviewed before the first placement (doc/design_review.rst, GR-1 to GR-12). Its one run was judged at the global route (+0.832 ns after the repair, five cells one track over capacity) and routed with no violation, so no closing ECO stage was needed; on the routed layout every path class of the budget is at least 0.94 ns inside the clock (runs/fast-1.rst). The grade keeps the derivative's pins and supplies. Its bench runs at 8.0 ns have two listed weaknesses, and one mutant survives there that the 8.51 ns runs catch (open points below). The integration notes now give the scan-enable network's latency and slew for each database, and the worst setup path of the compact derivative, the watermark count, has its line in the grade's budget.
+Release 1.2 is commit 1b20e59, tagged `1.2`. Run release-3 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`) rebuilt all four layouts from it in 70 minutes, passed the release bars on all four configurations with all 29 own checks passing, left the frozen, ECO and compact layouts identical to release 1.1's and the grade's to the one signed off, and reproduced every figure of the table below (runs/release-3.rst). It adds the 125 MHz grade for the faster grade of the chip's next revision, the compact derivative's design in the same slot closed at 8.0 ns, signed off by the whole sign-off run signoff-fast-1 of its layout from commit 1e9eca1 (SIGNOFF PASS, 29 checks passed, with `make fast-checks` and the read-back of its views passing), and keeps release 1.1's three databases, whose layouts it rebuilds unchanged. The grade's section of the specification, with its timing budget by path class from the compact layout timed at 8.0 ns, was reviewed before the first placement (doc/design_review.rst, GR-1 to GR-12). Its one run was judged at the global route (+0.832 ns after the repair, five cells one track over capacity) and routed with no violation, so no closing ECO stage was needed; on the routed layout every path class of the budget is at least 0.94 ns inside the clock (runs/fast-1.rst). The grade keeps the derivative's pins and supplies. Its bench runs at 8.0 ns have two listed weaknesses, and one mutant survives there that the 8.51 ns runs catch (open points below). The integration notes now give the scan-enable network's latency and slew for each database, and the worst setup path of the compact derivative, the watermark count, has its line in the grade's budget. Closed in 1.2: the grade at every target of its limits, its views and integration notes, CI through its placement (16 minutes in run ci-fast-1), and the release rebuild of all four databases. Open: the points listed below.
 
 Release 1.1 is commit 1cd5a2f, tagged `1.1`. Run release-2 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`) rebuilt all three layouts from it in 43 minutes, passed the release bars on all three configurations with every own check passing, left the frozen and ECO layouts identical to release 1.0's, and reproduced every figure of the table below (runs/release-2.rst). Release 1.1 adds the compact derivative, signed off by the whole sign-off run signoff-compact-1 of its layout from commit 17c0043 (SIGNOFF PASS, 29 checks passed, with `make compact-checks` and the read-back of its views passing), and keeps release 1.0's two databases, whose layouts it rebuilds unchanged. The floorplan was reviewed before its first placement (doc/design_review.rst, CD-1 to CD-12), judged at the global route in five runs (runs/compact-1.rst), and routed with no violation, so no closing ECO stage was needed (runs/compact-route-1.rst). The skew at port registers is now given for each mode: the ECO database's 0.094 ns is the functional item and 0.098 ns, which a release run reports as `port_skew_ns`, the shift mode's, both in the same recorded report (runs/signoff-eco-1.rst).
 
@@ -48,6 +48,7 @@ Open points, none of which a sign-off check measures:
 * Four mutants survive the testbench in the sign-off draw, and none can be reached within the interface rules: a stale-tag compare in the tree stuck at 0 (numbers 5 and 90), and a tagger's `tag_valid` and the tree's `stale_present` without reset (24 and 106), which load 0 at the first edge of a reset. A fifth, the register request's first synchronizer flop without reset (10), is caught by `+test=resets` since the commit after 1.0 (runs/mutants-1.rst).
 * The timing models have been read back against the block's own budgets, not timed inside a chip top. `scan_en` and `test_mode` have no arcs; the scan-enable network's latency and slew at the slow corner are given for each database instead (doc/integration.rst, up to 9.45 ns in the 125 MHz grade).
 * The 125 MHz grade's bench runs at 8.0 ns do not exercise the calibration run's race of a window's abandon against its timeout, since the locked testbench places the disable write in `reg_clk` periods, and mutant 25 of the timeout condition survives there; the 8.51 ns runs of the other configurations catch it on the same RTL. The workload run's check of the offered rate reads its threshold as 100 M hits/s, which is 106 M hits/s at 8.0 ns (design review GR-1 and GR-2).
+* The 125 MHz grade's database is signed off at 8.0 ns only. Under the compact derivative's configuration at 8.51 ns it passed every design check (run fast-at-compact-1, setup +1.563 ns) but ended in SIGNOFF FAIL on the record check, for which that copied configuration has no row, so the 117.5 MHz parts of the next revision take the compact derivative (doc/integration.rst).
 * The compact derivative starts at 70.19% utilization, not the 53% that set 1.0's outline at RTL freeze, because its outline is the chip's slot, the die-area goal of its limits (design review, CD-1).
 
 Every run is in [runs/runs.csv](runs/runs.csv), and the runs that decided something have a record beside it.
