@@ -113,7 +113,7 @@ against 560 um in 1.0).
 
 The grade's section of the specification (Speed grade at 125 MHz) was reviewed before the grade's
 first placement, apart from its derivation, from the requirements and the specification alone,
-working concrete cases with their arithmetic. GR-1 and GR-2 were found while the job was planned and
+working concrete cases with their arithmetic. GR-1 and GR-2 were found while the grade was planned and
 are the grade's bench weaknesses. GR-3 to GR-12 are the review's findings, and the specification was
 corrected for each before the first placement.
 
