@@ -28,3 +28,4 @@ fast-1,2026-12-26,1e9eca1,detailed route and final,1.019,0.000,0.119,5,0,1162087
 signoff-fast-1,2026-12-26,1e9eca1,whole sign-off with --record,1.053,0.000,0.124,0,0,1162087,"SIGNOFF PASS of the 125 MHz grade (fast-1) at 8.0 ns: 29 checks passed; make fast-checks and make fast-views passed; mutant 25 survives at 8.0 ns (design review GR-2); 58 minutes (runs/fast-1.rst)"
 fast-at-compact-1,2026-12-26,31ff03b,whole sign-off of the grade's layout under the compact derivative's configuration,1.563,0.000,0.124,0,0,1162087,"fast-1's layout at 8.51 ns with the compact limits and bench: 29 checks passed, SIGNOFF FAIL on record alone (the copied configuration has no recorded row), so not signed off for 117.5 MHz (doc/integration.rst)"
 release-3,2026-12-26,1b20e59 (tag 1.2),make signoff SIGNOFF_FLAGS=--release from a fresh clone,1.053,0.000,0.124,0,0,1162087,"SIGNOFF PASS of all four under the release bars (frozen +1.122 ns, ECO +0.697 ns, compact +0.842 ns, grade +1.053 ns at 8.0 ns); 29 own checks passed; frozen, ECO and compact layouts identical to release 1.1's and the grade's to signoff-fast-1's; 70 minutes (runs/release-3.rst)"
+ci-fast-2,2026-12-26,a04d16c,make ci from a fresh clone with an empty HOME,,,,,,,"17 passed, 0 failed in 696 s, with the compact derivative and the 125 MHz grade through placement, their floorplan checks and early sign-offs"

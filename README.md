@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.2 is commit 1b20e59, tagged `1.2`. Run release-3 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`) rebuilt all four layouts from it in 70 minutes, passed the release bars on all four configurations with all 29 own checks passing, left the frozen, ECO and compact layouts identical to release 1.1's and the grade's to the one signed off, and reproduced every figure of the table below (runs/release-3.rst). It adds the 125 MHz grade for the faster grade of the chip's next revision, the compact derivative's design in the same slot closed at 8.0 ns, signed off by the whole sign-off run signoff-fast-1 of its layout from commit 1e9eca1 (SIGNOFF PASS, 29 checks passed, with `make fast-checks` and the read-back of its views passing), and keeps release 1.1's three databases, whose layouts it rebuilds unchanged. The grade's section of the specification, with its timing budget by path class from the compact layout timed at 8.0 ns, was reviewed before the first placement (doc/design_review.rst, GR-1 to GR-12). Its one run was judged at the global route (+0.832 ns after the repair, five cells one track over capacity) and routed with no violation, so no closing ECO stage was needed; on the routed layout every path class of the budget is at least 0.94 ns inside the clock (runs/fast-1.rst). The grade keeps the derivative's pins and supplies. Its bench runs at 8.0 ns have two listed weaknesses, and one mutant survives there that the 8.51 ns runs catch (open points below). The integration notes now give the scan-enable network's latency and slew for each database, and the worst setup path of the compact derivative, the watermark count, has its line in the grade's budget. Closed in 1.2: the grade at every target of its limits, its views and integration notes, CI through its placement (16 minutes in run ci-fast-1), and the release rebuild of all four databases. Open: the points listed below.
+Release 1.2 is commit 1b20e59, tagged `1.2`. Run release-3 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`) rebuilt all four layouts from it in 70 minutes, passed the release bars on all four configurations with all 29 own checks passing, left the frozen, ECO and compact layouts identical to release 1.1's and the grade's to the one signed off, and reproduced every figure of the table below (runs/release-3.rst). It adds the 125 MHz grade for the faster grade of the chip's next revision, the compact derivative's design in the same slot closed at 8.0 ns, signed off by the whole sign-off run signoff-fast-1 of its layout from commit 1e9eca1 (SIGNOFF PASS, 29 checks passed, with `make fast-checks` and the read-back of its views passing), and keeps release 1.1's three databases, whose layouts it rebuilds unchanged. The grade's section of the specification, with its timing budget by path class from the compact layout timed at 8.0 ns, was reviewed before the first placement (doc/design_review.rst, GR-1 to GR-12). Its one run was judged at the global route (+0.832 ns after the repair, five cells one track over capacity) and routed with no violation, so no closing ECO stage was needed; on the routed layout every path class of the budget is at least 0.94 ns inside the clock (runs/fast-1.rst). The grade keeps the derivative's pins and supplies. Its bench runs at 8.0 ns have two listed weaknesses, and one mutant survives there that the 8.51 ns runs catch (open points below). The integration notes now give the scan-enable network's latency and slew for each database, and the worst setup path of the compact derivative, the watermark count, has its line in the grade's budget. Closed in 1.2: the grade at every target of its limits, its views and integration notes, CI through its placement (12 minutes in run ci-fast-2), and the release rebuild of all four databases. Open: the points listed below.
 
 Release 1.1 is commit 1cd5a2f, tagged `1.1`. Run release-2 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`) rebuilt all three layouts from it in 43 minutes, passed the release bars on all three configurations with every own check passing, left the frozen and ECO layouts identical to release 1.0's, and reproduced every figure of the table below (runs/release-2.rst). Release 1.1 adds the compact derivative, signed off by the whole sign-off run signoff-compact-1 of its layout from commit 17c0043 (SIGNOFF PASS, 29 checks passed, with `make compact-checks` and the read-back of its views passing), and keeps release 1.0's two databases, whose layouts it rebuilds unchanged. The floorplan was reviewed before its first placement (doc/design_review.rst, CD-1 to CD-12), judged at the global route in five runs (runs/compact-1.rst), and routed with no violation, so no closing ECO stage was needed (runs/compact-route-1.rst). The skew at port registers is now given for each mode: the ECO database's 0.094 ns is the functional item and 0.098 ns, which a release run reports as `port_skew_ns`, the shift mode's, both in the same recorded report (runs/signoff-eco-1.rst).
 
@@ -59,7 +59,7 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | the test command of CI: sign-off of the testbench, coverage and mutants, the flow through global placement, equivalence of the placed netlist, early sign-off and the floorplan check, then the compact derivative and the 125 MHz grade through global placement, each with its floorplan check and early sign-off (16 minutes in run ci-fast-1, with two whole sign-offs running beside it) |
+| `make ci` | the test command of CI: sign-off of the testbench, coverage and mutants, the flow through global placement, equivalence of the placed netlist, early sign-off and the floorplan check, then the compact derivative and the 125 MHz grade through global placement, each with its floorplan check and early sign-off (12 minutes in run ci-fast-2) |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make ci-flow` | synthesis, floorplan, scan, power grid and global placement into `build/schist_ttm/` |
 | `make views` | the hand-off views of the frozen block into `build/schist_ttm/views/` |
