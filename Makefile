@@ -383,3 +383,34 @@ scan-enable-one:
 	$(call run_layout_script,$(FLOW_DIR)/lib/scan_enable.tcl,scan_enable_$(LOG_NAME))
 
 .PHONY: scan-enable-figures scan-enable-one
+
+# The low-power level (specification, section Low-power level): the grade's slot, kit update, period and
+# constraints, on a copy of the frozen RTL with the level's clock gates applied from lp/, built into
+# build/schist_ttm_lp. 'make lp-TARGET' makes TARGET for it.
+LP := schist_ttm_lp
+LP_DIR := build/$(LP)
+LP_RTL_DIR := $(LP_DIR)/rtl
+LP_PATCHES := $(sort $(wildcard lp/*.patch))
+LP_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_lp.json"))["files"]))')
+LP_VARIABLES := DESIGN=$(LP) BUILD_DIR=$(LP_DIR) DESIGN_JSON=design_lp.json RTL_FILES="$(LP_RTL_FILES)" \
+    SDC_FILE=constraints/$(FAST)_func.sdc SHIFT_SDC_FILE=constraints/$(FAST)_shift.sdc \
+    CHECK_SDC=constraints/$(FAST)_func.sdc \
+    SETUP_INCLUDES="flow/schist_ttm/setup.tcl flow/schist_ttm/clock.tcl eco/setup.tcl flow/schist_ttm_compact/setup.tcl flow/schist_ttm_compact/floorplan.tcl flow/schist_ttm_compact/clock.tcl flow/$(FAST)/setup.tcl flow/$(FAST)/floorplan.tcl flow/$(FAST)/clock.tcl"
+
+# the copy: the frozen RTL with every patch in lp/ applied in name order
+$(LP_RTL_DIR)/applied: $(wildcard rtl/*.sv) $(LP_PATCHES)
+	rm -rf $(LP_RTL_DIR)
+	mkdir -p $(LP_RTL_DIR)
+	cp rtl/*.sv $(LP_RTL_DIR)/
+	for patch in $(LP_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(LP_DIR) < $$patch || exit 1; done
+	touch $@
+
+$(LP_RTL_FILES): $(LP_RTL_DIR)/applied ;
+
+lp-rtl: $(LP_RTL_DIR)/applied
+
+lp-%: $(ECO_RULES) $(LP_RTL_DIR)/applied
+	$(MAKE) --no-print-directory $* $(LP_VARIABLES)
+
+.PHONY: lp-rtl
+

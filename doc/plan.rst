@@ -743,6 +743,227 @@ compact-5's two. Routed, every class of the budget kept at least 0.94 ns at 8.0 
 extraction, the watermark count +1.361 ns, since the repairs worked against 8.0 ns. Sign-off read
 +1.053 ns (run signoff-fast-1). No useful skew and no RTL change were needed (runs/fast-1.rst).
 
+Low-power level
+---------------
+
+The next revision's 125 MHz parts take a low-power level of the grade, ``schist_ttm_lp``. It is the
+grade in every respect (slot, pin edges and order, supplies, kit update from synthesis, 8.0 ns, every
+limit) with one goal added: power at the workload, typical corner, of at most 25.5 mW, 30% below the
+grade's 36.64 mW (signoff-fast-1). Its RTL is the frozen RTL with the patch ``lp/clock_gating.patch``,
+which make applies to a copy in ``build/schist_ttm_lp/rtl``. Each change of the patch moves one
+register bank behind a clock gate of the existing ``ttm_clock_gate`` wrapper. The frozen files do not
+change, and the design description ``design_lp.json`` reads the copy, so that the bench, coverage,
+mutants, equivalence and every later step run on it. The configuration ``signoff/schist_ttm_lp.toml``
+reads the grade's constraints, and the layout scripts in ``flow/schist_ttm_lp`` read the grade's.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's per-instance table of the grade at the workload (signoff-fast-1, typical corner, 8.0 ns)
+gives the power by group below. A flop or clock buffer counts as clocked every cycle above 2 uW.
+
+========================================================== ========== ==========
+Group                                                      Instances  mW
+========================================================== ========== ==========
+scan flops clocked every cycle                             3,858      19.0
+scan flops behind gates that are mostly off                6,613      2.1
+clock tree buffers that toggle every cycle                 1,079      10.3
+clock tree buffers behind gates that are mostly off        1,204      0.2
+clock gates                                                192        0.5
+other buffers and inverters                                21,982     2.5
+logic cells                                                31,236     1.2
+SRAM macros                                                8          0.8
+========================================================== ========== ==========
+
+About 80% of the power is clock: the flops' own clock pins and the tree. Data switching and leakage
+are small, because a pair sees about 0.22 hits a cycle and a tagger about 0.11 at the workload. Of the
+3,858 flops clocked every cycle, 3,218 sit in the banks below, which load in every cycle although few
+of their loads are used. The rest are counters and state that change in most cycles (the coarse
+count, the watermark, the valid flags) or that the level keeps as frozen (the root winner and the
+output buffer).
+
+Banks and load conditions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank below gets a gate whose enable is the condition under which the bank's next content is
+used. The duty is the share of cycles in which the enable is true on the workload run of the frozen
+RTL (+test=workload at 8.0 ns, read from the signals that form the enable). The power after gating
+takes a gated flop at its full-clock power in the cycles that it loads and at 0.25 uW otherwise, the
+mean of the grade's flops behind mostly-off gates. Every enable is also true while ``rst_n`` is low,
+as for the existing gates, so every bank loads during reset as in the frozen RTL and holds the same
+content when reset ends.
+
+=================================== ===== ======= ============================= ====== ======= =======
+Bank                                Bits  Grade   Load condition                Duty   After   Saving
+                                          mW                                           mW      mW
+=================================== ===== ======= ============================= ====== ======= =======
+pair queue ``waiting[0..2]``        564   2.93    the entry's own existing      0.004  0.15    2.78
+                                                  condition (``waiting_next``)
+pair ``read_hit``                   188   0.94    ``issue_valid``               0.218  0.24    0.70
+pair ``data_hit``,                  192   0.97    ``read_valid``                0.218  0.25    0.72
+``data_use_table``
+pair ``look_*`` with                240   1.23    ``data_valid``                0.218  0.32    0.92
+``look_lut_fine``
+tagger ``tagged_time``,             400   2.02    ``hit_valid``                 0.109  0.31    1.71
+``tagged_seq``
+tagger ``tag_time``, ``tag_seq``,   408   2.06    ``tagged_valid``              0.109  0.31    1.74
+``tag_flag``
+tagger ``count_value``              256   1.27    counter read in progress      0.008  0.07    1.19
+queue ``count_value``               128   0.69    counter read in progress      0.008  0.04    0.65
+queue ``occupied``                  80    0.43    a pop or a write, not both    <0.22  0.11    0.32
+capture ``hit_code``, per channel   64    0.52    the channel's ``tdc_valid``   0.109  0.07    0.45
+                                                  and enable
+capture ``count_value``             16    0.09    counter read in progress      0.008  0.01    0.08
+calibration stage 1                 32    0.15    ``sample`` or ``issue``       0.109  0.04    0.11
+(``stage1_bin``)
+calibration stage 2 (``bin_count``, 104   0.30    ``stage1_valid``              0.109  0.10    0.20
+``forward1/2``, ``stage2_bin``)
+calibration write-back              96    0.26    ``stage2_valid``              0.109  0.08    0.17
+(``back1_bin``, ``back1_value``)
+calibration ``back2_value``         64    0.15    ``back1_valid``               0.109  0.05    0.10
+calibration ``hit_count``           64    0.29    ``window_start`` or           0.109  0.05    0.25
+                                                  ``sample``
+tree lower nodes' winners           208   0.84    a refill with a valid child   <0.34  0.41    0.43
+tree middle nodes' winners          106   0.42    a refill with a valid child   <0.68  0.42    0.00
+total                               3,218 15.54                                        3.03    12.52
+=================================== ===== ======= ============================= ====== ======= =======
+
+The calibration's four stages share one gate in the grade, open whenever any stage holds a hit (duty
+0.43), and its window gate is open through the whole workload (see LP-3 below). The tree nodes' gates
+open on every refill, so an empty node loads in every cycle (duty 0.75 at a lower node, 0.68 at a
+middle one). A counter read is in progress while the register block's wait count is not zero, three
+cycles for each read of a counter.
+
+Clock tree
+~~~~~~~~~~
+
+The grade's clock buffers draw 12.4 mW: 5.68 mW in the 464 leaf buffers that drive flops on
+``core_clk`` directly, 2.2 mW in the levels above them, and the rest below the existing gates. A
+leaf buffer on ``core_clk`` draws about 12.2 uW and drives about 8.3 flops, so each flop that moves
+behind a gate takes about 1.47 uW of leaf power with it, scaled by its gate's duty. The 2,600 flops
+that move from free-running to gated carry about 3.44 mW of leaf power away. The upper levels hold
+215 ``buf_16`` and 201 ``buf_8`` for about 160 nodes that the fanout limit of 8 needs. Buffers there
+that only drive distance are looked for on the level's tree, within the clock slew target of 0.2 ns
+and the fanout of 8, and no saving is counted for them here.
+
+The patch adds 89 gates (six for each pair front end, three for each tagger, two for each queue, nine
+in the capture unit and sixteen in the calibration units in place of their four pipeline gates). A
+gate draws about 2.7 uW and is itself a leaf load of about 1.5 uW, so the gates cost about 0.37 mW.
+
+============================================= ==========
+Item                                          mW
+============================================= ==========
+grade at the workload (signoff-fast-1)        36.64
+banks behind the new gates                    -12.52
+leaf buffers moving behind the gates          -3.44
+new gates and their leaf load                 +0.37
+expected level                                about 21.0
+goal                                          25.5
+============================================= ==========
+
+The estimate leaves about 4.5 mW to the goal. It rests on duties read from the frozen RTL and on the
+grade's mean power per flop and per leaf, so the flow's estimate at placement and after the clock
+tree (below) judges it before routing.
+
+Holding a register
+~~~~~~~~~~~~~~~~~~
+
+Every output of the level must equal the frozen RTL's in every cycle from reset on, valid or not. A
+bank may therefore hold instead of loading only where its content never reaches a port, a register
+read or a compare unless that path also checks the content's valid. The rule was applied bank by
+bank:
+
+* The pair, tagger and capture data banks are read only under their valid flags: the pair queue by
+  ``waiting_count``, the lookup stages by ``read_valid`` and ``data_valid``, the tagger's sums by
+  ``tagged_valid`` (the dead-time drop, the last-tag load and the transport valid), the transport
+  register by ``tag_valid`` in the queue's arrival and in the flagged counter. The afterpulse flag
+  (``tag_flag``) is formed without the valid, but every reader of it checks ``tag_valid``.
+* The counter read registers (``count_value``) are read only through the register block's read
+  word, which samples them in the last cycle of the wait. They load in each cycle of the wait, so the
+  value read is the same as in the frozen RTL.
+* ``occupied`` keeps its own condition; only its hold moves from the multiplexer to a gate, so its
+  content is unchanged in every cycle.
+* The lower and middle nodes' winners are read by the parent's compare and select only under
+  ``winner_valid``, by the stale-tag search and the order assertions likewise, and a refill without a
+  valid child only clears ``winner_valid``. The root winner is read by the output buffer under
+  ``root_valid`` too, but it and the output buffer keep loading as frozen (LP-1).
+* The calibration's stage registers are read only while their stage's valid is set, the bin count
+  also by the sweep's ``fine_push``. The hit count is compared only in a cycle with ``sample``.
+
+The lockstep comparison (Verification below) checks the rule on the bench's stimulus.
+
+Enables at 8.0 ns
+~~~~~~~~~~~~~~~~~
+
+Each gate is placed with its flops and clocked one tree level above them, so its enable has about
+one buffer and the gate's setup time less than a flop's data input, about 0.35 ns at the slow corner.
+The classes, with the time left after the 0.25 ns uncertainty and that lead:
+
+================================== ======================================================= ==========
+Enable class                       Logic before the gate                                   Time left
+================================== ======================================================= ==========
+registered valid                   one register and the OR with reset (``read_valid``,     about 7.4
+                                   ``data_valid``, ``hit_valid``, ``tagged_valid``, the    ns, uses
+                                   calibration's stage flags)                              under 1 ns
+next-state decode in one unit      ``waiting_next`` (a 3-bit sum), ``issue_valid``,        about 7.4
+                                   ``sample``, ``issue`` (with the 9-bit lookup-address    ns, uses
+                                   compare of ``lut_hold``)                                about 2 ns
+counter read                       the wait count's decode, one net to 17 gates across     about 7.4
+                                   the core                                                ns
+TDC channels                       ``tdc_valid`` and the channel enable, after the 3.4 ns  about 4.0
+                                   input budget                                            ns
+queue and tree loop                the tree's pop into ``occupied``'s gate and a node's    the grade's
+                                   ``load`` with its children's valid flags, one gate more class
+                                   than the existing entry and node gates
+================================== ======================================================= ==========
+
+The queue and tree loop is the only class near the limit. The grade kept at least 0.94 ns on it at
+8.0 ns (fast-1), and the level adds one AND gate to it.
+
+Test
+~~~~
+
+Each new gate's test enable is ``scan_en``, as for every existing gate. In shift every gate is open
+and the chains pass through the gated flops. In capture and in the functional mode ``scan_en`` is 0
+(sign-off holds it there through the configuration's inserted-port entry), and the gates follow their
+functional enables. The scan-enable network gains 89 loads.
+
+Verification
+~~~~~~~~~~~~
+
+Equivalence proves the netlist equal to the copy, and the locked bench passes on any new enable held
+at 1, so neither says anything about the patch. The level adds two checks of its own:
+
+* Lockstep comparison (``make lp-lockstep``). The copy and the frozen RTL run side by side on the
+  locked bench's stimulus, every run at 8.0 ns and at 8.51 ns, and every output is compared at every
+  edge of both clocks, valid or not. It is seen to fail on a patch that makes the output registers
+  load while the output is not valid (``make lp-lockstep-bad``).
+* Bench at 8.51 ns on the copy (``make lp-bench-851``). The locked bench times its calibration race
+  for 8.51 ns, and at 8.0 ns it goes unexercised (design review GR-2). No other level builds the
+  copy, so the race is covered on it by this run.
+
+A mutant that only widens an enable changes no output, and the mutant check replaces it when its proof
+finishes. One whose proof does not finish stays a listed survivor with its reason.
+
+Estimates in the flow
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is estimated in the flow at placement and after the clock tree (``make lp-power-estimate``), on
+the typical corner's Liberty with the activity of an RTL run of the workload. The clock network below
+each gate takes the gate's own activity from that run, since the timing engine would otherwise give it
+the clock's. Each idea is judged on this estimate before routing. The estimate's distance from
+sign-off's figure is measured on the grade's routed layout.
+
+Judging and going on
+~~~~~~~~~~~~~~~~~~~~
+
+Runs are judged at placement and at the global route as for the grade, with the estimate of power
+beside the timing. A run goes on to detailed routing with no overflow beyond a few cells and with
+timing nearly met, and the last violations are fixed by a scripted ECO stage on the routed database.
+If 25.5 mW is missed, three different, well-founded fixes are tried and recorded. Should all three
+miss, the goal stays pending with the best figure and its cause, and the hand-off goes on from the
+best routed database.
+
 RTL freeze
 ----------
 
