@@ -171,3 +171,72 @@ reset hold (58 ns inside 64 ns, while seven cycles would not do), the ``tag_read
 budgets, the 0.51 ns loss of every class, power (36.86 mW) and IR drop (0.21%), the offset of the
 go criterion, the calibration race's arithmetic, the dead-time rule of one hit in three cycles, the
 epoch spacing, and the fact that hold, shift, scan and clock gating do not depend on the period.
+
+Low-power level
+---------------
+
+The level's section of the specification (Low-power level) was reviewed before the patch, from the
+requirements and the specification alone, working concrete cases with their arithmetic. LP-1 to LP-4
+were found while the level was planned. LR-1 to LR-9 are the review's findings, and the specification
+was corrected for each before the patch.
+
+======= ========================================================== ======== ============================================================ ================================
+Finding Failing case                                               Severity Fix                                                          Covered by
+======= ========================================================== ======== ============================================================ ================================
+LP-1    A rule of "hold only data not marked valid" would let the  high     A register may hold only where its content never reaches a   ``make lp-lockstep``
+        tree's root winner hold its last tag. After a channel 2             port, a register read or a compare that does not also check
+        tag at time 1000 leaves, 20 idle cycles with                        its valid, and every output must equal the frozen RTL's in
+        ``tag_ready`` high would show 1000 and channel 2 on the             every cycle, valid or not. The root winner and the output
+        tag bus in the level but the children's stale content in            buffer keep loading as frozen.
+        the frozen RTL.
+LP-2    Equivalence compares the netlist with the copy, and the    high     The lockstep comparison of the copy with the frozen RTL on   ``make lp-lockstep``,
+        locked bench passes on any new enable held at 1, since              the bench's stimulus, every output in every cycle, as a      ``make lp-lockstep-bad``, the
+        the copy then loads every cycle as the frozen RTL does.             make target and one of the level's own checks, seen to fail  level's sign-off (mutants)
+        Neither says anything about the patch.                              on a patch that changes an output. A mutant that only
+                                                                            widens an enable is left to the mutant check's proof.
+LP-3    The calibration runs its windows back to back through the  medium   The read-modify-write stages and the hit count load with     ``make lp-lockstep``, the power
+        workload, so a gate on "window running" is open in every            the sampled hit's valid, the sweep stages with the sweep,    estimate by bank
+        cycle and saves nothing.                                            and the timeout counts stay behind the window gate. Every
+                                                                            enable is taken from the next state.
+LP-4    The locked bench's calibration race is timed for 8.51 ns   medium   The locked bench runs on the copy at 8.51 ns as one of the   ``make lp-bench-851``
+        and goes unexercised at 8.0 ns (GR-2), and no other level           level's own checks.
+        builds the copy.
+LR-1    If the output registers took the root's winner on          high     No fault in the RTL: the output registers load only when a   ``make lp-lockstep`` (all runs,
+        ``tag_ready`` whether valid or not, a middle node holding           buffered tag moves to them, and the buffer takes the root    both periods, 0 mismatches)
+        its winner on an empty refill would put an old tag's time           only with ``root_valid``. The specification now says so. The
+        on ``tag_time`` while ``tag_valid`` is 0, from the first            middle nodes keep loading as frozen, since they would save
+        tag of a run.                                                       nothing.
+LR-2    The rule's list left out the SRAM address compares. A held medium   Every compare checks its port's read enable                  ``make lp-lockstep``
+        read address compared without its read enable would delay           (``lut_collision`` with ``read_valid``, ``lut_hold`` with
+        a table access or a sweep write without bound.                      the lookup read, the skipped histogram read with
+                                                                            ``stage2_valid``). Stated bank by bank.
+LR-3    A counter's read register may reach the read word on an    medium   The read word loads at the end of every register access,     ``make lp-lockstep``
+        access that is not a counter read (a write to a read-only           and the counter registers load in every cycle of every
+        counter), where it would hold an old count.                         access, read or write. Stated.
+LR-4    The lockstep comparison and the 8.51 ns runs stood outside medium   Both run in ``make lp-checks`` after the level's sign-off in ``make lp-checks``, CI
+        sign-off and CI, with no pending key, and the plan did not          ``make signoff``, the lockstep comparison also in CI; a
+        say how two designs with one set of module names build              failure stands in ``signoff/pending``; the frozen RTL's
+        together.                                                           modules are renamed at build time.
+LR-5    The gate count took the calibration's five new gates as    low      89 gates: five for each calibration unit in place of its     the level's synthesis (281
+        four, and the plan did not say where every flop behind the          pipeline gate. The four stage gates hold exactly the flops   gates, 89 more than the grade)
+        removed pipeline gates goes, nor that a sweep read sets             of the removed gate, the stage flags stay on ``core_clk``,
+        ``stage1_valid``.                                                   and ``issue`` sets ``stage1_valid``. Stated.
+LR-6    The figures did not reconcile: 3,210 bits against 3,218,   low      Recomputed from the per-instance table: 3,104 bits and       the power estimate after the
+        the gated flop at 0.25 uW against the measured 0.32 uW,             15.12 mW without the middle nodes, 0.32 uW a gated flop,     clock tree; the level's
+        the clock buffers at 12.4 mW against 10.5 mW, and 8.3               10.4 mW of clock buffers, 2,915 flops and 192 gates on       sign-off (power)
+        flops a leaf where 2,915 flops hang on 464 leaves.                  464 leaves (1.83 uW a sink). Expected 20.5 mW.
+LR-7    ``occupied``'s gate takes pop compared with write one      low      The class is restated with its arithmetic: about 0.5 ns      the level's runs (path classes,
+        level earlier, not "one AND gate".                                  left of the grade's 0.94 ns.                                 routed sign-off)
+LR-8    The judging rule gave no power threshold, no tree model    low      The estimate after the tree is judged, corrected by its      the level's runs
+        at placement, and "nearly met" in place of the grade's              distance from sign-off on the grade, against 25.5 mW, with
+        -0.12 ns.                                                           -0.12 ns at the global route.
+LR-9    Two references pointed outside the specification.          low      Reasons given in place, with the design review's rows        this document
+                                                                            cited by number.
+======= ========================================================== ======== ============================================================ ================================
+
+The review also worked cases that showed no fault: the counter read's timing (loads at the three edges
+of the wait, the read word sampling the second), the valid chain from ``issue_valid`` to ``tag_valid``,
+``tag_flag``'s readers, ``occupied`` on a pop with a write, the calibration's phases after a timeout,
+an abandon and a sweep, resets at the minimum length, in mid-traffic and from a start in reset (the
+deepest held chain is six stages against at least nine edges), the enables of the registered and TDC
+classes at 8.0 ns, scan shift and capture through the gates, and the budget's arithmetic.

@@ -777,118 +777,141 @@ SRAM macros                                                8          0.8
 
 About 80% of the power is clock: the flops' own clock pins and the tree. Data switching and leakage
 are small, because a pair sees about 0.22 hits a cycle and a tagger about 0.11 at the workload. Of the
-3,858 flops clocked every cycle, 3,218 sit in the banks below, which load in every cycle although few
-of their loads are used. The rest are counters and state that change in most cycles (the coarse
-count, the watermark, the valid flags) or that the level keeps as frozen (the root winner and the
-output buffer).
+3,858 flops clocked every cycle, 2,915 hang on the ``core_clk`` tree directly and the rest sit behind
+gates that are open in most cycles. The banks below hold 3,104 of them and load in every cycle,
+although few of their loads are used. The rest are counters and state that change in most cycles (the
+coarse count, the watermark, the valid flags) or that the level keeps as frozen (the middle and root
+winners of the tree and the output buffer).
 
 Banks and load conditions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each bank below gets a gate whose enable is the condition under which the bank's next content is
 used. The duty is the share of cycles in which the enable is true on the workload run of the frozen
-RTL (+test=workload at 8.0 ns, read from the signals that form the enable). The power after gating
-takes a gated flop at its full-clock power in the cycles that it loads and at 0.25 uW otherwise, the
-mean of the grade's flops behind mostly-off gates. Every enable is also true while ``rst_n`` is low,
-as for the existing gates, so every bank loads during reset as in the frozen RTL and holds the same
-content when reset ends.
+RTL (+test=workload at 8.0 ns, read from the signals that form the enable). A gated flop is taken at
+its full-clock power in the cycles in which it loads and at 0.32 uW otherwise, the mean of the grade's
+6,613 flops behind mostly-off gates. Grade power is the bank's sum in sign-off's per-instance table.
 
 =================================== ===== ======= ============================= ====== ======= =======
 Bank                                Bits  Grade   Load condition                Duty   After   Saving
                                           mW                                           mW      mW
 =================================== ===== ======= ============================= ====== ======= =======
-pair queue ``waiting[0..2]``        564   2.93    the entry's own existing      0.004  0.15    2.78
+pair queue ``waiting[0..2]``        564   2.93    the entry's own existing      0.004  0.19    2.74
                                                   condition (``waiting_next``)
-pair ``read_hit``                   188   0.94    ``issue_valid``               0.218  0.24    0.70
-pair ``data_hit``,                  192   0.97    ``read_valid``                0.218  0.25    0.72
+pair ``read_hit``                   188   0.94    ``issue_valid``               0.218  0.25    0.69
+pair ``data_hit``,                  192   0.97    ``read_valid``                0.218  0.26    0.71
 ``data_use_table``
-pair ``look_*`` with                240   1.23    ``data_valid``                0.218  0.32    0.92
+pair ``look_*`` with                240   1.23    ``data_valid``                0.218  0.33    0.90
 ``look_lut_fine``
-tagger ``tagged_time``,             400   2.02    ``hit_valid``                 0.109  0.31    1.71
+tagger ``tagged_time``,             400   2.02    ``hit_valid``                 0.109  0.33    1.68
 ``tagged_seq``
-tagger ``tag_time``, ``tag_seq``,   408   2.06    ``tagged_valid``              0.109  0.31    1.74
+tagger ``tag_time``, ``tag_seq``,   408   2.05    ``tagged_valid``              0.109  0.34    1.71
 ``tag_flag``
-tagger ``count_value``              256   1.27    counter read in progress      0.008  0.07    1.19
-queue ``count_value``               128   0.69    counter read in progress      0.008  0.04    0.65
-queue ``occupied``                  80    0.43    a pop or a write, not both    <0.22  0.11    0.32
-capture ``hit_code``, per channel   64    0.52    the channel's ``tdc_valid``   0.109  0.07    0.45
+tagger ``count_value``              256   1.27    register access in progress   0.008  0.09    1.18
+queue ``count_value``               128   0.69    register access in progress   0.008  0.05    0.64
+queue ``occupied``                  80    0.43    a pop or a write, not both    <0.22  0.11    0.31
+capture ``hit_code``, per channel   64    0.52    the channel's ``tdc_valid``   0.109  0.08    0.45
                                                   and enable
-capture ``count_value``             16    0.09    counter read in progress      0.008  0.01    0.08
-calibration stage 1                 32    0.15    ``sample`` or ``issue``       0.109  0.04    0.11
+capture ``count_value``             16    0.09    register access in progress   0.008  0.01    0.08
+calibration stage 1                 32    0.15    ``sample`` or ``issue``       0.109  0.05    0.10
 (``stage1_bin``)
 calibration stage 2 (``bin_count``, 104   0.30    ``stage1_valid``              0.109  0.10    0.20
 ``forward1/2``, ``stage2_bin``)
-calibration write-back              96    0.26    ``stage2_valid``              0.109  0.08    0.17
+calibration write-back              96    0.26    ``stage2_valid``              0.109  0.09    0.17
 (``back1_bin``, ``back1_value``)
-calibration ``back2_value``         64    0.15    ``back1_valid``               0.109  0.05    0.10
-calibration ``hit_count``           64    0.29    ``window_start`` or           0.109  0.05    0.25
+calibration ``back2_value``         64    0.15    ``back1_valid``               0.109  0.05    0.09
+calibration ``hit_count``           64    0.29    ``window_start`` or           0.109  0.05    0.24
                                                   ``sample``
-tree lower nodes' winners           208   0.84    a refill with a valid child   <0.34  0.41    0.43
-tree middle nodes' winners          106   0.42    a refill with a valid child   <0.68  0.42    0.00
-total                               3,218 15.54                                        3.03    12.52
+tree lower nodes' winners           208   0.84    a refill with a valid child   <0.34  0.42    0.42
+total                               3,104 15.12                                        2.79    12.33
 =================================== ===== ======= ============================= ====== ======= =======
 
+Every enable is also true while ``rst_n`` is low, as for the existing gates, so every bank loads in
+reset. The registers with an asynchronous reset (``occupied``, the queue's ``count_value``,
+``hit_count``) then take their reset also in a simulation that starts with the reset low.
+
 The calibration's four stages share one gate in the grade, open whenever any stage holds a hit (duty
-0.43), and its window gate is open through the whole workload (see LP-3 below). The tree nodes' gates
-open on every refill, so an empty node loads in every cycle (duty 0.75 at a lower node, 0.68 at a
-middle one). A counter read is in progress while the register block's wait count is not zero, three
-cycles for each read of a counter.
+0.43). The patch replaces it with four gates, one for each stage, and those flops are the only ones
+behind it. The stage flags stay on ``core_clk``. A sweep read sets ``stage1_valid`` through ``issue``
+exactly as a sampled hit does, so the bin count also loads for the sweep. The window gate is open for
+the whole workload, because the calibration runs its windows back to back (a 65,536-hit window lasts
+about 600,000 cycles, a sweep about 260). A gate on "window running" would save nothing, so the hit
+count moves to a gate of its own, and the cycle and block counts of the timeout stay behind the window
+gate. Every enable is taken from the next state, so the histogram clear after reset and the first cycle
+of each phase load.
+
+A tree node's gate opens on every refill, so an empty node loads in every cycle (duty 0.75 at a lower
+node). A lower node's winner now loads only on a refill that takes a valid child. The middle nodes
+would gain nothing this way (their gates are open in 0.68 of the cycles, and a child is valid in most
+of those), so they keep loading as frozen, and so do the root and the output buffer.
+
+A register access is in progress while the register block's wait count is not zero, three cycles for
+each access to a register outside the tables, read or write.
 
 Clock tree
 ~~~~~~~~~~
 
-The grade's clock buffers draw 12.4 mW: 5.68 mW in the 464 leaf buffers that drive flops on
-``core_clk`` directly, 2.2 mW in the levels above them, and the rest below the existing gates. A
-leaf buffer on ``core_clk`` draws about 12.2 uW and drives about 8.3 flops, so each flop that moves
-behind a gate takes about 1.47 uW of leaf power with it, scaled by its gate's duty. The 2,600 flops
-that move from free-running to gated carry about 3.44 mW of leaf power away. The upper levels hold
-215 ``buf_16`` and 201 ``buf_8`` for about 160 nodes that the fanout limit of 8 needs. Buffers there
-that only drive distance are looked for on the level's tree, within the clock slew target of 0.2 ns
-and the fanout of 8, and no saving is counted for them here.
+The grade's clock buffers draw 10.4 mW: 5.68 mW in the 464 leaf buffers on ``core_clk`` itself, 2.2
+mW in the levels above them, and the rest below the existing gates. The 464 leaves drive 2,915 flops
+and the 192 gates, 6.7 sinks a leaf, so each direct sink takes 1.83 uW of leaf power. The 2,536 flops
+of the pair, tagger, queue and capture banks move from the tree to the new gates, and their leaf power
+falls with their gates' duty, by about 4.17 mW. The upper levels hold 215 ``buf_16`` and 201 ``buf_8``
+for about 160 nodes that the fanout limit of 8 needs, 183 of the ``buf_16`` at the roots of gated
+trees. Buffers there that only drive distance are looked for on the level's tree, within the clock
+slew target of 0.2 ns and the fanout of 8, and no saving is counted for them here.
 
-The patch adds 89 gates (six for each pair front end, three for each tagger, two for each queue, nine
-in the capture unit and sixteen in the calibration units in place of their four pipeline gates). A
-gate draws about 2.7 uW and is itself a leaf load of about 1.5 uW, so the gates cost about 0.37 mW.
+The patch adds 89 gates: six for each pair front end, three for each tagger, two for each queue, nine
+in the capture unit, and five for each calibration unit in place of its one pipeline gate. A gate
+draws about 2.7 uW and is itself a direct sink of 1.83 uW, so the gates cost about 0.40 mW.
 
 ============================================= ==========
 Item                                          mW
 ============================================= ==========
 grade at the workload (signoff-fast-1)        36.64
-banks behind the new gates                    -12.52
-leaf buffers moving behind the gates          -3.44
-new gates and their leaf load                 +0.37
-expected level                                about 21.0
+banks behind the new gates                    -12.33
+leaf buffers no longer clocked every cycle    -4.17
+new gates and their leaf load                 +0.40
+expected level                                about 20.5
 goal                                          25.5
 ============================================= ==========
 
-The estimate leaves about 4.5 mW to the goal. It rests on duties read from the frozen RTL and on the
-grade's mean power per flop and per leaf, so the flow's estimate at placement and after the clock
-tree (below) judges it before routing.
+The estimate leaves about 5 mW to the goal. It rests on duties read from the frozen RTL and on the
+grade's mean power per flop and per leaf, so the flow's estimate after the clock tree (below) judges
+it before routing.
 
 Holding a register
 ~~~~~~~~~~~~~~~~~~
 
 Every output of the level must equal the frozen RTL's in every cycle from reset on, valid or not. A
 bank may therefore hold instead of loading only where its content never reaches a port, a register
-read or a compare unless that path also checks the content's valid. The rule was applied bank by
-bank:
+read or a compare unless that path also checks the content's valid (design review LP-1). The rule was
+applied bank by bank:
 
 * The pair, tagger and capture data banks are read only under their valid flags: the pair queue by
   ``waiting_count``, the lookup stages by ``read_valid`` and ``data_valid``, the tagger's sums by
   ``tagged_valid`` (the dead-time drop, the last-tag load and the transport valid), the transport
   register by ``tag_valid`` in the queue's arrival and in the flagged counter. The afterpulse flag
   (``tag_flag``) is formed without the valid, but every reader of it checks ``tag_valid``.
-* The counter read registers (``count_value``) are read only through the register block's read
-  word, which samples them in the last cycle of the wait. They load in each cycle of the wait, so the
-  value read is the same as in the frozen RTL.
-* ``occupied`` keeps its own condition; only its hold moves from the multiplexer to a gate, so its
+* The SRAM address compares check the read enable of their port: the register port's collision with
+  a lookup read checks ``read_valid``, the sweep's hold of a lookup write checks the lookup read, and
+  the histogram's skipped read checks ``stage2_valid`` and the write-back's own flags. A held
+  ``read_hit`` or ``hit_code`` therefore never delays a table access or a sweep write.
+* A reorder queue takes the transport register into a live entry only on an arrival (``tag_valid``).
+  A pop may also copy it into an entry beyond ``occupied``, which nothing reads before an arrival
+  writes it, so the queue heads and their flags are the frozen RTL's.
+* The counter read registers (``count_value``) are read only through the register block's read word,
+  which loads at the end of every register access, read or write, from the read word of that cycle.
+  The counter registers load in every cycle of the access, so the value in the word is the frozen
+  RTL's.
+* ``occupied`` keeps its own condition. Only its hold moves from the multiplexer to a gate, so its
   content is unchanged in every cycle.
-* The lower and middle nodes' winners are read by the parent's compare and select only under
-  ``winner_valid``, by the stale-tag search and the order assertions likewise, and a refill without a
-  valid child only clears ``winner_valid``. The root winner is read by the output buffer under
-  ``root_valid`` too, but it and the output buffer keep loading as frozen (LP-1).
-* The calibration's stage registers are read only while their stage's valid is set, the bin count
-  also by the sweep's ``fine_push``. The hit count is compared only in a cycle with ``sample``.
+* A lower node's winner is read by its middle node's compare and select only under ``winner_valid``,
+  and by the stale-tag search and the order assertions likewise. A middle node, and the root above it,
+  copy an invalid child's content when no child is valid, but the output buffer takes the root's winner
+  only with ``root_valid``, and the output registers load only when a buffered tag moves to them
+  (``tag_ready`` with a buffered tag). Held content of a lower node therefore reaches no port.
+* The calibration's stage registers are read only while their stage's valid is set, the bin count also
+  by the sweep's ``fine_push``. The hit count is compared only in a cycle with ``sample``.
 
 The lockstep comparison (Verification below) checks the rule on the bench's stimulus.
 
@@ -908,17 +931,19 @@ registered valid                   one register and the OR with reset (``read_va
 next-state decode in one unit      ``waiting_next`` (a 3-bit sum), ``issue_valid``,        about 7.4
                                    ``sample``, ``issue`` (with the 9-bit lookup-address    ns, uses
                                    compare of ``lut_hold``)                                about 2 ns
-counter read                       the wait count's decode, one net to 17 gates across     about 7.4
+register access                    the wait count's decode, one net to 17 gates across     about 7.4
                                    the core                                                ns
 TDC channels                       ``tdc_valid`` and the channel enable, after the 3.4 ns  about 4.0
                                    input budget                                            ns
-queue and tree loop                the tree's pop into ``occupied``'s gate and a node's    the grade's
-                                   ``load`` with its children's valid flags, one gate more class
-                                   than the existing entry and node gates
+queue and tree loop                the tree's pop, compared with the queue's write, into   about 0.5
+                                   ``occupied``'s gate; a lower node's ``load`` with its   ns
+                                   children's valid flags
 ================================== ======================================================= ==========
 
 The queue and tree loop is the only class near the limit. The grade kept at least 0.94 ns on it at
-8.0 ns (fast-1), and the level adds one AND gate to it.
+8.0 ns (fast-1). ``occupied``'s condition moves from its data input to a gate one level earlier
+(0.35 ns) and gains a comparison of pop with write (about 0.3 ns), while the hold multiplexer leaves
+the data path (about 0.2 ns), so about 0.5 ns is expected. A lower node's gate gains one AND gate.
 
 Test
 ~~~~
@@ -932,37 +957,42 @@ Verification
 ~~~~~~~~~~~~
 
 Equivalence proves the netlist equal to the copy, and the locked bench passes on any new enable held
-at 1, so neither says anything about the patch. The level adds two checks of its own:
+at 1, so neither says anything about the patch (design review LP-2). The level adds two checks of its
+own, both run by ``make lp-checks`` after the level's whole sign-off in ``make signoff``:
 
-* Lockstep comparison (``make lp-lockstep``). The copy and the frozen RTL run side by side on the
-  locked bench's stimulus, every run at 8.0 ns and at 8.51 ns, and every output is compared at every
-  edge of both clocks, valid or not. It is seen to fail on a patch that makes the output registers
-  load while the output is not valid (``make lp-lockstep-bad``).
+* Lockstep comparison (``make lp-lockstep``). The copy and the frozen RTL, with every module of the
+  frozen RTL renamed at build time, run side by side under one top on the locked bench's stimulus,
+  every run at 8.0 ns and at 8.51 ns. Every output is compared at every edge of both clocks, valid or
+  not. CI runs it too. It is seen to fail on a patch that makes the output registers load while the
+  output is not valid (``make lp-lockstep-bad``).
 * Bench at 8.51 ns on the copy (``make lp-bench-851``). The locked bench times its calibration race
   for 8.51 ns, and at 8.0 ns it goes unexercised (design review GR-2). No other level builds the
-  copy, so the race is covered on it by this run.
+  copy, so the race is covered on it by this run (design review LP-4).
 
-A mutant that only widens an enable changes no output, and the mutant check replaces it when its proof
-finishes. One whose proof does not finish stays a listed survivor with its reason.
+A failure of either stands in ``signoff/pending`` under ``schist_ttm_lp-lockstep`` or
+``schist_ttm_lp-bench-851`` with its figure. A mutant that only widens an enable changes no output,
+and the mutant check replaces it when its proof finishes. One whose proof does not finish stays a
+listed survivor with its reason.
 
 Estimates in the flow
 ~~~~~~~~~~~~~~~~~~~~~
 
-Power is estimated in the flow at placement and after the clock tree (``make lp-power-estimate``), on
-the typical corner's Liberty with the activity of an RTL run of the workload. The clock network below
-each gate takes the gate's own activity from that run, since the timing engine would otherwise give it
-the clock's. Each idea is judged on this estimate before routing. The estimate's distance from
-sign-off's figure is measured on the grade's routed layout.
+Power is estimated in the flow after placement and after the clock tree (``make lp-power-estimate``),
+on the typical corner's Liberty with the activity of an RTL run of the workload. The clock network
+below each gate takes the gate's own activity from that run, since the timing engine would otherwise
+give it the clock's. Before the tree is built the clock is ideal, so the placed estimate holds the
+flops, gates, logic and macros without the tree, and the estimate after the tree is the one judged.
+Its distance from sign-off's figure is measured on the grade's routed layout.
 
 Judging and going on
 ~~~~~~~~~~~~~~~~~~~~
 
-Runs are judged at placement and at the global route as for the grade, with the estimate of power
-beside the timing. A run goes on to detailed routing with no overflow beyond a few cells and with
-timing nearly met, and the last violations are fixed by a scripted ECO stage on the routed database.
-If 25.5 mW is missed, three different, well-founded fixes are tried and recorded. Should all three
-miss, the goal stays pending with the best figure and its cause, and the hand-off goes on from the
-best routed database.
+A run goes on to detailed routing when the estimate after the tree, corrected by its measured distance
+from sign-off, is within 25.5 mW, setup at the global route is -0.12 ns or better as for the grade, and
+the global route leaves no overflow beyond a few cells. The last violations are fixed by a scripted ECO
+stage on the routed database. If 25.5 mW is missed, three different, well-founded fixes are tried and
+recorded. Should all three miss, the goal stays pending with the best figure and its cause, and the
+hand-off goes on from the best routed database.
 
 RTL freeze
 ----------
