@@ -183,6 +183,7 @@ ci: ci-flow equivalence
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def
 	$(MAKE) --no-print-directory compact-ci
 	$(MAKE) --no-print-directory fast-ci
+	$(MAKE) --no-print-directory lp-ci
 
 # pictures of the placed and the final layout
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/lib/picture.tcl
@@ -190,14 +191,16 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/lib/picture.tcl
 
 picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
-# The whole sign-off of the frozen block, of the ECO, of the compact derivative and of the 125 MHz
-# grade, side by side, on layouts rebuilt from the sources. Each runs the project's own checks after
-# it, whatever its verdict, and any failing fails the target. SIGNOFF_FLAGS=--release applies the release bars.
+# The whole sign-off of the frozen block, of the ECO, of the compact derivative, of the 125 MHz grade
+# and of its low-power level, side by side, on layouts rebuilt from the sources. Each runs the
+# project's own checks after it, whatever its verdict, and any failing fails the target.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
+SIGNOFF_LEVELS ?= 5
 
 signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png views
-	$(MAKE) --no-print-directory -j 4 --output-sync=target frozen-signoff eco-signoff compact-signoff fast-signoff
+	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target frozen-signoff eco-signoff compact-signoff fast-signoff lp-signoff
 
 frozen-signoff:
 	status=0; \
@@ -412,5 +415,34 @@ lp-rtl: $(LP_RTL_DIR)/applied
 lp-%: $(ECO_RULES) $(LP_RTL_DIR)/applied
 	$(MAKE) --no-print-directory $* $(LP_VARIABLES)
 
-.PHONY: lp-rtl
+# the level's own checks, as for the grade
+LP_CHECKS := $(LP_VARIABLES) CHECKS_DIR=build/checks-lp CHECK_RULES=$(word 2,$(ECO_RULES))
 
+lp-checks: $(ECO_RULES) $(LP_RTL_DIR)/applied
+	@status=0; \
+	$(MAKE) --no-print-directory check $(LP_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory checks $(LP_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-withdrawn-cells $(LP_CHECKS) \
+	    WITHDRAWN_NETLIST=$(LP_DIR)/6_final.v WITHDRAWN_GDS=$(LP_DIR)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory lp-lockstep || status=1; \
+	$(MAKE) --no-print-directory lp-bench-851 || status=1; \
+	exit $$status
+
+# the level's layout, views and whole sign-off, then its own checks, each run to its end
+lp-signoff: $(ECO_RULES) $(LP_RTL_DIR)/applied
+	$(MAKE) --no-print-directory $(LP_VARIABLES) $(LP_DIR)/1_synth.v $(LP_DIR)/6_final.def \
+	    $(LP_DIR)/6_final.gds $(LP_DIR)/6_final.png $(LP_DIR)/power_sources.toml views
+	status=0; \
+	signoff run signoff/$(LP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1; \
+	exit $$status
+
+# the level through placement, its floorplan check, the early sign-off and the lockstep comparison
+lp-ci: $(ECO_RULES) $(LP_RTL_DIR)/applied
+	$(MAKE) --no-print-directory $(LP_VARIABLES) ci-flow power_sources
+	signoff run signoff/$(LP).toml --early $(LP_DIR)/3_place.def
+	$(MAKE) --no-print-directory lp-lockstep
+
+.PHONY: lp-rtl lp-checks lp-signoff lp-ci
+
+include checks/lockstep.mk
