@@ -446,3 +446,4 @@ lp-ci: $(ECO_RULES) $(LP_RTL_DIR)/applied
 .PHONY: lp-rtl lp-checks lp-signoff lp-ci
 
 include checks/lockstep.mk
+include flow/lib/power.mk
