@@ -20,7 +20,7 @@ SETUP := $(FLOW_DIR)/$(DESIGN)/setup.tcl
 SETUP_INCLUDES ?=
 LIBRARY := $(FLOW_DIR)/lib/common.tcl $(SETUP) $(SETUP_INCLUDES)
 
-.PHONY: all synth floorplan scan power_grid place ci-flow check equivalence ci picture views signoff frozen-signoff region-trial merge-region merge-figures placement-figures power_sources clean FORCE
+.PHONY: all synth floorplan scan power_grid place ci-flow check equivalence ci picture views signoff frozen-signoff region-trial merge-region merge-figures placement-figures power_sources closing-eco clean FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -135,8 +135,20 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/5_route.hash
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 
+# closing ECO on the routed database, for a design whose last violations it fixes (FINAL_INPUT=5_3_eco)
+FINAL_INPUT ?= 5_route
+export FINAL_INPUT
+
+$(STAMPS)/5_3_eco.hash: $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/lib/closing_eco.tcl $(LIBRARY) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco.hash
+	$(call run_layout,closing_eco,5_3_eco)
+
+closing-eco: $(BUILD_DIR)/5_3_eco.odb
+
 # final database, netlist and DEF
-$(STAMPS)/6_final.hash: $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/lib/final.tcl $(LIBRARY) FORCE
+$(STAMPS)/6_final.hash: $(BUILD_DIR)/$(FINAL_INPUT).odb $(FLOW_DIR)/lib/final.tcl $(LIBRARY) FORCE
 	$(content_stamp)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/6_final.hash
@@ -395,7 +407,7 @@ LP_DIR := build/$(LP)
 LP_RTL_DIR := $(LP_DIR)/rtl
 LP_PATCHES := $(sort $(wildcard lp/*.patch))
 LP_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_lp.json"))["files"]))')
-LP_VARIABLES := DESIGN=$(LP) BUILD_DIR=$(LP_DIR) DESIGN_JSON=design_lp.json RTL_FILES="$(LP_RTL_FILES)" \
+LP_VARIABLES := DESIGN=$(LP) BUILD_DIR=$(LP_DIR) DESIGN_JSON=design_lp.json RTL_FILES="$(LP_RTL_FILES)" FINAL_INPUT=5_3_eco \
     SDC_FILE=constraints/$(FAST)_func.sdc SHIFT_SDC_FILE=constraints/$(FAST)_shift.sdc \
     CHECK_SDC=constraints/$(FAST)_func.sdc \
     SETUP_INCLUDES="flow/schist_ttm/setup.tcl flow/schist_ttm/clock.tcl eco/setup.tcl flow/schist_ttm_compact/setup.tcl flow/schist_ttm_compact/floorplan.tcl flow/schist_ttm_compact/clock.tcl flow/$(FAST)/setup.tcl flow/$(FAST)/floorplan.tcl flow/$(FAST)/clock.tcl"

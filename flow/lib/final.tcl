@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 start_report 6_final
-open_stage 5_route {slow fast}
+open_stage $::env(FINAL_INPUT) {slow fast}
 
 check_placement -verbose
 check_supplies
