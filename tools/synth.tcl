@@ -22,6 +22,11 @@ foreach dir $::env(RTL_INCLUDES) {
 read_rtl -top $top {*}$::env(RTL_FILES)
 link_design $top
 
+# nets that a design keeps whole, so that no logic is merged across them
+if {[info exists kept_nets]} {
+    set_dont_touch [get_nets $kept_nets]
+}
+
 # instantiated clock gates stay, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"]
 
