@@ -29,3 +29,11 @@ signoff-fast-1,2026-12-26,1e9eca1,whole sign-off with --record,1.053,0.000,0.124
 fast-at-compact-1,2026-12-26,31ff03b,whole sign-off of the grade's layout under the compact derivative's configuration,1.563,0.000,0.124,0,0,1162087,"fast-1's layout at 8.51 ns with the compact limits and bench: 29 checks passed, SIGNOFF FAIL on record alone (the copied configuration has no recorded row), so not signed off for 117.5 MHz (doc/integration.rst)"
 release-3,2026-12-26,1b20e59 (tag 1.2),make signoff SIGNOFF_FLAGS=--release from a fresh clone,1.053,0.000,0.124,0,0,1162087,"SIGNOFF PASS of all four under the release bars (frozen +1.122 ns, ECO +0.697 ns, compact +0.842 ns, grade +1.053 ns at 8.0 ns); 29 own checks passed; frozen, ECO and compact layouts identical to release 1.1's and the grade's to signoff-fast-1's; 70 minutes (runs/release-3.rst)"
 ci-fast-2,2026-12-26,a04d16c,make ci from a fresh clone with an empty HOME,,,,,,,"17 passed, 0 failed in 696 s, with the compact derivative and the 125 MHz grade through placement, their floorplan checks and early sign-offs"
+estimate-fast-1,2026-12-26,6a84261,flow power estimate on the grade's databases,,,,,,,"workload activity from the RTL, typical corner: 18.4 mW placed (no tree), 29.1 mW after the tree, 28.9 mW routed on the flow's extraction, against sign-off's 36.64 mW; flops at 60% of sign-off's, every other group within 5% (specification, Estimates in the flow)"
+lp-1,2026-12-26,66c499c,global route,0.597,0.000,0.150,47,,1155252,"low-power level, patch with the middle tree nodes gated: 281 clock gates; 47 cells one track over, 41 on Metal2 in the lookup row's mouths west of column 3, 33 of the 44 listed with gated clock nets; not routed (runs/lp-1.rst)"
+lp-2,2026-12-26,3ecc9b0,"detailed route, closing ECO and final",0.550,0.000,0.112,10,0,1160037,"clock rule on each tree's root net only and buf_8 roots: 10 cells one track over, +0.412 ns at global route; routed with 0 violations at +0.726 ns and one slew miss, which the closing ECO cleared with 12 buffers (runs/lp-1.rst)"
+lp-2-quick,2026-12-26,3ecc9b0,sign-off --only slack electrical power ir,0.736,0.000,0.103,,,,"lp-2 before the closing ECO: slew at g_pair[0].u_pair.u_hist.u_macro/B_DIN[14] 0.738 ns against 0.595 ns; power 19.54 mW at the workload"
+signoff-lp-1,2026-12-26,3ecc9b0,whole sign-off with --record,stopped,,,,,1160037,"stopped after crossings failed: synthesis had merged the reset selection into the gate enables, passing core_rst_n around its synchronizer to 2,666 endpoints; fixed by keeping the selected resets whole (9ebbb3b)"
+ci-lp-1,2026-12-26,1649b4c,make ci from a fresh clone with an empty HOME,,,,,,,"22 passed, 0 failed in 777 s, with the low-power level through placement, its floorplan check, early sign-off and lockstep comparison, and a whole sign-off running beside it"
+lp-3,2026-12-26,9ebbb3b,"detailed route, closing ECO and final",0.909,0.000,0.105,13,0,1152890,"selected resets kept whole in synthesis: 48,404 cells; +0.548 ns and 13 cells one track over at global route; routed with 0 violations; the closing ECO added 11 buffers; flow estimate 16.18 mW after the tree, 19.1 mW corrected (runs/lp-1.rst)"
+signoff-lp-2,2026-12-26,9ebbb3b,whole sign-off with --record,0.908,0.000,0.119,0,0,1152890,"SIGNOFF PASS of the low-power level (lp-3) at 8.0 ns: 29 checks passed; power 19.02 mW against the goal of 25.5 mW (36.64 mW in the grade); IR 0.13% and 0.13%; make lp-checks passed, lockstep and bench at 8.51 ns included; 65 minutes (runs/lp-1.rst)"

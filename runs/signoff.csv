@@ -63,3 +63,19 @@ schist_ttm_fast,setup_slack_ns,1.05316
 schist_ttm_fast,synth_cells,50580
 schist_ttm_fast,timed_endpoints,47585
 schist_ttm_fast,wire_length_um,3.68159e+06
+schist_ttm_lp,bench_cycles,26391
+schist_ttm_lp,bench_merge_mtags_per_s,125
+schist_ttm_lp,bench_sustained_mhits_per_s,116.78
+schist_ttm_lp,cell_area_um2,1.15289e+06
+schist_ttm_lp,core_area_um2,2.27747e+06
+schist_ttm_lp,die_area_um2,2.42e+06
+schist_ttm_lp,excepted_endpoints,1296
+schist_ttm_lp,exceptions,16
+schist_ttm_lp,hold_slack_ns,0.119109
+schist_ttm_lp,max_delays_ns,33
+schist_ttm_lp,period_ns,8
+schist_ttm_lp,power_mw,19.0225
+schist_ttm_lp,setup_slack_ns,0.907569
+schist_ttm_lp,synth_cells,48396
+schist_ttm_lp,timed_endpoints,47763
+schist_ttm_lp,wire_length_um,3.70899e+06
