@@ -3,15 +3,19 @@ Schist-TTM integration
 
 Schist-TTM is delivered to the chip as a flat hard block with eight two-port SRAMs inside. The TDC front end abuts its north edge and the sifting block takes the tag stream from the same edge, further east. The register port, the resets and the test pins enter from the west. The chip connects the block's supplies on TopMetal1 and keeps TopMetal2 over the block for its own routing.
 
-Three databases are handed off. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The compact derivative, the same design laid out in the smaller slot of the chip's next revision on the kit's late release, is the third (section Compact derivative below), and the 125 MHz grade, the same design in the same slot closed at 8.0 ns for the chip's faster grade, the fourth (section 125 MHz grade below). The sign-off figures of each database, and the items that keep it from being signed off, are listed in the README.
+Five databases are built. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The compact derivative, the same design laid out in the smaller slot of the chip's next revision on the kit's late release, is the third (section Compact derivative below), the 125 MHz grade, the same design in the same slot closed at 8.0 ns for the chip's faster grade, the fourth (section 125 MHz grade below), and the grade's low-power level, with clock gates on the banks that the grade loads in every cycle, the fifth (section Low-power level below). The sign-off figures of each database, and the items that keep it from being signed off, are listed in the README.
 
 ======================== ==================== =============================== ===========================
 Chip revision and grade  Slot                 Database                        Views
 ======================== ==================== =============================== ===========================
 current, 117.5 MHz       2525.04 x 1262.52 um ECO database (eco-2)            ``make eco-views``
 next, 117.5 MHz          2200 x 1100 um       compact derivative (compact-5)  ``make compact-views``
-next, 125 MHz            2200 x 1100 um       125 MHz grade (fast-1)          ``make fast-views``
+next, 125 MHz            2200 x 1100 um       low-power level (lp-3)          ``make lp-views``
 ======================== ==================== =============================== ===========================
+
+The next revision's 125 MHz parts take the low-power level, which is the 125 MHz grade (fast-1) with
+more clock gates and the same pins, supplies and timing limits. The grade's database stays signed off
+and serves as the level's reference.
 
 The frozen block is kept as the reference that the ECO starts from. It uses the four cells that the kit's late release withdraws, so no chip takes it.
 
@@ -121,7 +125,7 @@ Chain Flops Content
 
 No timing model has an arc on ``scan_en`` or ``test_mode``, which the models hold by case analysis,
 so the scan-enable network is given here. ``scan_en`` reaches the scan-enable pins (``SCE``) of the
-10,471 flops and the 192 clock gates through a buffer tree that the layout builds and that the
+10,471 flops and the 192 clock gates (281 in the low-power level) through a buffer tree that the layout builds and that the
 repairs extend. ``make scan-enable-figures`` (``flow/lib/scan_enable.tcl``) times it from the port,
 driven by ``sg13g2_buf_4``, on the flow's slow-corner extraction of each routed database:
 
@@ -132,6 +136,7 @@ frozen block (route-3)   0.545 to 6.820 ns      0.421 ns          ``g_pair[2].u_
 ECO database (eco-2)     0.594 to 7.136 ns      0.436 ns          ``g_pair[1].u_pair.waiting[85]``
 compact derivative       0.400 to 8.762 ns      0.414 ns          ``u_merge.u_root.winner_seq[0]``
 125 MHz grade (fast-1)   0.513 to 9.452 ns      0.409 ns          ``g_pair[1].u_pair.look_coarse[2]``
+low-power level (lp-3)   0.374 to 9.739 ns      0.411 ns          ``g_tagger[5].u_tagger.last_time[32]``
 ======================== ====================== ================= ==================================
 
 The latest arrival is longer than one core period in every database, so ``scan_en`` may change only
@@ -324,3 +329,57 @@ and the scan outputs 27.718 ns and 0.312 ns. The block's own timing of its func 
 parasitics left 1.175 ns from the inputs and 2.549 ns at ``tag_valid`` (``views.rpt``).
 ``make fast-check-views-bad`` failed on all three bad models, with a setup slack of -7.434 ns at
 ``tag_valid`` on the first.
+
+Low-power level
+---------------
+
+The low-power level is the 125 MHz grade with 89 more clock gates (specification, section Low-power
+level). Its RTL is the frozen RTL with the patch ``lp/clock_gating.patch`` on a copy, and every output
+equals the frozen RTL's in every cycle, so the chip sees the same block at its ports. It is built into
+``build/schist_ttm_lp`` by ``make lp-gds`` and its views by ``make lp-views`` into
+``build/schist_ttm_lp/views/``, with the same files and read-back as the grade. The files are named
+``schist_ttm_lp*``, and the LEF macro and the Liberty cell are ``schist_ttm``. The figures below come
+from the layout of run lp-3 (runs/lp-1.rst).
+
+The next revision takes the databases as follows: its 117.5 MHz parts the compact derivative, and its
+125 MHz parts the low-power level, which replaces the grade's database in the same place. The level is
+signed off at 8.0 ns under the grade's limits and its power goal of 25.5 mW (run signoff-lp-2), and not
+at 8.51 ns. At the workload, typical corner, it draws 19.02 mW (signoff-lp-2) against the grade's 36.64 mW, and its
+static IR drop is 0.13% on ``VDD`` and on ``VSS`` with the block fed at both ends of every TopMetal1 strap, as for the grade.
+
+The outline, pin edges, order, layers and positions, the supply straps and the supply sources are the
+grade's: the pin files of the two databases are identical but for their names. The ranges and units of
+the grade apply unchanged (``tag_time`` least bit 1.953 ps, offsets over 17 cycles, 136 ns).
+
+Clock gates hold 2,536 more flops than in the grade, so more of the tree sits below gates and the mean
+clock arrival at the registers is later. The port budgets count from that mean arrival, as in every
+database, and the timing models include the tree:
+
+=============================== ======== ======== ========
+Mean arrival ns                 slow     typical  fast
+=============================== ======== ======== ========
+``core_clk``, low-power level   1.655    1.040    0.695
+``reg_clk``, low-power level    0.433    0.272    0.181
+=============================== ======== ======== ========
+
+The read-back of the level's models, from ``views_check.rpt``:
+
+============== ====== ==============================
+Model          Check  Low-power level
+============== ====== ==============================
+func slow      setup  1.293 ns at ``tag_ready``
+func typical   hold   0.201 ns at ``tag_time[3]``
+func fast      hold   0.122 ns at ``tag_time[3]``
+shift slow     setup  22.856 ns at ``core_rst_n``
+shift typical  hold   0.201 ns at ``tag_time[3]``
+shift fast     hold   0.122 ns at ``tag_time[3]``
+============== ====== ==============================
+
+In the shift models the scan inputs leave 28.064 ns of setup and 0.181 ns of hold at the fast corner,
+and the scan outputs 27.511 ns and 0.306 ns. The block's own timing of its func ports on the slow
+parasitics left 1.166 ns from the inputs and 2.417 ns at ``tag_valid`` (``views.rpt``).
+``make lp-check-views-bad`` failed on all three bad models, with a setup slack of -7.524 ns at
+``tag_valid`` on the first.
+
+The scan-enable network now reaches the 281 clock gates and the 10,471 flops. Its latency and slew
+are in the table of section Resets and test pins.

@@ -1014,6 +1014,21 @@ stage on the routed database. If 25.5 mW is missed, three different, well-founde
 recorded. Should all three miss, the goal stays pending with the best figure and its cause, and the
 hand-off goes on from the best routed database.
 
+As built
+~~~~~~~~
+
+Run lp-1 overflowed in 47 cells of the lookup row's mouths, where the new gated trees' upper nets took
+double spacing, and was not routed. From run lp-2 on only each tree's root net has the rule and every
+tree starts from a ``buf_8``. lp-2's netlist passed ``core_rst_n`` around its synchronizer through
+logic that synthesis had built from the reset selection and the enables' reset terms, which sign-off's
+crossing check found, so the selected resets are kept whole in synthesis from lp-3 on. lp-3 met setup
+by +0.548 ns at the global route with 13 cells one track over, routed with no violation, took 11
+buffers from the closing ECO stage and was signed off at 8.0 ns (run signoff-lp-2): setup +0.908 ns,
+hold +0.119 ns, 19.02 mW at the workload against the plan's 20.5 mW and the goal of 25.5 mW, static IR
+drop 0.13% on each rail. The banks behind the new gates draw 2.57 mW against the plan's 2.79 mW, and
+the tree 4.0 mW less than the grade's. The flow's estimate after the tree, corrected group by group,
+read 19.1 mW (runs/lp-1.rst).
+
 RTL freeze
 ----------
 
