@@ -37,3 +37,6 @@ signoff-lp-1,2026-12-26,3ecc9b0,whole sign-off with --record,stopped,,,,,1160037
 ci-lp-1,2026-12-26,1649b4c,make ci from a fresh clone with an empty HOME,,,,,,,"22 passed, 0 failed in 777 s, with the low-power level through placement, its floorplan check, early sign-off and lockstep comparison, and a whole sign-off running beside it"
 lp-3,2026-12-26,9ebbb3b,"detailed route, closing ECO and final",0.909,0.000,0.105,13,0,1152890,"selected resets kept whole in synthesis: 48,404 cells; +0.548 ns and 13 cells one track over at global route; routed with 0 violations; the closing ECO added 11 buffers; flow estimate 16.18 mW after the tree, 19.1 mW corrected (runs/lp-1.rst)"
 signoff-lp-2,2026-12-26,9ebbb3b,whole sign-off with --record,0.908,0.000,0.119,0,0,1152890,"SIGNOFF PASS of the low-power level (lp-3) at 8.0 ns: 29 checks passed; power 19.02 mW against the goal of 25.5 mW (36.64 mW in the grade); IR 0.13% and 0.13%; make lp-checks passed, lockstep and bench at 8.51 ns included; 65 minutes (runs/lp-1.rst)"
+ci-lp-2,2026-12-26,28ea546 (tag 1.3),make ci from a fresh clone with an empty HOME,,,,,,,"22 passed, 0 failed in 1641 s, with the release run of five sign-offs beside it"
+release-4,2026-12-26,28ea546 (tag 1.3),make signoff SIGNOFF_FLAGS=--release from a fresh clone,0.908,0.000,0.119,0,0,1152890,"SIGNOFF PASS of all five under the release bars (frozen +1.122 ns, ECO +0.697 ns, compact +0.842 ns, grade +1.053 ns and low-power level +0.908 ns at 8.0 ns, 19.02 mW); 39 own checks passed; the four layouts of 1.2 identical to release-3's and the level's to signoff-lp-2's; 65 minutes (runs/release-4.rst)"
+ci-lp-3,2026-12-26,28ea546 (tag 1.3),make ci from a fresh clone with an empty HOME,,,,,,,"22 passed, 0 failed in 845 s, alone on the machine, with the compact derivative, the 125 MHz grade and the low-power level through placement, their floorplan checks and early sign-offs, and the level's lockstep comparison"

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.3 is tagged `1.3`. It adds the low-power level of the 125 MHz grade for the next revision's 125 MHz parts: the grade's slot, limits and period with 89 more clock gates, signed off by the whole sign-off run signoff-lp-2 of its layout from commit 9ebbb3b (SIGNOFF PASS, with `make lp-checks` passing), at 19.02 mW at the workload against its goal of 25.5 mW and the grade's 36.64 mW. The gates were planned bank by bank and reviewed before the patch (doc/design_review.rst, LP-1 to LP-4 and LR-1 to LR-9), every output of the patched copy equals the frozen RTL's in every cycle of every bench run (`make lp-lockstep`), and the last violation was fixed by a scripted ECO stage on the routed database (runs/lp-1.rst). Closed in 1.3: the level at every target of its limits, its views and integration notes, and CI through its placement with the lockstep comparison. Open: the points listed below.
+Release 1.3 is commit 28ea546, tagged `1.3`. Run release-4 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`) rebuilt all five layouts from it in 65 minutes, passed the release bars on all five configurations with all 39 own checks passing, left the four layouts of release 1.2 identical to 1.2's and the level's to the one signed off, and reproduced every figure of the table below (runs/release-4.rst). It adds the low-power level of the 125 MHz grade for the next revision's 125 MHz parts: the grade's slot, limits and period with 89 more clock gates, signed off by the whole sign-off run signoff-lp-2 of its layout from commit 9ebbb3b (SIGNOFF PASS, with `make lp-checks` passing), at 19.02 mW at the workload against its goal of 25.5 mW and the grade's 36.64 mW. The gates were planned bank by bank and reviewed before the patch (doc/design_review.rst, LP-1 to LP-4 and LR-1 to LR-9), every output of the patched copy equals the frozen RTL's in every cycle of every bench run (`make lp-lockstep`), and the last violation was fixed by a scripted ECO stage on the routed database (runs/lp-1.rst). Closed in 1.3: the level at every target of its limits, its views and integration notes, CI through its placement with the lockstep comparison, and the release rebuild of all five databases. Open: the points listed below.
 
 - Release 1.2 (1b20e59) added the 125 MHz grade (runs/release-3.rst).
 - Release 1.1 (1cd5a2f) added the compact derivative (runs/release-2.rst).
@@ -58,7 +58,7 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: sign-off of the testbench, coverage and mutants, the flow through global placement, equivalence of the placed netlist, early sign-off and the floorplan check, then the compact derivative, the 125 MHz grade and its low-power level through global placement, each with its floorplan check and early sign-off, and the level's lockstep comparison (13 minutes in run ci-lp-1) |
+| `make ci` | the test command of CI: sign-off of the testbench, coverage and mutants, the flow through global placement, equivalence of the placed netlist, early sign-off and the floorplan check, then the compact derivative, the 125 MHz grade and its low-power level through global placement, each with its floorplan check and early sign-off, and the level's lockstep comparison (14 minutes in run ci-lp-3) |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make ci-flow` | synthesis, floorplan, scan, power grid and global placement into `build/schist_ttm/` |
 | `make views` | the hand-off views of the frozen block into `build/schist_ttm/views/` |
