@@ -4,7 +4,7 @@ Schist-TTM is the photon time-tag calibration and merge block of a discrete-vari
 
 <img src="runs/layout-lp.png" alt="Routed layout of the low-power level" width="560">
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the databases that each chip part takes and their hand-off views, are in [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit c430d84. Five databases are built from it: the frozen block, its ECO for the kit's late release ([eco/README.rst](eco/README.rst)), which the current chip takes, the compact derivative in the 2200 x 1100 um slot of the next revision, its 125 MHz grade, and the grade's low-power level, whose clock gates come from a patch on a copy of the RTL ([lp/](lp/)). The other layouts are pictured in [runs/layout.png](runs/layout.png), [runs/layout-compact.png](runs/layout-compact.png) and [runs/layout-fast.png](runs/layout-fast.png).
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the databases that each chip part takes and their hand-off views, are in [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit c430d84. Five databases are built from it: the frozen block, its ECO for the kit's late release ([eco/README.rst](eco/README.rst)), which the current chip takes, the compact derivative in the 2200 x 1100 um slot of the next revision, its 125 MHz grade, and the grade's low-power level, whose clock gates come from a patch on a copy of the RTL ([lp/README.rst](lp/README.rst)). The other layouts are pictured in [runs/layout.png](runs/layout.png), [runs/layout-compact.png](runs/layout-compact.png) and [runs/layout-fast.png](runs/layout-fast.png).
 
 ## Status
 
@@ -43,7 +43,7 @@ Open points, none of which a sign-off check measures:
 
 * The IR drop assumes that the chip feeds every TopMetal1 strap at both ends, where the strap meets the core ring.
 * The kit's density rules were not run, and the block has no metal fill. Fill is left to the chip.
-* Four mutants survive the testbench in the sign-off draw of the 8.51 ns levels, and none can be reached within the interface rules: a stale-tag compare in the tree stuck at 0 (numbers 5 and 90), and a tagger's `tag_valid` and the tree's `stale_present` without reset (24 and 106), which load 0 at the first edge of a reset (runs/mutants-1.rst).
+* Four mutants survive the testbench in the sign-off draw of the 8.51 ns levels, and none can be reached within the interface rules: a stale-tag compare in the tree stuck at 0 (numbers 5 and 90), and a tagger's `tag_valid` and the tree's `stale_present` without reset (24 and 106), which load 0 at the first edge of a reset (runs/mutants-1.rst). The same four survive the low-power level's draw as 5, 90, 28 and 106.
 * The bench runs at 8.0 ns of the grade and of its low-power level do not exercise the calibration run's race of a window's abandon against its timeout, since the locked testbench places the disable write in `reg_clk` periods, and the mutant of the timeout condition survives there (25 in the grade's draw, 29 in the level's). The 8.51 ns runs catch it: those of the other configurations on the frozen RTL, and `make lp-bench-851` on the level's copy. The workload run's check of the offered rate reads its threshold as 100 M hits/s, which is 106 M hits/s at 8.0 ns (design review GR-1, GR-2 and LP-4).
 * The lockstep comparison of the level starts both designs from zero. From a random start the register ports differ until the first `reg_clk` edge and the first read, so no random start is compared (checks/README.rst).
 * The timing models have been read back against the block's own budgets, not timed inside a chip top. `scan_en` and `test_mode` have no arcs; the scan-enable network's latency and slew at the slow corner are given for each database instead (doc/integration.rst).
