@@ -70,4 +70,4 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 | `make scan-enable-figures` | latency and slew of the scan-enable network in each of the five databases (doc/integration.rst) |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then side by side the whole sign-off and the project's own checks ([checks/README.rst](checks/README.rst)) of the frozen block, the ECO, the compact derivative, the 125 MHz grade and its low-power level; `SIGNOFF_FLAGS=--release` applies the release bars |
 
-`build/` may be a link to a cache folder. Each stage runs again when the content of its inputs changes. The synthesis stage holds the thread count among its settings, so the flow is built at `THREADS=8` (the default) and repeats exactly at that count.
+`make signoff` runs the five sign-offs side by side (`SIGNOFF_LEVELS=5`), which took 65 minutes and left about 1 GB of a 47 GB machine free at its peak in run release-4; `SIGNOFF_LEVELS=4` needs less memory and takes longer. `build/` may be a link to a cache folder. Each stage runs again when the content of its inputs changes. The synthesis stage holds the thread count among its settings, so the flow is built at `THREADS=8` (the default) and repeats exactly at that count.
