@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.3 is commit 28ea546, tagged `1.3`. Run release-4 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`) rebuilt all five layouts from it in 65 minutes, passed the release bars on all five configurations with all 39 own checks passing, left the four layouts of release 1.2 identical to 1.2's and the level's to the one signed off, and reproduced every figure of the table below (runs/release-4.rst). It adds the low-power level of the 125 MHz grade for the next revision's 125 MHz parts: the grade's slot, limits and period with 89 more clock gates, signed off by the whole sign-off run signoff-lp-2 of its layout from commit 9ebbb3b (SIGNOFF PASS, with `make lp-checks` passing), at 19.02 mW at the workload against its goal of 25.5 mW and the grade's 36.64 mW. The gates were planned bank by bank and reviewed before the patch (doc/design_review.rst, LP-1 to LP-4 and LR-1 to LR-9), every output of the patched copy equals the frozen RTL's in every cycle of every bench run (`make lp-lockstep`), and the last violation was fixed by a scripted ECO stage on the routed database (runs/lp-1.rst). Closed in 1.3: the level at every target of its limits, its views and integration notes, CI through its placement with the lockstep comparison, and the release rebuild of all five databases. Open: the points listed below.
+Release 1.3 is commit 28ea546, tagged `1.3`. It adds the low-power level of the 125 MHz grade for the next revision's 125 MHz parts, 89 more clock gates on a patched copy of the RTL whose outputs equal the frozen RTL's in every cycle (`make lp-lockstep`), signed off by run signoff-lp-2 (commit 9ebbb3b) at 19.02 mW against its goal of 25.5 mW and the grade's 36.64 mW (runs/lp-1.rst). Run release-4 rebuilt all five databases from a fresh clone in 65 minutes, passed the release bars on all five with the 39 own checks, left the layouts of 1.2 unchanged and reproduced the table below (runs/release-4.rst). Closed in 1.3: the level at every target of its limits, its views and integration notes, and CI with its lockstep comparison. Open: the points below.
 
 - Release 1.2 (1b20e59) added the 125 MHz grade (runs/release-3.rst).
 - Release 1.1 (1cd5a2f) added the compact derivative (runs/release-2.rst).
