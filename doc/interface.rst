@@ -79,7 +79,7 @@ Address  Name                   Type Reset      Fields
 0x003    ``AFTERPULSE``         rw   0x00000000 [19:0] afterpulse window in fine units
 0x004    ``CAL_TIMEOUT``        rw   0x00000400 [15:0] a window ends after ``(CAL_TIMEOUT + 1) * 1024`` cycles
 0x005    ``TABLE_SELECT``       rw   0x00000000 [7:0] channel n uses its lookup table; set by each sweep
-0x006    ``STATUS``             ro   0x00000000 [0] ``DRAINING``; [9:8] epoch sequence at the capture registers
+0x006    ``STATUS``             rw1c 0x00000000 [0] ``DRAINING``; [1] ``TAGS_LOST``, write 1 to clear; [9:8] epoch sequence at the capture registers
 0x008+p  ``PAIR_COUNT[p]``      ro   0x00000000 [15:0] ``SWEEPS``, [31:16] ``TIMEOUTS`` of pair p (0 to 3)
 0x010+n  ``OFFSET[n]``          rw   0x00000000 [19:0] signed offset of channel n in fine units
 0x020+8n ``ACCEPTED[n]``        ro   0x00000000 [31:0] tags accepted by the tagger, flagged ones included
@@ -93,7 +93,9 @@ Address  Name                   Type Reset      Fields
 0x800    ``LOOKUP``             rw   kept       words, address ``0x800 + 512p + 256c + code``: [15:0], of which [11:0] is the fine time of channel c of pair p
 ======== ====================== ==== ========== ==============================================================================================================
 
-n is a channel (0 to 7), p a pair (0 to 3) and c a channel of a pair (0 for the even one, 1 for the odd one). The counters count from 0 after a core reset and wrap around. Nothing clears them but a core reset. ``BOUND`` takes any value from 0 to 63. ``OFFSET[n]`` takes a write only while ``CHANNEL_ENABLE[n]`` is 0; a write to it while the channel is enabled is acknowledged and ignored. ``HISTOGRAM`` ignores writes, and its content is defined only after the clear pass that follows a core reset. ``LOOKUP`` words are stored as written, all 16 bits, and a sweep writes bits 15 to 12 as 0.
+``STATUS`` is read-only but for bit 1, which a write of 1 clears (rw1c). n is a channel (0 to 7), p a pair (0 to 3) and c a channel of a pair (0 for the even one, 1 for the odd one). The counters count from 0 after a core reset and wrap around. Nothing clears them but a core reset. ``BOUND`` takes any value from 0 to 63. ``OFFSET[n]`` takes a write only while ``CHANNEL_ENABLE[n]`` is 0; a write to it while the channel is enabled is acknowledged and ignored. ``HISTOGRAM`` ignores writes, and its content is defined only after the clear pass that follows a core reset. ``LOOKUP`` words are stored as written, all 16 bits, and a sweep writes bits 15 to 12 as 0.
+
+``STATUS.TAGS_LOST`` is 1 once a hit or tag has been lost since it was last cleared. A drop counted in ``QUEUE_DROPS[n]``, ``LATE_DROPS[n]``, ``OVERFLOW_DROPS[n]`` or ``STALL_DROPS[n]`` of any channel sets it, and a drop counted in ``DEAD_TIME_DROPS[n]`` does not. The bit is 1 from the second ``core_clk`` cycle after the cycle in which the drop is counted. The requirement on it is four cycles, and the outcomes of a clear or a read near a drop below follow from the exact two. A core reset clears it. A register write to ``STATUS`` with bit 1 set clears it in the cycle in which the write lands, which is the last cycle of the access, in which a read also takes its data. A write with bit 1 at 0 leaves it as it is, and the other fields of ``STATUS`` ignore writes. The bit exists in the revision that takes the metal-only change (specification, section Spare cells and a metal-only change). In the databases of releases 1.0 to 1.3 it reads 0 and ignores writes.
 
 Requests that meet
 ------------------
@@ -122,6 +124,18 @@ write to ``BOUND``                            the watermark takes targets with t
 write to ``DEAD_TIME`` or ``AFTERPULSE``      applies to each hit judged after the write lands
 write to ``OFFSET[n]`` with the channel       ignored
 enabled
+write of 1 to ``TAGS_LOST`` and a drop        the bit is 1 after the write if the drop is counted in
+counted near the cycle in which it lands      the cycle in which the write lands or in the cycle
+                                              before it, and 0 if the drop is counted two or more
+                                              cycles before and no later drop follows
+core reset while drops are being counted      the bit is 0 after the reset; a ``STATUS`` read
+                                              requested in the first cycle after the reset ends
+                                              returns 0 in bit 1, since the reset disables every
+                                              channel
+read of ``STATUS`` and a drop counted near    the read returns 1 if the drop is counted two or more
+the cycle in which the read takes its data    cycles before the read takes its data, and 0 if it is
+                                              counted in that cycle or the one before and the bit was
+                                              clear
 two hits of one pair in one cycle             channel 0 of the pair is looked up first
 equal tag times on two channels               the lower channel leaves first
 register access while ``core_rst_n`` is       waits, and is performed after the core leaves reset

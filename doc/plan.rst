@@ -1029,6 +1029,129 @@ drop 0.13% on each rail. The banks behind the new gates draw 2.57 mW against the
 the tree 4.0 mW less than the grade's. The flow's estimate after the tree, corrected group by group,
 read 19.1 mW (runs/lp-1.rst).
 
+Spare cells and a metal-only change
+-----------------------------------
+
+The next revision's two databases, ``schist_ttm_compact`` for the 117.5 MHz parts and
+``schist_ttm_lp`` for the 125 MHz parts, carry spare cells, so that a change found after their base
+masks are made can be taken in the metal layers alone. Both are laid out again with the spares and
+signed off at their own limits. The first such change, ``STATUS.TAGS_LOST`` (interface description,
+Registers), is then taken on each as a metal-only ECO with its own configuration,
+``schist_ttm_compact_eco`` and ``schist_ttm_lp_eco``. The frozen block, its kit-update ECO and the
+125 MHz grade keep their layouts, and the databases of releases 1.0 to 1.3 have no spares.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spares stand in groups of one fixed mix. Every cell is one that the kit update leaves usable.
+
+==================================================================== ====== ===================================================================
+Cell                                                                 Count  Connection
+==================================================================== ====== ===================================================================
+clock gate ``sg13g2_slgcp_1``                                        1      ``CLK`` on the ``core_clk`` net, ``GATE`` tied low, ``SCE`` on ``scan_en``
+scan flop with reset ``sg13g2_sdfrbp_1``                             2      clock from the group's gate, ``D`` tied low, ``RESET_B`` tied high, scan pins on the chains
+NAND2, NOR2, NAND3, NOR3, AND2, OR2, A21OI, O21AI and MUX2, drive 1  1 each inputs tied low, output open
+inverter ``sg13g2_inv_1``                                            2      input tied low, output open
+buffer ``sg13g2_buf_4``                                              2      input tied low, output open
+delay cell ``sg13g2_dlygate4sd1_1``                                  1      input tied low, output open
+antenna diode ``sg13g2_antennanp``                                   1      open
+tie cells ``sg13g2_tielo``                                           4      at most 8 loads each
+tie cell ``sg13g2_tiehi``                                            1      the flops' resets
+==================================================================== ====== ===================================================================
+
+A group has 23 cells and 352 um2. Its gate is clocked from the ``core_clk`` tree like the design's
+own gates and its enable is low, so the two flops are stitched into the scan chains by the existing
+stitch, shift with them and draw no clock power in function. A used flop is clocked by moving its
+gate's enable to the group's tie-high net, so no clock sink or chain link changes. The gate inputs
+are tied through the group's own tie cells, whose nets are kept out of tie repair, because tie repair
+would give each of the 31 tied pins of a group a tie cell of its own. The mix follows from the change
+below, which maps to 11 flops and about 32 gates. A group can build one first-level register with
+its OR tree, and the four or five groups near the register block build the decode and the status
+register together. The buffers repeat a long net and the delay cell mends hold. The diode is there
+because a metal-only change can't add one.
+
+Instances are named ``spare_gNN_TYPE`` (for example ``spare_g07_nor3``, ``spare_g07_flop1``,
+``spare_g07_gate``), and their tie nets ``spare_gNN_low*`` and ``spare_gNN_high``, so that a query
+finds a group's free cells. Every figure counts the spares apart from the design's cells (cells,
+area, utilization and power by group), and the design's utilization is judged without them.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups lie on a staggered grid over every standard-cell area of the floorplan, so that every
+point of the rows lies within about 100 um of a group. A grid of 170 um between groups in a line and
+147 um between lines, each line shifted by half a pitch, leaves no point more than 98 um from a
+group in the open grid, measured as a straight line (116 um along the routes). The south region
+under the lookup row takes the grid in full. The pair band takes three groups
+a column along its middle, and the three channels, the west area and the tag strip one line of groups
+each, at the same pitch. This gives about 85 groups and about 29,900 um2, about 2% of the rows'
+area. The script ``flow/lib/spare_cells.tcl`` places and connects them as fixed cells after the
+power grid and before global placement, so that the rest is placed round them, with each level's
+settings in ``flow/LEVEL/spares.tcl``. The group count by area, the spare area and the largest
+distance from a row to a group are recounted from the rows as built and given under As built.
+
+Status bit ``TAGS_LOST``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sifting firmware polls one bit for lost tags instead of 32 counters. The 32 drop strobes lie in
+three places: the capture's stall drops near the TDC pins, the pair queues at the lookup row's four
+columns and the reorder queues in the merge area under the tag pins. A register next to each group of
+sources loads the OR of its strobes every cycle, and ``TAGS_LOST`` in the register block alone holds
+state, so the clear needs no long net.
+
+=========================== ===================== ================================================
+Register                    Module                Loads every cycle
+=========================== ===================== ================================================
+``stall_lost_q[p]``         ``ttm_capture``       stall drop strobe of channel 2p or 2p + 1
+``queue_lost_q``            ``ttm_pair`` (4)      drop strobe of the pair queue
+``reorder_lost_q[k]``       top                   late or overflow drop of queues 4k to 4k + 3
+``tags_lost_q``             ``ttm_registers``     OR of the ten registers above, or its own value
+                                                  unless cleared
+=========================== ===================== ================================================
+
+A drop counted in cycle d sets its first-level register at d + 1 and ``tags_lost_q`` at d + 2,
+within the bound of four cycles. The clear is decoded in the access's last cycle from the core's
+own copies of the access fields, which ``ttm_registers`` takes on ``core_clk`` when the access
+starts (``wait_count_q`` at 1, ``write_q``, ``address_q`` at 0x006 and bit 1 of ``table_wdata_q``),
+so every operand of the new logic is a ``core_clk`` register and no crossing is added. A drop counted in the cycle in which
+the clear lands, or in the cycle before, reaches ``tags_lost_q`` after the clear and leaves it set.
+The read word of ``STATUS`` takes ``tags_lost_q`` in bit 1 and is taken into ``read_hold_q`` in the
+same cycle as before, so the port's qualified crossing is unchanged. Only a pair's odd channel can be
+dropped at its queue, because the hit issued in a cycle frees its slot in that cycle, and the even
+channels' ``QUEUE_DROPS`` are constant 0 in the RTL, so they add no strobe. The change is the patch
+``eco/tags_lost/rtl.patch``, written for the ECO, which holds exactly these 11 registers. make applies
+it to copies of the frozen RTL for ``schist_ttm_compact_eco`` and of the low-power copy for
+``schist_ttm_lp_eco``. The testbench change is ``eco/tags_lost/testbench.patch``, applied to a copy
+of the locked testbench that the two ECO configurations run.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+One script serves both levels. It reads the level's signed-off routed database, takes for each new
+cell of the change's gate-level form (``eco/tags_lost/change.tcl``, written by hand from the spare
+types and proved by equivalence) the nearest free spare of its type by query, moves the used pins from their tie nets to the new
+nets, and routes only the changed nets, by an incremental global route and the detailed router. Every
+cell, filler and tie stays where it is. A used flop's gate gets its enable moved from the tie-low to
+the tie-high net, and the flop's reset joins the core's synchronized reset net nearby. The
+first-level registers lie within about 150 um of their sources. Each strobe is taken from the enable
+of its drop counter's clock gate, a net that every level keeps, which is the strobe or the reset.
+Each new path from a strobe is then one gate and a short wire for the stall and queue drops, and a
+NOR3 and a NAND3 for the eight reorder strobes of a register. In the low-power level of release 1.3
+the latest of these enables arrives 1.12 ns before its gate needs it (the late drop of queue 4),
+and a leaf flop is clocked one tree level after the gate, so the two gate levels fit. The long nets to the register block run from registers with a whole cycle and
+are repeated by spare buffers where their slew needs it. Repair uses spare buffers and delay cells
+only, and a long net keeps the antenna rule by layer changes or a spare diode.
+
+The new logic meets 8.51 ns in the compact level and 8.0 ns in the low-power level at the slow corner
+with the update's capacitance, and hold at the fast corner, with no cell added. The spare clock gates
+on the tree cost about 0.39 mW (86 gates at 4.5 uW each, the clock pin and its tree leaf), and the
+change about 0.13 mW (its flops, the unused partner flops of the opened groups and its gates), so the
+low-power level is expected near 19.5 mW against its goal of 25.5 mW. Each ECO configuration includes its level's locked limits unchanged and starts
+``[frozen]`` from the level's signed-off database, keeping ``base_layers``, ``pins``, ``pin_order``
+and ``outline``. Equivalence compares the final netlist with the patched RTL resynthesized. The
+low-power ECO copy runs in lockstep with the frozen RTL with the change's patch, every output in every
+cycle.
+
 RTL freeze
 ----------
 
