@@ -74,8 +74,33 @@ scan: $(BUILD_DIR)/2_2_scan.odb
 power_grid: $(BUILD_DIR)/2_3_power_grid.odb
 power_sources: $(BUILD_DIR)/power_sources.toml
 
+# spare cells fixed on the grid, for a design whose global placement opens them (PLACE_INPUT=2_4_spares)
+PLACE_INPUT ?= 2_3_power_grid
+SPARE_SETTINGS ?= $(FLOW_DIR)/$(DESIGN)/spares.tcl
+export PLACE_INPUT
+
+$(STAMPS)/2_4_spares.hash: $(BUILD_DIR)/2_3_power_grid.odb $(FLOW_DIR)/lib/spare_cells.tcl $(SPARE_SETTINGS) $(LIBRARY) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/2_4_spares.odb: $(STAMPS)/2_4_spares.hash
+	$(call run_layout,spare_cells,2_4_spares)
+
+spares: $(BUILD_DIR)/2_4_spares.odb
+
+# every spare in each later database as the spare stage left it
+SPARE_CHECK_STAGES = 3_1_global_place 3_place 3_2_resize 4_1_cts 4_cts 5_1_grt 5_2_route 5_route \
+    $(filter-out 5_route,$(FINAL_INPUT)) 6_final
+
+spares-check:
+	@mkdir -p $(LOGS)
+	for stage in $(SPARE_CHECK_STAGES); do \
+	    SPARES_STAGE=$$stage $(call run_layout_script,$(FLOW_DIR)/lib/spare_check.tcl,spares_check_$$stage) || exit 1; \
+	done
+
+.PHONY: spares spares-check
+
 # global placement, then scan chains stitched by location
-$(STAMPS)/3_1_global_place.hash: $(BUILD_DIR)/2_3_power_grid.odb $(FLOW_DIR)/lib/global_place.tcl $(LIBRARY) $(SDC_FILE) FORCE
+$(STAMPS)/3_1_global_place.hash: $(BUILD_DIR)/$(PLACE_INPUT).odb $(FLOW_DIR)/lib/global_place.tcl $(LIBRARY) $(SDC_FILE) FORCE
 	$(content_stamp)
 
 $(BUILD_DIR)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.hash
@@ -256,7 +281,7 @@ FORCE:
 # constraints in the chip's 2200 x 1100 um slot, on the kit's late release from the start, built into
 # build/schist_ttm_compact by the same stages. 'make compact-TARGET' makes TARGET for it.
 COMPACT := schist_ttm_compact
-COMPACT_VARIABLES := DESIGN=$(COMPACT) BUILD_DIR=build/$(COMPACT) \
+COMPACT_VARIABLES := DESIGN=$(COMPACT) BUILD_DIR=build/$(COMPACT) PLACE_INPUT=2_4_spares \
     SDC_FILE=constraints/schist_ttm_func.sdc SHIFT_SDC_FILE=constraints/schist_ttm_shift.sdc \
     CHECK_SDC=constraints/schist_ttm_func.sdc SETUP_INCLUDES="flow/schist_ttm/setup.tcl flow/schist_ttm/clock.tcl eco/setup.tcl"
 
@@ -409,6 +434,7 @@ LP_RTL_DIR := $(LP_DIR)/rtl
 LP_PATCHES := $(sort $(wildcard lp/*.patch))
 LP_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_lp.json"))["files"]))')
 LP_VARIABLES := DESIGN=$(LP) BUILD_DIR=$(LP_DIR) DESIGN_JSON=design_lp.json RTL_FILES="$(LP_RTL_FILES)" FINAL_INPUT=5_3_eco \
+    PLACE_INPUT=2_4_spares SPARE_SETTINGS="flow/$(LP)/spares.tcl flow/$(COMPACT)/spares.tcl" \
     SDC_FILE=constraints/$(FAST)_func.sdc SHIFT_SDC_FILE=constraints/$(FAST)_shift.sdc \
     CHECK_SDC=constraints/$(FAST)_func.sdc \
     SETUP_INCLUDES="flow/schist_ttm/setup.tcl flow/schist_ttm/clock.tcl eco/setup.tcl flow/schist_ttm_compact/setup.tcl flow/schist_ttm_compact/floorplan.tcl flow/schist_ttm_compact/clock.tcl flow/$(FAST)/setup.tcl flow/$(FAST)/floorplan.tcl flow/$(FAST)/clock.tcl"

@@ -32,7 +32,10 @@ set die_h [um [$die dy]]
 if {abs($die_w / $die_h - $aspect) > 0.001} {
     fail [format "die %.2f x %.2f um is not %g:1" $die_w $die_h $aspect]
 }
+# spare cells are left out of the design's utilization and shown beside it
 set cell_area 0.0
+set spare_area 0.0
+set spares 0
 set macro_area 0.0
 set macros {}
 set flops {}
@@ -42,6 +45,9 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         dict lappend macros [$master getName] $inst
+    } elseif {[string match spare_g* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
     } elseif {![$master isFiller] && ![string match *decap* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -319,7 +325,8 @@ if {$stitched != [llength $flops] || [tcl::mathfunc::max {*}$lengths] - [tcl::ma
     fail "chains of $lengths flops do not hold all [llength $flops] flops evenly"
 }
 
-puts [format "utilization %.2f %%, die %.2f x %.2f um, chains %s" [expr {100 * $utilization}] $die_w $die_h $lengths]
+puts [format "utilization %.2f %% without spares, %d spare cells of %.0f um2 add %.2f %%, die %.2f x %.2f um, chains %s" \
+    [expr {100 * $utilization}] $spares $spare_area [expr {100 * $spare_area / ([um [$core dx]] * [um [$core dy]])}] $die_w $die_h $lengths]
 foreach text $failures {
     puts "FAIL: $text"
 }

@@ -7,7 +7,9 @@ if {$core_area <= 0} {
     stop "no core area in $::env(CHECK_LAYOUT)"
 }
 
+# spare cells are judged apart from the design's
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set outside {}
 foreach inst [$block getInsts] {
@@ -15,6 +17,8 @@ foreach inst [$block getInsts] {
     set area [um2 [$master getWidth] [$master getHeight]]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[is_logic $master] && [string match spare_g* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     } elseif {[is_logic $master]} {
         set cell_area [expr {$cell_area + $area}]
     } else {
@@ -42,4 +46,5 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
     }
     append figure [format ", starting value %.0f %% +-1" $target]
 }
+append figure [format ", spares %.0f um2 (%.2f %% more)" $spare_area [expr {100.0 * $spare_area / $core_area}]]
 puts "PASS $check: $figure"

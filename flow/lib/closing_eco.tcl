@@ -29,10 +29,20 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
-# The repair only adds buffers, so every routed cell keeps its size and place.
+# The repair only adds buffers, so every routed cell keeps its size and place. Cells that were
+# dont_touch before, such as spares, keep the mark.
+set untouched {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend untouched $inst
+    }
+}
 set_dont_touch [get_cells *]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[tool_options repair_design]
 unset_dont_touch [get_cells *]
+foreach inst $untouched {
+    $inst setDoNotTouch 1
+}
 
 proc legalize {fixed} {
     set locked {}

@@ -209,10 +209,41 @@ proc report_limits {} {
 
 proc check_endpoints {} {
     tee -variable messages {check_setup -verbose -unconstrained_endpoints}
-    if {[regexp -nocase {unconstrained} $messages]} {
-        error "unconstrained endpoints"
+    if {![regexp -nocase {unconstrained} $messages]} {
+        report "every endpoint is constrained"
+        return
     }
-    report "every endpoint is constrained"
+
+    # Spare flops are clocked only while shifting, as their gates are held off in operation. Their own
+    # scan inputs and the pins that their outputs drive then carry no timed path, and only those may
+    # be left unconstrained.
+    set stopped [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_g* [$inst getName]] || [$inst findITerm $::scan_data_pin] eq "NULL"} {
+            continue
+        }
+        dict set stopped "[$inst getName]/$::scan_data_pin" 1
+        set output [[$inst findITerm [lindex $::flop_pins 1]] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                dict set stopped "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" 1
+            }
+        }
+    }
+    set listed [lmap line [regexp -all -inline -line {^\s+\S+/\S+\s*$} $messages] {string trim $line}]
+    set others {}
+    foreach pin $listed {
+        if {![dict exists $stopped $pin]} {
+            lappend others $pin
+        }
+    }
+    if {![llength $listed] || [llength $others]} {
+        error "unconstrained endpoints: [lrange $others 0 4]"
+    }
+    report "every endpoint is constrained but for [llength $listed] scan inputs behind the spare flops' stopped clocks"
 }
 
 # macros lie in the core, on the site and row grid, on the manufacturing grid, apart

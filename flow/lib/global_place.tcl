@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 start_report 3_1_global_place
-open_stage 2_3_power_grid
+open_stage $::env(PLACE_INPUT)
 
 # The placer's timing takes the technology's layer values, or the flow's corner-scaled ones where
 # the design asks for them.

@@ -85,46 +85,113 @@ worst_slack "watermark count" -from $watermark -to $watermark
 worst_slack "TDC inputs and epoch" -from [get_ports {tdc_valid* tdc_code* epoch}]
 worst_slack "register port into core_clk" -from [get_cells {u_register_port.request_q* u_register_port.hold_*}] -to [get_clocks core_clk]
 
-if {!$routed} {
-    # congested cells of the global route by area: the lookup row's gaps (the mouths of the band and the
-    # channels), the band, the histogram row's gaps, the strip and west area, and the south region
-    set macro_boxes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-        }
+# areas of the floorplan: the lookup row's gaps (the mouths of the band and the channels), the band,
+# the histogram row's gaps, the strip and west area, and the south region
+set macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
     }
-    set macro_x0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
-    set macro_x1 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
-    set lookup_y0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
-    set lookup_y1 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 3}]]
-    set hist_y0 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 1}]]
+}
+set macro_x0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
+set macro_x1 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
+set lookup_y0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
+set lookup_y1 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 3}]]
+set hist_y0 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 1}]]
+
+proc area_at {x y} {
+    if {$y < $::lookup_y0 - 30} {
+        return "south region"
+    } elseif {$x < $::macro_x0} {
+        return "west area"
+    } elseif {$x > $::macro_x1} {
+        return "tag strip"
+    } elseif {$y < $::lookup_y1} {
+        return "lookup row and its mouths"
+    } elseif {$y < $::hist_y0} {
+        return "pair band"
+    }
+    return "histogram row"
+}
+
+if {!$routed} {
+    # congested cells of the global route by area
     set areas [dict create]
     set congestion [open $build_dir/reports/placement_figures_${stage}_congestion.rpt]
     while {[gets $congestion line] >= 0} {
         if {![regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
             continue
         }
-        set x [expr {($x0 + $x1) / 2}]
-        set y [expr {($y0 + $y1) / 2}]
-        if {$y < $lookup_y0 - 30} {
-            set area "south region"
-        } elseif {$x < $macro_x0} {
-            set area "west area"
-        } elseif {$x > $macro_x1} {
-            set area "tag strip"
-        } elseif {$y < $lookup_y1} {
-            set area "lookup row and its mouths"
-        } elseif {$y < $hist_y0} {
-            set area "pair band"
-        } else {
-            set area "histogram row"
-        }
-        dict incr areas $area
+        dict incr areas [area_at [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     }
     close $congestion
     report "congested cells by area: [expr {[dict size $areas] ? $areas : {none}}]"
+}
+
+# Spare cells are counted apart from the design's, by the names that the spare stage gives them.
+set spare_pattern spare_g*
+
+proc add_to {name key value} {
+    upvar $name sums
+    if {![dict exists $sums $key]} {
+        dict set sums $key 0.0
+    }
+    dict set sums $key [expr {[dict get $sums $key] + $value}]
+}
+
+set design_cells 0
+set design_area 0.0
+set spare_counts [dict create]
+set spare_area 0.0
+set area_cells [dict create]
+set area_spares [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match *decap* [$master getName]]} {
+        continue
+    }
+    set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set box [$inst getBBox]
+    set area [area_at [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[string match $spare_pattern [$inst getName]]} {
+        dict incr spare_counts [$master getName]
+        set spare_area [expr {$spare_area + $size}]
+        add_to area_spares $area $size
+    } else {
+        incr design_cells
+        set design_area [expr {$design_area + $size}]
+        add_to area_cells $area $size
+    }
+}
+set spare_cells [tcl::mathop::+ 0 {*}[dict values $spare_counts]]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set macro_area [area_of macro]
+report [format "cells %d without spares, %d with %d spares" $design_cells [expr {$design_cells + $spare_cells}] $spare_cells]
+report [format "cell area %.0f um2 without spares, spares %.0f um2 (%.2f %% of the cells)" \
+    $design_area $spare_area [expr {100.0 * $spare_area / $design_area}]]
+report [format "utilization %.2f %% without spares, %.2f %% with them" \
+    [expr {100.0 * ($design_area + $macro_area) / $core_area}] [expr {100.0 * ($design_area + $spare_area + $macro_area) / $core_area}]]
+report "spare cells by master: [expr {$spare_cells ? [lsort -stride 2 $spare_counts] : {none}}]"
+
+# density by area over the rows' area there, sampled in steps of 10 um along each row
+set row_area [dict create]
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set height [microns [$box dy]]
+    for {set x [microns [$box xMin]]} {$x < [microns [$box xMax]]} {set x [expr {$x + 10.0}]} {
+        set step [expr {min(10.0, [microns [$box xMax]] - $x)}]
+        add_to row_area [area_at [expr {$x + $step / 2}] $y] [expr {$step * $height}]
+    }
+}
+foreach area [lsort [dict keys $row_area]] {
+    set rows [dict get $row_area $area]
+    set cells [expr {[dict exists $area_cells $area] ? [dict get $area_cells $area] : 0.0}]
+    set spares [expr {[dict exists $area_spares $area] ? [dict get $area_spares $area] : 0.0}]
+    report [format "%-26s rows %8.0f um2, density %5.1f %% without spares, %5.1f %% with them" \
+        $area $rows [expr {100.0 * $cells / $rows}] [expr {100.0 * ($cells + $spares) / $rows}]]
 }
 
 # where the merge cells sit
