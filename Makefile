@@ -228,16 +228,21 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/lib/picture.tcl
 
 picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
-# The whole sign-off of the frozen block, of the ECO, of the compact derivative, of the 125 MHz grade
-# and of its low-power level, side by side, on layouts rebuilt from the sources. Each runs the
-# project's own checks after it, whatever its verdict, and any failing fails the target.
+# The whole sign-off of the frozen block, of its kit-update ECO, of the compact derivative, of the
+# 125 MHz grade, of its low-power level and of the metal-only change on the last two, on layouts
+# rebuilt from the sources: the layouts first, the changes on the routed levels next, then the
+# sign-offs, at most SIGNOFF_LEVELS at a time to fit the machine's memory. Each runs the project's
+# own checks after it, whatever its verdict, and any failing fails the target.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LEVELS ?= 5
+SIGNOFF_LEVELS ?= 4
 
 signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png views
-	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target frozen-signoff eco-signoff compact-signoff fast-signoff lp-signoff
+	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target eco eco-views compact-layout fast-layout lp-layout
+	$(MAKE) --no-print-directory -j 2 --output-sync=target compact-eco-layout lp-eco-layout
+	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target frozen-signoff eco-signoff compact-signoff \
+	    fast-signoff lp-signoff compact-eco-signoff lp-eco-signoff
 
 frozen-signoff:
 	status=0; \
@@ -302,9 +307,11 @@ compact-checks: $(ECO_RULES)
 	exit $$status
 
 # the derivative's layout, views and whole sign-off, then its own checks, each run to its end
-compact-signoff: $(ECO_RULES)
+compact-layout: $(ECO_RULES)
 	$(MAKE) --no-print-directory $(COMPACT_VARIABLES) $(COMPACT_DIR)/1_synth.v $(COMPACT_DIR)/6_final.def \
 	    $(COMPACT_DIR)/6_final.gds $(COMPACT_DIR)/6_final.png $(COMPACT_DIR)/power_sources.toml views
+
+compact-signoff: compact-layout
 	status=0; \
 	signoff run signoff/$(COMPACT).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
@@ -315,7 +322,7 @@ compact-ci: $(ECO_RULES)
 	$(MAKE) --no-print-directory $(COMPACT_VARIABLES) ci-flow power_sources
 	signoff run signoff/$(COMPACT).toml --early $(COMPACT_DIR)/3_place.def
 
-.PHONY: compact-checks compact-signoff compact-ci
+.PHONY: compact-checks compact-layout compact-signoff compact-ci
 
 # the source generator on grids without straps, where it must stop
 check-power-sources-bad: $(BUILD_DIR)/2_3_power_grid.def
@@ -357,9 +364,11 @@ fast-checks: $(ECO_RULES)
 	exit $$status
 
 # the grade's layout, views and whole sign-off, then its own checks, each run to its end
-fast-signoff: $(ECO_RULES)
+fast-layout: $(ECO_RULES)
 	$(MAKE) --no-print-directory $(FAST_VARIABLES) $(FAST_DIR)/1_synth.v $(FAST_DIR)/6_final.def \
 	    $(FAST_DIR)/6_final.gds $(FAST_DIR)/6_final.png $(FAST_DIR)/power_sources.toml views
+
+fast-signoff: fast-layout
 	status=0; \
 	signoff run signoff/$(FAST).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory fast-checks || status=1; \
@@ -401,7 +410,7 @@ fast-at-compact-signoff: $(ECO_RULES)
 	sed 's|$(COMPACT_DIR)/|$(FAST_DIR)/|g' signoff/$(COMPACT).toml > $(AT_COMPACT_DIR)/config.toml
 	signoff run $(AT_COMPACT_DIR)/config.toml --out $(AT_COMPACT_DIR)/signoff -j $(SIGNOFF_JOBS)
 
-.PHONY: fast-checks fast-signoff fast-ci fast-retime-compact fast-retime-figures fast-at-compact-signoff
+.PHONY: fast-checks fast-layout fast-signoff fast-ci fast-retime-compact fast-retime-figures fast-at-compact-signoff
 
 # Latency and slew of the scan-enable network at the slow corner in each routed database, on the
 # flow's extraction of that database (doc/integration.rst, Test pins)
@@ -468,9 +477,11 @@ lp-checks: $(ECO_RULES) $(LP_RTL_DIR)/applied
 	exit $$status
 
 # the level's layout, views and whole sign-off, then its own checks, each run to its end
-lp-signoff: $(ECO_RULES) $(LP_RTL_DIR)/applied
+lp-layout: $(ECO_RULES) $(LP_RTL_DIR)/applied
 	$(MAKE) --no-print-directory $(LP_VARIABLES) $(LP_DIR)/1_synth.v $(LP_DIR)/6_final.def \
 	    $(LP_DIR)/6_final.gds $(LP_DIR)/6_final.png $(LP_DIR)/power_sources.toml views
+
+lp-signoff: lp-layout
 	status=0; \
 	signoff run signoff/$(LP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
@@ -482,7 +493,149 @@ lp-ci: $(ECO_RULES) $(LP_RTL_DIR)/applied
 	signoff run signoff/$(LP).toml --early $(LP_DIR)/3_place.def
 	$(MAKE) --no-print-directory lp-lockstep
 
-.PHONY: lp-rtl lp-checks lp-signoff lp-ci
+.PHONY: lp-rtl lp-checks lp-layout lp-signoff lp-ci
+
+# The metal-only change (specification, section Spare cells and a metal-only change): STATUS.TAGS_LOST
+# from eco/tags_lost, taken on the routed databases of the compact derivative and the low-power level
+# with their spare cells, into build/LEVEL_eco. 'make compact-eco-TARGET' and 'make lp-eco-TARGET' make
+# TARGET for each.
+CHANGE_DIR := eco/tags_lost
+CHANGE_PATCH := $(CHANGE_DIR)/rtl.patch
+CHANGE_BENCH_PATCH := $(CHANGE_DIR)/testbench.patch
+COMPACT_ECO := schist_ttm_compact_eco
+COMPACT_ECO_DIR := build/$(COMPACT_ECO)
+LP_ECO := schist_ttm_lp_eco
+LP_ECO_DIR := build/$(LP_ECO)
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+COMPACT_ECO_RTL_FILES := $(call design_files,design_compact_eco.json)
+LP_ECO_RTL_FILES := $(call design_files,design_lp_eco.json)
+
+# copies: the level's RTL and the locked testbench, each with the change's patch
+$(COMPACT_ECO_DIR)/rtl/applied: $(wildcard rtl/*.sv) $(CHANGE_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	patch --no-backup-if-mismatch -s -p1 -d $(COMPACT_ECO_DIR) < $(CHANGE_PATCH)
+	touch $@
+
+$(LP_ECO_DIR)/rtl/applied: $(LP_RTL_DIR)/applied $(CHANGE_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(LP_RTL_DIR)/*.sv $(@D)/
+	patch --no-backup-if-mismatch -s -p1 -d $(LP_ECO_DIR) < $(CHANGE_PATCH)
+	touch $@
+
+$(COMPACT_ECO_DIR)/tb/applied $(LP_ECO_DIR)/tb/applied: build/%/tb/applied: $(wildcard tb/*.sv) $(CHANGE_BENCH_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp tb/*.sv $(@D)/
+	patch --no-backup-if-mismatch -s -p1 -d build/$* < $(CHANGE_BENCH_PATCH)
+	touch $@
+
+$(COMPACT_ECO_RTL_FILES): $(COMPACT_ECO_DIR)/rtl/applied ;
+$(LP_ECO_RTL_FILES): $(LP_ECO_DIR)/rtl/applied ;
+
+# the change on a routed database given as ECO_START, into BUILD_DIR
+ECO_START ?= $(BUILD_DIR)/6_final.odb
+
+$(STAMPS)/metal_eco.hash: $(ECO_START) $(FLOW_DIR)/lib/metal_eco.tcl $(CHANGE_DIR)/change.tcl $(LIBRARY) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/metal_eco.hash
+	ECO_START=$(ECO_START) ECO_CHANGE=$(CHANGE_DIR)/change.tcl $(call run_layout_script,$(FLOW_DIR)/lib/metal_eco.tcl,metal_eco)
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb ;
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/lib/gds_merge.py $(SETUP)
+	klayout -zz -r $(FLOW_DIR)/lib/gds_merge.py -rd technology=$(call setup_value,klayout_technology) \
+	    -rd def_file=$< -rd gds_file=$@.new -rd top=$(call setup_value,top) \
+	    -rd lef_files="$(call setup_value,tech_lef) $(call setup_value,cell_lef) $(call setup_value,macro_lefs)" \
+	    -rd cell_gds="$(call setup_value,cell_gds)" 2>&1 | tee $(LOGS)/final_gds.log
+	mv $@.new $@
+
+metal-eco: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v
+
+COMPACT_ECO_VARIABLES := $(COMPACT_VARIABLES) BUILD_DIR=$(COMPACT_ECO_DIR) DESIGN_JSON=design_compact_eco.json \
+    RTL_FILES="$(COMPACT_ECO_RTL_FILES)" ECO_START=$(COMPACT_DIR)/6_final.odb
+LP_ECO_VARIABLES := $(LP_VARIABLES) BUILD_DIR=$(LP_ECO_DIR) DESIGN_JSON=design_lp_eco.json \
+    RTL_FILES="$(LP_ECO_RTL_FILES)" ECO_START=$(LP_DIR)/6_final.odb
+
+compact-eco-%: $(ECO_RULES) $(COMPACT_ECO_DIR)/rtl/applied $(COMPACT_ECO_DIR)/tb/applied
+	$(MAKE) --no-print-directory $* $(COMPACT_ECO_VARIABLES)
+
+lp-eco-%: $(ECO_RULES) $(LP_ECO_DIR)/rtl/applied $(LP_ECO_DIR)/tb/applied
+	$(MAKE) --no-print-directory $* $(LP_ECO_VARIABLES)
+
+.PHONY: metal-eco metal-eco-views
+
+# the bench runs of the change's testbench patch, beside the locked bench's own
+CHANGE_BENCH_RUNS := +test=lost_drops,+seed=21 +test=lost_clear,+seed=22 +test=lost_reset,+seed=23
+
+# Own checks of a metal-only change: the floorplan check reads the level's placed DEF, whose cells the
+# frozen check holds in place, and the rest read the change's final netlist, database and GDS.
+eco_checks = $(1) CHECKS_DIR=build/checks-$(2) CHECK_RULES=$(word 2,$(ECO_RULES)) CHECK_NETLIST=$(3)/final.v \
+    CHECK_LAYOUT=$(3)/final.odb CHECK_GDS=$(3)/final.gds CHECK_DEF=$(4)/3_place.def
+
+compact-eco-checks: $(ECO_RULES)
+	@status=0; \
+	$(MAKE) --no-print-directory check $(call eco_checks,$(COMPACT_ECO_VARIABLES),compact-eco,$(COMPACT_ECO_DIR),$(COMPACT_DIR)) || status=1; \
+	$(MAKE) --no-print-directory checks $(call eco_checks,$(COMPACT_ECO_VARIABLES),compact-eco,$(COMPACT_ECO_DIR),$(COMPACT_DIR)) || status=1; \
+	$(MAKE) --no-print-directory check-withdrawn-cells $(call eco_checks,$(COMPACT_ECO_VARIABLES),compact-eco,$(COMPACT_ECO_DIR),$(COMPACT_DIR)) \
+	    WITHDRAWN_NETLIST=$(COMPACT_ECO_DIR)/final.v WITHDRAWN_GDS=$(COMPACT_ECO_DIR)/final.gds || status=1; \
+	exit $$status
+
+lp-eco-checks: $(ECO_RULES)
+	@status=0; \
+	$(MAKE) --no-print-directory check $(call eco_checks,$(LP_ECO_VARIABLES),lp-eco,$(LP_ECO_DIR),$(LP_DIR)) || status=1; \
+	$(MAKE) --no-print-directory checks $(call eco_checks,$(LP_ECO_VARIABLES),lp-eco,$(LP_ECO_DIR),$(LP_DIR)) || status=1; \
+	$(MAKE) --no-print-directory check-withdrawn-cells $(call eco_checks,$(LP_ECO_VARIABLES),lp-eco,$(LP_ECO_DIR),$(LP_DIR)) \
+	    WITHDRAWN_NETLIST=$(LP_ECO_DIR)/final.v WITHDRAWN_GDS=$(LP_ECO_DIR)/final.gds || status=1; \
+	$(MAKE) --no-print-directory lp-eco-lockstep || status=1; \
+	$(MAKE) --no-print-directory lp-eco-bench-851 || status=1; \
+	exit $$status
+
+# The low-power change's copy in lockstep with the frozen RTL with the change, on the change's
+# testbench, and that bench on the copy at 8.51 ns.
+CHANGE_BENCH_FILES = $(1)/tb/ttm_model_pkg.sv $(1)/tb/schist_ttm_tb.sv
+
+lp-eco-lockstep: $(LP_ECO_DIR)/rtl/applied $(COMPACT_ECO_DIR)/rtl/applied $(LP_ECO_DIR)/tb/applied
+	@$(MAKE) --no-print-directory lp-lockstep LOCKSTEP_DIR=build/lockstep-eco LOCKSTEP_COPY="$(LP_ECO_RTL_FILES)" \
+	    LOCKSTEP_FROZEN="$(COMPACT_ECO_RTL_FILES)" BENCH_FILES="$(call CHANGE_BENCH_FILES,$(LP_ECO_DIR))" \
+	    LOCKSTEP_RUNS="$(BENCH_RUNS) $(CHANGE_BENCH_RUNS)"
+
+lp-eco-bench-851: $(LP_ECO_DIR)/rtl/applied $(LP_ECO_DIR)/tb/applied
+	@$(MAKE) --no-print-directory bench BENCH_RTL="$(LP_ECO_RTL_FILES)" BENCH_FILES="$(call CHANGE_BENCH_FILES,$(LP_ECO_DIR))" \
+	    BENCH_RUNS="$(BENCH_RUNS) $(CHANGE_BENCH_RUNS)" BENCH_DIR=build/lp-eco-bench-851 PERIOD_NS=8.51 \
+	    && echo "PASS $@: every run passes on the change's copy at 8.51 ns" \
+	    || { echo "FAIL $@: a run fails on the change's copy at 8.51 ns, see build/lp-eco-bench-851/logs"; exit 1; }
+
+# views of a change's database, from its final database and GDS
+metal-eco-views: VIEWS_ENV = VIEWS_DATABASE=$(BUILD_DIR)/final.odb VIEWS_GDS=$(BUILD_DIR)/final.gds
+metal-eco-views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+	$(run_views)
+
+# the change's database, resynthesized RTL, views and whole sign-off, then its own checks
+compact-eco-layout: $(ECO_RULES)
+	$(MAKE) --no-print-directory compact-eco-synth compact-eco-metal-eco
+	$(MAKE) --no-print-directory compact-eco-metal-eco-views
+
+compact-eco-signoff: compact-eco-layout
+	status=0; \
+	signoff run signoff/$(COMPACT_ECO).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory compact-eco-checks || status=1; \
+	exit $$status
+
+lp-eco-layout: $(ECO_RULES)
+	$(MAKE) --no-print-directory lp-eco-synth lp-eco-metal-eco
+	$(MAKE) --no-print-directory lp-eco-metal-eco-views
+
+lp-eco-signoff: lp-eco-layout
+	status=0; \
+	signoff run signoff/$(LP_ECO).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory lp-eco-checks || status=1; \
+	exit $$status
+
+.PHONY: compact-eco-checks lp-eco-checks lp-eco-lockstep lp-eco-bench-851 compact-eco-layout compact-eco-signoff lp-eco-layout lp-eco-signoff
 
 include checks/lockstep.mk
 include flow/lib/power.mk

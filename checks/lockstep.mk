@@ -1,7 +1,7 @@
 # lockstep of the low-power copy and the frozen RTL
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_COPY ?= $(LP_RTL_FILES)
-LOCKSTEP_FROZEN := $(sort $(wildcard rtl/*.sv))
+LOCKSTEP_FROZEN ?= $(sort $(wildcard rtl/*.sv))
 LOCKSTEP_RUNS ?= $(BENCH_RUNS)
 LOCKSTEP_PERIODS ?= 8.0 8.51
 LOCKSTEP_JOBS ?= 4
