@@ -173,15 +173,19 @@ diff -ruN a/rtl/ttm_registers.sv b/rtl/ttm_registers.sv
      // counter selects follow the held address
      logic [2:0] counter_channel;
      logic [2:0] counter_kind;
-@@ -342,7 +358,7 @@
-                 12'h003: register_word[19:0] = afterpulse_q;
-                 12'h004: register_word[15:0] = cal_timeout_q;
-                 12'h005: register_word[7:0]  = table_select_q;
--                12'h006: register_word[9:0]  = {capture_seq, 7'd0, draining};
-+                12'h006: register_word[9:0]  = {capture_seq, 6'd0, tags_lost_q, draining};
-                 default: register_word = 32'd0;
-             endcase
+@@ -369,6 +385,12 @@
+         end else if (register_done) begin
+             read_hold_q <= register_word;
          end
++
++        // The status bit joins the read word after its multiplexer, as the metal-only change builds
++        // it. A table access never ends in the cycle of a register access, so the order is free.
++        if (register_done && address_q == 12'h006 && tags_lost_q) begin
++            read_hold_q[1] <= 1'b1;
++        end
+     end
+ 
+     assign xfer_ack   = acknowledge_q;
 diff -ruN a/rtl/ttm_reorder_queue.sv b/rtl/ttm_reorder_queue.sv
 --- a/rtl/ttm_reorder_queue.sv
 +++ b/rtl/ttm_reorder_queue.sv
