@@ -566,10 +566,30 @@ compact-eco-%: $(ECO_RULES) $(COMPACT_ECO_DIR)/rtl/applied $(COMPACT_ECO_DIR)/tb
 lp-eco-%: $(ECO_RULES) $(LP_ECO_DIR)/rtl/applied $(LP_ECO_DIR)/tb/applied
 	$(MAKE) --no-print-directory $* $(LP_ECO_VARIABLES)
 
-.PHONY: metal-eco metal-eco-views
+# the changed databases with their GDS, views and picture
+compact-eco lp-eco: %-eco:
+	$(MAKE) --no-print-directory $*-eco-metal-eco
 
-# the bench runs of the change's testbench patch, beside the locked bench's own
-CHANGE_BENCH_RUNS := +test=lost_drops,+seed=21 +test=lost_clear,+seed=22 +test=lost_reset,+seed=23
+compact-eco-views lp-eco-views: %-eco-views:
+	$(MAKE) --no-print-directory $*-eco-metal-eco-views
+
+compact-eco-picture lp-eco-picture: %-eco-picture:
+	$(MAKE) --no-print-directory $*-eco-metal-eco-picture
+
+# the change's nets drawn over its layout
+$(BUILD_DIR)/final_changes.png: $(BUILD_DIR)/final.def $(FLOW_DIR)/lib/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_CHANGES=$(BUILD_DIR)/reports/metal_eco_changes.txt PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOGS)/picture_changes.log $(FLOW_DIR)/lib/eco_picture.tcl
+
+metal-eco-picture: $(BUILD_DIR)/final_changes.png
+
+.PHONY: metal-eco metal-eco-views metal-eco-picture
+
+# the bench runs of the change's testbench: the locked bench's own, three of them with a phase on the
+# status bit appended, as in the changes' design descriptions
+CHANGE_BENCH_RUNS := +test=workload +test=traffic,+seed=1 +test=traffic,+seed=2 +test=backpressure,+seed=3,+lost=drops \
+    +test=epochs,+seed=4 +test=range,+seed=5 +test=contention,+seed=6 +test=calibrate,+seed=7 +test=dark,+seed=8 \
+    +test=registers,+seed=9,+lost=clear +test=resets,+seed=10,+lost=reset +test=resets,+seed=11
 
 # Own checks of a metal-only change: the floorplan check reads the level's placed DEF, whose cells the
 # frozen check holds in place, and the rest read the change's final netlist, database and GDS.
@@ -601,11 +621,11 @@ CHANGE_BENCH_FILES = $(1)/tb/ttm_model_pkg.sv $(1)/tb/schist_ttm_tb.sv
 lp-eco-lockstep: $(LP_ECO_DIR)/rtl/applied $(COMPACT_ECO_DIR)/rtl/applied $(LP_ECO_DIR)/tb/applied
 	@$(MAKE) --no-print-directory lp-lockstep LOCKSTEP_DIR=build/lockstep-eco LOCKSTEP_COPY="$(LP_ECO_RTL_FILES)" \
 	    LOCKSTEP_FROZEN="$(COMPACT_ECO_RTL_FILES)" BENCH_FILES="$(call CHANGE_BENCH_FILES,$(LP_ECO_DIR))" \
-	    LOCKSTEP_RUNS="$(BENCH_RUNS) $(CHANGE_BENCH_RUNS)"
+	    LOCKSTEP_RUNS="$(CHANGE_BENCH_RUNS)"
 
 lp-eco-bench-851: $(LP_ECO_DIR)/rtl/applied $(LP_ECO_DIR)/tb/applied
 	@$(MAKE) --no-print-directory bench BENCH_RTL="$(LP_ECO_RTL_FILES)" BENCH_FILES="$(call CHANGE_BENCH_FILES,$(LP_ECO_DIR))" \
-	    BENCH_RUNS="$(BENCH_RUNS) $(CHANGE_BENCH_RUNS)" BENCH_DIR=build/lp-eco-bench-851 PERIOD_NS=8.51 \
+	    BENCH_RUNS="$(CHANGE_BENCH_RUNS)" BENCH_DIR=build/lp-eco-bench-851 PERIOD_NS=8.51 \
 	    && echo "PASS $@: every run passes on the change's copy at 8.51 ns" \
 	    || { echo "FAIL $@: a run fails on the change's copy at 8.51 ns, see build/lp-eco-bench-851/logs"; exit 1; }
 
@@ -635,7 +655,8 @@ lp-eco-signoff: lp-eco-layout
 	$(MAKE) --no-print-directory lp-eco-checks || status=1; \
 	exit $$status
 
-.PHONY: compact-eco-checks lp-eco-checks lp-eco-lockstep lp-eco-bench-851 compact-eco-layout compact-eco-signoff lp-eco-layout lp-eco-signoff
+.PHONY: compact-eco lp-eco compact-eco-views lp-eco-views compact-eco-picture lp-eco-picture compact-eco-checks lp-eco-checks \
+    lp-eco-lockstep lp-eco-bench-851 compact-eco-layout compact-eco-signoff lp-eco-layout lp-eco-signoff
 
 include checks/lockstep.mk
 include flow/lib/power.mk

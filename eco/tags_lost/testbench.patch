@@ -1,14 +1,6 @@
 --- a/tb/schist_ttm_tb.sv
 +++ b/tb/schist_ttm_tb.sv
-@@ -11,6 +11,7 @@
-   localparam int TABLE_ACCESS_LIMIT = 200;
-   localparam int HANDSHAKE_LIMIT = 400;
-   localparam int LATENCY_SLACK = 28;
-+  localparam logic [31:0] LOST_BIT = 32'h2;
- 
-   real period_ns;
-   real reg_phase_ns;
-@@ -453,6 +454,7 @@
+@@ -453,6 +453,7 @@
    function automatic void allow_drops(bit [7:0] late, bit [7:0] overflow);
      allow_late = late;
      allow_overflow = overflow;
@@ -16,7 +8,7 @@
      late_possible |= late;
      overflow_possible |= overflow;
    endfunction
-@@ -642,6 +644,9 @@
+@@ -642,6 +643,9 @@
          if (limit == REGISTER_ACCESS_LIMIT && cycles < 5)
            fail($sformatf("access to 0x%03h took %0d reg_clk cycles, fewer than 5", agent_address, cycles));
        end
@@ -26,10 +18,12 @@
        if (agent_write && resets_at_start == core_resets)
          model.write_register(agent_address, agent_wdata, start_cycle, edge_count + 1);
        cycles = 0;
-@@ -691,13 +696,26 @@
+@@ -691,13 +695,28 @@
      reg_access(0, address, 32'b0, access_limit(address), data, done);
    endtask
  
++  localparam logic [31:0] LOST_BIT = 32'h2;
++
 +  // TAGS_LOST in every STATUS read, against the drops and clears that the model saw around the access
 +  function automatic void check_lost(logic seen, longint early, longint late);
 +    bit known;
@@ -54,7 +48,7 @@
        fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", address, seen, wanted));
    endtask
  
-@@ -2236,6 +2254,473 @@
+@@ -2236,6 +2255,508 @@
      restart_traffic(90);
    endtask
  
@@ -126,13 +120,12 @@
 +  endtask
 +
 +  // each kind of drop on each channel that has it, from a clear bit
-+  task automatic test_lost_drops();
++  task automatic lost_drops();
 +    longint values [8];
 +    logic [31:0] previous;
 +    logic [31:0] seen;
 +    bit          dropped;
 +
-+    bring_up();
 +    set_bound(16);
 +    write_reg(ADDR_CONTROL, 32'hff);
 +    wait_cycles(20);
@@ -367,12 +360,11 @@
 +  endtask
 +
 +  // clears by STATUS writes, and writes that must not clear
-+  task automatic test_lost_clear();
++  task automatic lost_clear();
 +    logic [11:0] near [$];
 +    logic [31:0] seen;
 +    bit          done;
 +
-+    bring_up();
 +    set_bound(16);
 +    write_reg(ADDR_CONTROL, 32'hff);
 +    wait_cycles(20);
@@ -467,8 +459,7 @@
 +  endtask
 +
 +  // core resets in mid-traffic with drops in every cycle
-+  task automatic test_lost_reset();
-+    bring_up();
++  task automatic lost_reset();
 +    set_bound(16);
 +    write_reg(ADDR_DEAD_TIME, 32'(3 * 4096));
 +    write_reg(ADDR_CONTROL, 32'hff);
@@ -525,37 +516,139 @@
 +    check_counters();
 +  endtask
 +
++  // TAGS_LOST part after a test, from a core reset and the traffic defaults, so that it does not depend
++  // on the state that the test left. The reset falls 1.3 ns after a falling edge, clear of the tag port
++  // monitor, as in the resets test.
++  task automatic lost_part(string part);
++    if (part != "drops" && part != "clear" && part != "reset") begin
++      fail($sformatf("unknown TAGS_LOST part %s", part));
++      return;
++    end
++
++    stop_epochs();
++    stop_traffic();
++    allow_drops('0, '0);
++    model.predict_drain = 0;
++    @(cycle_done);
++    #(1.3);
++    core_reset_now(CORE_RESET_CYCLES);
++    traffic_defaults();
++    ready_mode = READY_HIGH;
++    lower_check = 1;
++    upper_check = 0;
++    eager_request = 0;
++    hold_request_in_reset = 0;
++    wait_cycles(8);
++    origin_pulse();
++
++    case (part)
++      "drops": lost_drops();
++      "clear": lost_clear();
++      default: lost_reset();
++    endcase
++  endtask
++
++  task automatic lost_after_test();
++    string part;
++    if ($value$plusargs("lost=%s", part))
++      lost_part(part);
++  endtask
++
    initial begin
      test_ready = 0;
      seed = 1;
-@@ -2406,8 +2891,33 @@
- 
+@@ -2328,6 +2849,7 @@
+     wait (test_ready === 1'b1);
+     if (selected("workload")) begin
+       test_workload();
++      lost_after_test();
+       finish_run();
+     end
+   end
+@@ -2336,6 +2858,7 @@
+     wait (test_ready === 1'b1);
+     if (selected("traffic")) begin
+       test_traffic();
++      lost_after_test();
+       finish_run();
+     end
+   end
+@@ -2344,6 +2867,7 @@
+     wait (test_ready === 1'b1);
+     if (selected("backpressure")) begin
+       test_backpressure();
++      lost_after_test();
+       finish_run();
+     end
+   end
+@@ -2352,6 +2876,7 @@
+     wait (test_ready === 1'b1);
+     if (selected("epochs")) begin
+       test_epochs();
++      lost_after_test();
+       finish_run();
+     end
+   end
+@@ -2360,6 +2885,7 @@
+     wait (test_ready === 1'b1);
+     if (selected("range")) begin
+       test_range();
++      lost_after_test();
+       finish_run();
+     end
+   end
+@@ -2368,6 +2894,7 @@
+     wait (test_ready === 1'b1);
+     if (selected("contention")) begin
+       test_contention();
++      lost_after_test();
+       finish_run();
+     end
+   end
+@@ -2376,6 +2903,7 @@
+     wait (test_ready === 1'b1);
+     if (selected("calibrate")) begin
+       test_calibrate();
++      lost_after_test();
+       finish_run();
+     end
+   end
+@@ -2384,6 +2912,7 @@
+     wait (test_ready === 1'b1);
+     if (selected("dark")) begin
+       test_dark();
++      lost_after_test();
+       finish_run();
+     end
+   end
+@@ -2392,6 +2921,7 @@
+     wait (test_ready === 1'b1);
+     if (selected("registers")) begin
+       test_registers();
++      lost_after_test();
+       finish_run();
+     end
+   end
+@@ -2400,6 +2930,16 @@
+     wait (test_ready === 1'b1);
+     if (selected("resets")) begin
+       test_resets();
++      lost_after_test();
++      finish_run();
++    end
++  end
++
++  initial begin
++    wait (test_ready === 1'b1);
++    if (selected("lost_drops") || selected("lost_clear") || selected("lost_reset")) begin
++      power_on();
++      lost_part(test_name.substr(5, test_name.len() - 1));
+       finish_run();
+     end
+   end
+@@ -2407,7 +2947,8 @@
    initial begin
      wait (test_ready === 1'b1);
-+    if (selected("lost_drops")) begin
-+      test_lost_drops();
-+      finish_run();
-+    end
-+  end
-+
-+  initial begin
-+    wait (test_ready === 1'b1);
-+    if (selected("lost_clear")) begin
-+      test_lost_clear();
-+      finish_run();
-+    end
-+  end
-+
-+  initial begin
-+    wait (test_ready === 1'b1);
-+    if (selected("lost_reset")) begin
-+      test_lost_reset();
-+      finish_run();
-+    end
-+  end
-+
-+  initial begin
-+    wait (test_ready === 1'b1);
      if (!(selected("workload") || selected("traffic") || selected("backpressure") || selected("epochs") || selected("range") ||
 -          selected("contention") || selected("calibrate") || selected("dark") || selected("registers") || selected("resets"))) begin
 +          selected("contention") || selected("calibrate") || selected("dark") || selected("registers") || selected("resets") ||
