@@ -328,6 +328,7 @@ set group_names {
     logic "logic cells"
     macro "SRAM macros"
     physical "fill, decap and diode cells"
+    spare "spare cells"
 }
 set groups [dict create]
 foreach group [dict keys $group_names] {
@@ -337,7 +338,9 @@ set cell_group [dict create]
 dict for {cell powers} $cell_power {
     set total [lindex $powers 3]
     set group [dict get $kind $cell]
-    if {$group eq "flop"} {
+    if {[string match spare_g* [get_full_name $cell]]} {
+        set group spare
+    } elseif {$group eq "flop"} {
         set group [expr {$total > $flop_split ? "flop_high" : "flop_low"}]
     } elseif {[dict exists $tree_gate $cell]} {
         if {[dict get $tree_gate $cell] eq ""} {
