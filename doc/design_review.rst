@@ -240,3 +240,69 @@ of the wait, the read word sampling the second), the valid chain from ``issue_va
 an abandon and a sweep, resets at the minimum length, in mid-traffic and from a start in reset (the
 deepest held chain is six stages against at least nine edges), the enables of the registered and TDC
 classes at 8.0 ns, scan shift and capture through the gates, and the budget's arithmetic.
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The section Spare cells and a metal-only change of the specification was reviewed before the RTL
+patch and the flow, from the requirements and the specification alone, working concrete cases with
+their arithmetic. ME-1 to ME-4 were found while the job was planned. SR-1 to SR-8 are the review's
+findings, and the specification and the interface description were corrected for each.
+
+======= ========================================================== ======== ============================================================ ================================
+Finding Failing case                                               Severity Fix                                                          Covered by
+======= ========================================================== ======== ============================================================ ================================
+ME-1    Spare flops with their clock pins tied low stop the scan   high     Each group has its own clock gate on the ``core_clk`` net,   early sign-off of both levels
+        stitch, whose walk from a clock pin ends on the tie cell.           with its flops on the gated clock, so the stitch takes them  (spares-3), ``make lp-checks``
+        Left out of the chains they are 172 register clock pins             like any flop. The gate's enable follows ``scan_en`` with    and ``make compact-checks``
+        that no clock reaches. Stitching a used flop in by metal            its test enable, closed in operation and open while          (scan shift), the changes'
+        near the register block would put a ``core_clk`` flop at            shifting (run spares-1 showed that a timer takes an enable   sign-offs (frozen, crossings,
+        chain 0's ``reg_clk`` end without a lockup latch.                   tied low as a stopped clock in shift mode too). The ECO      slack in shift mode)
+                                                                            moves a used group's enable to the tie-high net, and no
+                                                                            chain link or clock sink changes.
+ME-2    A bit that only a core reset clears reports the first loss high     Write 1 to clear, and a drop counted in the cycle of the     ``+test=lost_clear``,
+        after a reset alone, and re-arming it by ``core_rst_n``             clear or the cycle before leaves the bit set. Only           ``+test=lost_reset``
+        disables every channel and loses the tags in flight.                ``tags_lost_q`` holds state, so the clear needs no long net.
+ME-3    A grid under the lookup row alone leaves the pair band,    medium   The grid covers the south region, the pair band (three a     the levels' spare stage
+        the west area and the tag strip without spares: pair 1's            column), the channels, the west area and the tag strip (two  (spares-3: 90 groups, largest
+        queue drop strobe lies about 285 um and channel 0's stall           staggered columns), 90 groups.                               distance by area), the
+        strobe 250 to 300 um from the nearest spare.                                                                                     changes' spares taken
+ME-4    Tie repair gives every tied pin its own tie cell unless    medium   Each group has its own four tie-low and one tie-high cell,   the levels' spare stage and
+        the tie net is kept, about 2,850 tie cells for 75 groups.           at most 8 loads each, and only the spares' tie nets are      ``make LEVEL-spares-check``
+                                                                            kept out of tie repair.                                      (every stage to the final one)
+SR-1    The plan left open how equivalence matches new registers   high     The ECO keeps the spares' names, and equivalence matches     the changes' sign-offs (equiv,
+        that stand on spares under other names, how the structure           registers by function: in a trial on the level with spares   rtl, structure, crossings);
+        check treats tied inputs and open outputs, and whether the          (spares-logic-1) structure, equiv, rtl and crossings passed  spares-logic-1
+        clear adds a crossing.                                              with no entry. The clear's operands are the core's own
+                                                                            ``core_clk`` copies of the access fields, so no crossing is
+                                                                            added. Stated.
+SR-2    Eight reorder strobes through three levels of spares from  medium   Each reorder register takes its eight strobes through one    the changes' timing report
+        several groups and 250 um of wire could leave no slack at           group's OR8 (NOR3, NOR2, OR2, O21AI as a NOR2, NAND3) near   (``reorder_lost``)
+        8.0 ns.                                                             the centre of its queues' counter gates. In the low-power
+                                                                            level of release 1.3 the latest of those gates' enables
+                                                                            arrives 1.12 ns before it is needed.
+SR-3    A metal-only change needs the strobes and the read bit as  medium   The strobes are taken from the enables of the drop           ``eco/tags_lost/change.tcl``,
+        nets of the base netlist, and no one was named to write             counters' clock gates, which every level keeps, and the read the changes' sign-offs (equiv)
+        the change's gate netlist.                                          bit is joined at ``read_hold_q[1]``'s data pin. The change
+                                                                            is written by hand from the spare types and proved by
+                                                                            equivalence.
+SR-4    The 98 um reach holds in the open grid only. The tag strip low      The tag strip has two staggered columns. Distances are       spares-3 (largest distance by
+        with one column leaves 132 um, the pair band 107 um.                straight lines, and the largest ones are given by area.      area)
+SR-5    Whether an even channel can be dropped at its pair queue   low      The even channels' ``QUEUE_DROPS`` are constant 0 in the     ``+test=lost_drops``
+        was not stated.                                                     RTL, since the hit issued in a cycle frees its slot in that
+                                                                            cycle. Stated.
+SR-6    A bench holding only the four-cycle bound would pass a     low      The interface gives the exact two cycles, from which the     ``+test=lost_clear``
+        bit set at d + 3, which breaks the read and clear rows.             race rows follow.                                            (single-drop alignment)
+SR-7    The power figures were low: 0.39 mW for the spare gates    low      Corrected: about 19.5 mW expected for the low-power change.  signoff-lp-eco-1 (power)
+        and 0.13 mW for the change, not 0.2 and under 0.1.
+SR-8    ``STATUS`` was typed ``ro`` with a write-1-to-clear bit,   low      Typed ``rw1c``, and the citation given by title and          this document
+        and the specification cited the interface by file name.             section.
+======= ========================================================== ======== ============================================================ ================================
+
+The review also worked cases that showed no fault: the 32 strobes, the two-cycle latency against
+the four-cycle bound, a clear against a drop two cycles before (cleared), one cycle before or in the
+same cycle (set), a read against a drop, a core reset in traffic and a read right after it, the read
+crossing through ``read_hold_q``, the group's 23 cells and 352 um2, 31 tied-low pins against 32 tie
+loads, the spare area (1.87% of the rows), long nets of about 2 mm with two or three repeaters, the
+antenna limit of about 315 um of Metal2 a segment, hold with one delay cell a group, and scan shift
+through the spare flops.

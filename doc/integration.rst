@@ -3,19 +3,23 @@ Schist-TTM integration
 
 Schist-TTM is delivered to the chip as a flat hard block with eight two-port SRAMs inside. The TDC front end abuts its north edge and the sifting block takes the tag stream from the same edge, further east. The register port, the resets and the test pins enter from the west. The chip connects the block's supplies on TopMetal1 and keeps TopMetal2 over the block for its own routing.
 
-Five databases are built. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The compact derivative, the same design laid out in the smaller slot of the chip's next revision on the kit's late release, is the third (section Compact derivative below), the 125 MHz grade, the same design in the same slot closed at 8.0 ns for the chip's faster grade, the fourth (section 125 MHz grade below), and the grade's low-power level, with clock gates on the banks that the grade loads in every cycle, the fifth (section Low-power level below). The sign-off figures of each database, and the items that keep it from being signed off, are listed in the README.
+Seven databases are built. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The compact derivative, the same design laid out in the smaller slot of the chip's next revision on the kit's late release, is the third (section Compact derivative below), the 125 MHz grade, the same design in the same slot closed at 8.0 ns for the chip's faster grade, the fourth (section 125 MHz grade below), and the grade's low-power level, with clock gates on the banks that the grade loads in every cycle, the fifth (section Low-power level below). From release 1.4 the compact derivative and the low-power level carry spare cells, and each of them takes the ``STATUS.TAGS_LOST`` change as a metal-only ECO, the sixth and seventh databases (section Spare cells and metal-only changes below). The sign-off figures of each database, and the items that keep it from being signed off, are listed in the README.
 
 ======================== ==================== =============================== ===========================
 Chip revision and grade  Slot                 Database                        Views
 ======================== ==================== =============================== ===========================
 current, 117.5 MHz       2525.04 x 1262.52 um ECO database (eco-2)            ``make eco-views``
-next, 117.5 MHz          2200 x 1100 um       compact derivative (compact-5)  ``make compact-views``
-next, 125 MHz            2200 x 1100 um       low-power level (lp-3)          ``make lp-views``
+next, 117.5 MHz          2200 x 1100 um       compact derivative with the     ``make compact-eco-views``
+                                              change (metal-eco-compact-1)
+next, 125 MHz            2200 x 1100 um       low-power level with the change ``make lp-eco-views``
+                                              (metal-eco-lp-1)
 ======================== ==================== =============================== ===========================
 
 The next revision's 125 MHz parts take the low-power level, which is the 125 MHz grade (fast-1) with
 more clock gates and the same pins, supplies and timing limits. The grade's database stays signed off
-and serves as the level's reference.
+and serves as the level's reference. Both parts of the next revision now take their level with the
+metal-only change, whose base layers are those of the level with spares (spares-3), so the base masks
+can be made from either.
 
 The frozen block is kept as the reference that the ECO starts from. It uses the four cells that the kit's late release withdraws, so no chip takes it.
 
@@ -141,7 +145,22 @@ low-power level (lp-3)   0.374 to 9.739 ns      0.411 ns          ``g_tagger[5].
 
 The latest arrival is longer than one core period in every database, so ``scan_en`` may change only
 with the 40 ns shift clock. The shift constraints give it 10 ns after the clock edge at the port, and
-the latest arrival then leaves more than 20 ns to the next edge.
+the latest arrival then leaves more than 18 ns to the next edge. From release 1.4 the network also
+reaches the 90 spare clock gates (their enable and test enable) and the 180 spare flops of the two
+levels with spares:
+
+======================== ====================== ================= ==================================
+Database                 Latency from the port  Worst slew        at
+======================== ====================== ================= ==================================
+compact derivative with  0.493 to 11.173 ns     0.422 ns          ``g_queue[7].u_queue.g_entry[0].stored[22]``
+spares (spares-3)
+its change               0.493 to 11.170 ns     0.422 ns          the same pin
+(metal-eco-compact-1)
+low-power level with     0.354 to 8.592 ns      0.415 ns          ``g_queue[4].u_queue.g_entry[6].stored[22]``
+spares (spares-3)
+its change               0.354 to 8.619 ns      0.415 ns          the same pin
+(metal-eco-lp-1)
+======================== ====================== ================= ==================================
 
 Timing views
 ------------
