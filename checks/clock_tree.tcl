@@ -88,10 +88,16 @@ if {[design_is_routed]} {
     set wires "estimated from placement"
 }
 
-# latest rising arrival at each clock pin, registers and SRAMs apart
+# Latest rising arrival at each clock pin, registers and SRAMs apart. A spare flop's gate is closed
+# in operation, so its clock pin carries no clock under these constraints and is counted apart.
 set arrivals [dict create]
+set closed_spares 0
 foreach pin [all_registers -clock_pins] {
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] == 0 && [string match spare_g* [get_full_name [get_cells -of_objects $pin]]]} {
+        incr closed_spares
+        continue
+    }
     if {[llength $clocks] != 1} {
         stop "[get_full_name $pin] is clocked by [llength $clocks] clocks"
     }
@@ -130,4 +136,5 @@ puts [format "%-5s %-9s %-10s %6s %7s %7s %7s %7s  %s" corner clock pins count m
 foreach row $rows {
     puts $row
 }
+puts "spare flops behind their closed gates, reached by the tree and timed only while shifting: $closed_spares"
 puts [format "PASS %s: %s corner, wires %s, largest register skew %.3f ns on %s" $check $corner $wires $worst_skew $worst_clock]

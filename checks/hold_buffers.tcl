@@ -6,13 +6,19 @@ set limit_pct 8.0
 
 # Hold repair names the cells it inserts by its prefix, and it may also turn a buffer that was there into a
 # delay cell. Delay cells are kept from synthesis and every other repair, so each one counts as hold area.
+# Spare cells, the spare delay cells among them, are counted apart.
 set cell_area 0.0
 set hold_area 0.0
 set named 0
 set delays 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![is_logic $master]} {
+        continue
+    }
+    if {[string match spare_g* [$inst getName]]} {
+        incr spares
         continue
     }
     set area [um2 [$master getWidth] [$master getHeight]]
@@ -34,8 +40,8 @@ if {$named + $delays == 0} {
     stop "no cell named $prefix* and no delay cell, so hold repair has not run on $::env(CHECK_LAYOUT)"
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
-set figure [format "%.2f %% of standard-cell area (%.0f of %.0f um2 in %d inserted cells and %d delay cells), limit %.0f %%" \
-    $share $hold_area $cell_area $named $delays $limit_pct]
+set figure [format "%.2f %% of standard-cell area (%.0f of %.0f um2 in %d inserted cells and %d delay cells), limit %.0f %%, %d spare cells apart" \
+    $share $hold_area $cell_area $named $delays $limit_pct $spares]
 if {$share >= $limit_pct} {
     stop $figure
 }

@@ -1152,6 +1152,24 @@ and ``outline``. Equivalence compares the final netlist with the patched RTL res
 low-power ECO copy runs in lockstep with the frozen RTL with the change's patch, every output in every
 cycle.
 
+As built
+~~~~~~~~
+
+The layouts with spares are run spares-3 (runs/spares-1.rst). They hold 90 groups: 54 in the south
+region, 12 in the pair band, 12 beside the channels, 4 in the west area and 8 in the tag strip, in two
+staggered columns. The channels' groups stand in the nearest free rows beside the channels, because
+the placement check fails a fixed cell under the channels' partial blockages. The 2,070 spare cells
+take 31,679 um2, 1.98% of the rows. The largest distance from a row to a group is 100.4 um in the
+south region, 97.5 um in the pair band, 109.6 um in the tag strip and 71.3 um in the west area, and
+186.1 um at the top of a channel, where the channel's blockage keeps the rows nearly empty. Each
+group's clock gate takes ``scan_en`` on its enable as well as on its test enable, because a timer
+takes a gate whose enable is tied low as a stopped clock in shift mode too (run spares-1). The gate is
+closed in operation either way.
+
+The change took 43 spares in each level, and the slow nets' repeats 16 spare buffers in the compact
+derivative and 19 in the low-power level (runs/metal-eco-1.rst). Its nets were routed with no router
+or antenna violation, and no cell moved.
+
 RTL freeze
 ----------
 
