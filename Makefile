@@ -621,7 +621,7 @@ lp-eco-checks: $(ECO_RULES)
 CHANGE_BENCH_FILES = $(1)/tb/ttm_model_pkg.sv $(1)/tb/schist_ttm_tb.sv
 
 lp-eco-lockstep: $(LP_ECO_DIR)/rtl/applied $(COMPACT_ECO_DIR)/rtl/applied $(LP_ECO_DIR)/tb/applied
-	@$(MAKE) --no-print-directory lp-lockstep LOCKSTEP_DIR=build/lockstep-eco LOCKSTEP_COPY="$(LP_ECO_RTL_FILES)" \
+	@$(MAKE) --no-print-directory lp-lockstep LOCKSTEP_NAME=$@ LOCKSTEP_DIR=build/lockstep-eco LOCKSTEP_COPY="$(LP_ECO_RTL_FILES)" \
 	    LOCKSTEP_FROZEN="$(COMPACT_ECO_RTL_FILES)" BENCH_FILES="$(call CHANGE_BENCH_FILES,$(LP_ECO_DIR))" \
 	    LOCKSTEP_RUNS="$(CHANGE_BENCH_RUNS)"
 

@@ -7,6 +7,7 @@ LOCKSTEP_PERIODS ?= 8.0 8.51
 LOCKSTEP_JOBS ?= 4
 LOCKSTEP_THREADS ?= 4
 LOCKSTEP_TIMEOUT ?= 600
+LOCKSTEP_NAME ?= lp-lockstep
 
 LOCKSTEP_BENCH := $(LOCKSTEP_DIR)/verilator/V$(BENCH_TOP)
 LOCKSTEP_SOURCES := $(BENCH_MODELS) $(addprefix $(LOCKSTEP_DIR)/copy/,$(notdir $(LOCKSTEP_COPY))) \
@@ -56,10 +57,10 @@ lockstep-runs: $(LOCKSTEP_BENCH)
 
 # results: run, period, bench verdict, mismatches, comparisons, error lines, seconds
 lp-lockstep: $(LP_RTL_DIR)/applied
-	@$(MAKE) --no-print-directory lockstep-runs || { echo "FAIL $@: the lockstep build stopped"; exit 1; }
-	@test -s $(LOCKSTEP_DIR)/results || { echo "FAIL $@: no results in $(LOCKSTEP_DIR)"; exit 1; }
+	@$(MAKE) --no-print-directory lockstep-runs || { echo "FAIL $(LOCKSTEP_NAME): the lockstep build stopped"; exit 1; }
+	@test -s $(LOCKSTEP_DIR)/results || { echo "FAIL $(LOCKSTEP_NAME): no results in $(LOCKSTEP_DIR)"; exit 1; }
 	@expected=$$(( $(words $(LOCKSTEP_RUNS)) * $(words $(LOCKSTEP_PERIODS)) )); \
-	awk -v expected=$$expected -v target=$@ -v periods="$(strip $(LOCKSTEP_PERIODS))" ' \
+	awk -v expected=$$expected -v target=$(LOCKSTEP_NAME) -v periods="$(strip $(LOCKSTEP_PERIODS))" ' \
 	    { runs++; comparisons += $$5 } \
 	    $$3 != "PASS" || $$4 != "0" || $$5 !~ /^[0-9]+$$/ || $$5 == 0 || $$6 != "0" { failed++ } \
 	    END { \
