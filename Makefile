@@ -230,8 +230,8 @@ picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
 # The whole sign-off of the frozen block, of its kit-update ECO, of the compact derivative, of the
 # 125 MHz grade, of its low-power level and of the metal-only change on the last two, on layouts
-# rebuilt from the sources: the layouts first, the changes on the routed levels next, then the
-# sign-offs, at most SIGNOFF_LEVELS at a time to fit the machine's memory. Each runs the project's
+# rebuilt from the sources, at most SIGNOFF_LEVELS jobs at a time to fit the machine's memory. Each
+# level's layout is made once, before its own sign-off and its change. Each sign-off runs the project's
 # own checks after it, whatever its verdict, and any failing fails the target.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -239,8 +239,6 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_LEVELS ?= 4
 
 signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png views
-	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target eco eco-views compact-layout fast-layout lp-layout
-	$(MAKE) --no-print-directory -j 2 --output-sync=target compact-eco-layout lp-eco-layout
 	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target frozen-signoff eco-signoff compact-signoff \
 	    fast-signoff lp-signoff compact-eco-signoff lp-eco-signoff
 
@@ -637,7 +635,7 @@ metal-eco-views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	$(run_views)
 
 # the change's database, resynthesized RTL, views and whole sign-off, then its own checks
-compact-eco-layout: $(ECO_RULES)
+compact-eco-layout: compact-layout
 	$(MAKE) --no-print-directory compact-eco-synth compact-eco-metal-eco
 	$(MAKE) --no-print-directory compact-eco-metal-eco-views
 
@@ -647,7 +645,7 @@ compact-eco-signoff: compact-eco-layout
 	$(MAKE) --no-print-directory compact-eco-checks || status=1; \
 	exit $$status
 
-lp-eco-layout: $(ECO_RULES)
+lp-eco-layout: lp-layout
 	$(MAKE) --no-print-directory lp-eco-synth lp-eco-metal-eco
 	$(MAKE) --no-print-directory lp-eco-metal-eco-views
 
