@@ -18,19 +18,19 @@ schist_ttm,wire_length_um,3.52575e+06
 schist_ttm_compact,bench_cycles,26354
 schist_ttm_compact,bench_merge_mtags_per_s,117.51
 schist_ttm_compact,bench_sustained_mhits_per_s,109.78
-schist_ttm_compact,cell_area_um2,1.16571e+06
+schist_ttm_compact,cell_area_um2,1.1961e+06
 schist_ttm_compact,core_area_um2,2.27747e+06
 schist_ttm_compact,die_area_um2,2.42e+06
 schist_ttm_compact,excepted_endpoints,1296
 schist_ttm_compact,exceptions,16
-schist_ttm_compact,hold_slack_ns,0.10744
+schist_ttm_compact,hold_slack_ns,0.115314
 schist_ttm_compact,max_delays_ns,33.51
 schist_ttm_compact,period_ns,8.51
-schist_ttm_compact,power_mw,34.6544
-schist_ttm_compact,setup_slack_ns,0.842394
+schist_ttm_compact,power_mw,35.0993
+schist_ttm_compact,setup_slack_ns,1.09118
 schist_ttm_compact,synth_cells,50475
-schist_ttm_compact,timed_endpoints,47585
-schist_ttm_compact,wire_length_um,3.66047e+06
+schist_ttm_compact,timed_endpoints,47595
+schist_ttm_compact,wire_length_um,3.62103e+06
 schist_ttm_eco,bench_cycles,26354
 schist_ttm_eco,bench_merge_mtags_per_s,117.51
 schist_ttm_eco,bench_sustained_mhits_per_s,109.78
@@ -66,16 +66,16 @@ schist_ttm_fast,wire_length_um,3.68159e+06
 schist_ttm_lp,bench_cycles,26391
 schist_ttm_lp,bench_merge_mtags_per_s,125
 schist_ttm_lp,bench_sustained_mhits_per_s,116.78
-schist_ttm_lp,cell_area_um2,1.15289e+06
+schist_ttm_lp,cell_area_um2,1.18963e+06
 schist_ttm_lp,core_area_um2,2.27747e+06
 schist_ttm_lp,die_area_um2,2.42e+06
 schist_ttm_lp,excepted_endpoints,1296
 schist_ttm_lp,exceptions,16
-schist_ttm_lp,hold_slack_ns,0.119109
+schist_ttm_lp,hold_slack_ns,0.108204
 schist_ttm_lp,max_delays_ns,33
 schist_ttm_lp,period_ns,8
-schist_ttm_lp,power_mw,19.0225
-schist_ttm_lp,setup_slack_ns,0.907569
+schist_ttm_lp,power_mw,19.5038
+schist_ttm_lp,setup_slack_ns,0.948317
 schist_ttm_lp,synth_cells,48396
-schist_ttm_lp,timed_endpoints,47763
-schist_ttm_lp,wire_length_um,3.70899e+06
+schist_ttm_lp,timed_endpoints,47780
+schist_ttm_lp,wire_length_um,3.76201e+06
