@@ -402,3 +402,49 @@ parasitics left 1.166 ns from the inputs and 2.417 ns at ``tag_valid`` (``views.
 
 The scan-enable network now reaches the 281 clock gates and the 10,471 flops. Its latency and slew
 are in the table of section Resets and test pins.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.4 the compact derivative and the low-power level carry 90 groups of spare cells
+(specification, section Spare cells and a metal-only change), placed as fixed cells before the rest
+of the design and kept unchanged through every later stage. The databases of the current chip (the
+frozen block and its kit-update ECO) and the 125 MHz grade have none. The groups lie on a staggered
+grid of 170 by 147 um:
+
+==================== ====== ===================================================
+Area                 Groups Place
+==================== ====== ===================================================
+south region         54     four rows under the lookup row, over the full width
+pair band            12     three a column, between the two macro rows
+beside the channels  12     four a channel, in the free rows next to it
+west area            4      beside the register pins
+tag strip            8      two staggered columns
+==================== ====== ===================================================
+
+Every group holds a clock gate on the ``core_clk`` tree with its enable and test enable on ``scan_en``,
+two scan flops with reset on the gate's clock, one each of NAND2, NOR2, NAND3, NOR3, AND2, OR2, A21OI,
+O21AI and MUX2, two inverters, two ``buf_4``, one ``dlygate4sd1_1``, one antenna diode, four tie-low
+and one tie-high cell. The spare flops are in the scan chains and shift with them, and their gate is
+closed in operation. Instances are named ``spare_gNN_TYPE`` and tie nets ``spare_gNN_low*`` and
+``spare_gNN_high*``. A spare is free while its inputs are on its group's tie nets and its output is
+open, or, for a flop, while its data pin is tied.
+
+Both parts of the next revision take their level with the ``STATUS.TAGS_LOST`` change, built into
+``build/schist_ttm_compact_eco`` and ``build/schist_ttm_lp_eco`` by ``make compact-eco`` and ``make
+lp-eco``, with views by ``make compact-eco-views`` and ``make lp-eco-views`` (same files and read-back
+as their levels, named ``schist_ttm_compact_eco*`` and ``schist_ttm_lp_eco*``). Their outline, pins,
+pin order, supplies and every cell are those of the level, which their sign-off's frozen check holds,
+so the base masks are the level's. The change took 43 spares and 16 or 19 spare buffers in each, and
+left 169 of the 180 spare flops free, in 88 and 87 of the 90 groups (runs/metal-eco-1.rst).
+
+A later metal-only change is taken the same way, on the changed database: its RTL and testbench
+changes go into patches in a folder of their own under ``eco/``, applied to copies of the changed
+copy, and its cells into a change file like ``eco/tags_lost/change.tcl``, which names for each new
+cell a master of the spare mix, an anchor near its sources, and its nets by the registers' names.
+``flow/lib/metal_eco.tcl`` then reads the signed-off database, takes the nearest free spares, opens the
+gates of the groups whose flops it uses, repeats slow nets by spare buffers and routes the changed
+nets alone. Its configuration starts ``[frozen]`` from the database that it changes and keeps
+``base_layers``, and equivalence compares the final netlist with the changed RTL resynthesized. The
+register block's neighbourhood has few NOR3 left after this change, so a change there should use the
+other gates of the mix or groups further out.

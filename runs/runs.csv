@@ -40,3 +40,18 @@ signoff-lp-2,2026-12-26,9ebbb3b,whole sign-off with --record,0.908,0.000,0.119,0
 ci-lp-2,2026-12-26,28ea546 (tag 1.3),make ci from a fresh clone with an empty HOME,,,,,,,"22 passed, 0 failed in 1641 s, with the release run of five sign-offs beside it"
 release-4,2026-12-26,28ea546 (tag 1.3),make signoff SIGNOFF_FLAGS=--release from a fresh clone,0.908,0.000,0.119,0,0,1152890,"SIGNOFF PASS of all five under the release bars (frozen +1.122 ns, ECO +0.697 ns, compact +0.842 ns, grade +1.053 ns and low-power level +0.908 ns at 8.0 ns, 19.02 mW); 39 own checks passed; the four layouts of 1.2 identical to release-3's and the level's to signoff-lp-2's; 65 minutes (runs/release-4.rst)"
 ci-lp-3,2026-12-26,28ea546 (tag 1.3),make ci from a fresh clone with an empty HOME,,,,,,,"22 passed, 0 failed in 845 s, alone on the machine, with the compact derivative, the 125 MHz grade and the low-power level through placement, their floorplan checks and early sign-offs, and the level's lockstep comparison"
+spares-1,2026-12-26,uncommitted (before f5a05b5),early sign-off on the placed DEF; 3_2_resize,,,,,,,"86 spare groups with the gate enable tied low: early sign-off failed constrained (153 scan-data endpoints untimed); channel groups under the channels' partial blockages failed check_placement (DPL-0033, 276 cells) (runs/spares-1.rst)"
+spares-2,2026-12-26,uncommitted (before f5a05b5),final database and GDS of both levels,1.102,0.000,0.108,1,0,,"86 groups, enable on scan_en, channel groups beside the channels; compact derivative +1.102 ns, low-power level +1.017 ns on the flow's extraction; tag strip 132 um from its groups (runs/spares-1.rst)"
+spares-3,2026-12-26,f5a05b5,final database GDS and views of both levels,1.024,0.000,0.097,1,0,1196103,"90 groups, two columns in the tag strip, 2,070 spare cells of 31,679 um2 (1.98% of the rows); compact derivative +1.024 ns (overflow 1), low-power level +0.882 ns (overflow 18) on the flow's extraction (runs/spares-1.rst)"
+spares-logic-1,2026-12-26,uncommitted (spares-2),signoff --only structure equiv rtl crossings on the compact derivative with spares,,,,,,,"all four passed with no entry for the spares"
+metal-eco-trial-1,2026-12-26,uncommitted (on spares-2),metal-only change on the compact derivative,0.830,0.000,0.109,,0,,"41 spares, 144 nets routed again, 0 router violations; 37 pins over the flow's slew limit of 0.75 ns (runs/metal-eco-1.rst)"
+metal-eco-trial-2,2026-12-26,uncommitted (on spares-2),metal-only change on the compact derivative,0.975,0.000,0.109,,0,,"one group's OR8 for each reorder register and spare buffers on slow nets: 43 spares and 18 buffers, no pin over the limit (runs/metal-eco-1.rst)"
+metal-eco-compact-1,2026-12-26,2e1a349,metal-only change on spares-3 of the compact derivative,0.924,0.000,0.097,,0,,"43 spares and 16 buffers, 9 gate enables moved, 174 nets routed again, 0 router and antenna violations (runs/metal-eco-1.rst)"
+metal-eco-lp-1,2026-12-26,2e1a349,metal-only change on spares-3 of the low-power level,0.694,0.000,0.116,,0,,"43 spares and 19 buffers, 8 gate enables moved, 171 nets routed again, 0 router and antenna violations (runs/metal-eco-1.rst)"
+compact-eco-quick,2026-12-26,2e1a349,signoff --only frozen structure equiv rtl crossings,,,,,,,"frozen, structure and crossings passed; equiv and rtl failed on read_hold_q[1] alone (runs/metal-eco-1.rst)"
+compact-eco-quick2,2026-12-26,7df773d,signoff --only equiv rtl,,,,,,,"both passed after the RTL patch set the status bit after the read multiplexer"
+signoff-compact-2,2026-12-26,2e1a349,whole sign-off with --record,1.091,0.000,0.115,0,0,1196103,"SIGNOFF PASS of the compact derivative with spares (spares-3): 29 checks passed; 35.10 mW; IR 0.197% and 0.192%; make compact-checks passed after the clock-tree check counted the spare flops apart (7dae54c) (runs/spares-1.rst)"
+signoff-lp-3,2026-12-26,2e1a349,whole sign-off with --record,0.948,0.000,0.108,0,0,1189628,"SIGNOFF PASS of the low-power level with spares (spares-3) at 8.0 ns: 29 checks passed; 19.50 mW against the goal of 25.5 mW; IR 0.137% and 0.125%; make lp-checks passed after the clock-tree fix (7dae54c) (runs/spares-1.rst)"
+signoff-compact-eco-1,2026-12-26,82d96f5,whole sign-off with --record,,,,,,,"stopped: a dry run of make signoff started the same configurations and emptied their folders; own checks passed"
+signoff-lp-eco-1,2026-12-26,82d96f5,whole sign-off with --record,,,,,,,"stopped as signoff-compact-eco-1; own checks, lockstep (0 mismatches) and the 8.51 ns runs passed"
+ci-eco-1,2026-12-26,7dae54c,make ci from a fresh clone with an empty HOME,,,,,,,"22 passed, 0 failed in 1056 s, beside two sign-offs"
