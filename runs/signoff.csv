@@ -31,6 +31,22 @@ schist_ttm_compact,setup_slack_ns,1.09118
 schist_ttm_compact,synth_cells,50475
 schist_ttm_compact,timed_endpoints,47595
 schist_ttm_compact,wire_length_um,3.62103e+06
+schist_ttm_compact_eco,bench_cycles,26354
+schist_ttm_compact_eco,bench_merge_mtags_per_s,117.51
+schist_ttm_compact_eco,bench_sustained_mhits_per_s,109.78
+schist_ttm_compact_eco,cell_area_um2,1.1961e+06
+schist_ttm_compact_eco,core_area_um2,2.27747e+06
+schist_ttm_compact_eco,die_area_um2,2.42e+06
+schist_ttm_compact_eco,excepted_endpoints,1296
+schist_ttm_compact_eco,exceptions,16
+schist_ttm_compact_eco,hold_slack_ns,0.113716
+schist_ttm_compact_eco,max_delays_ns,33.51
+schist_ttm_compact_eco,period_ns,8.51
+schist_ttm_compact_eco,power_mw,35.2286
+schist_ttm_compact_eco,setup_slack_ns,1.00401
+schist_ttm_compact_eco,synth_cells,50334
+schist_ttm_compact_eco,timed_endpoints,47674
+schist_ttm_compact_eco,wire_length_um,3.63759e+06
 schist_ttm_eco,bench_cycles,26354
 schist_ttm_eco,bench_merge_mtags_per_s,117.51
 schist_ttm_eco,bench_sustained_mhits_per_s,109.78
