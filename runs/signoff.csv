@@ -95,3 +95,19 @@ schist_ttm_lp,setup_slack_ns,0.948317
 schist_ttm_lp,synth_cells,48396
 schist_ttm_lp,timed_endpoints,47780
 schist_ttm_lp,wire_length_um,3.76201e+06
+schist_ttm_lp_eco,bench_cycles,26391
+schist_ttm_lp_eco,bench_merge_mtags_per_s,125
+schist_ttm_lp_eco,bench_sustained_mhits_per_s,116.78
+schist_ttm_lp_eco,cell_area_um2,1.18963e+06
+schist_ttm_lp_eco,core_area_um2,2.27747e+06
+schist_ttm_lp_eco,die_area_um2,2.42e+06
+schist_ttm_lp_eco,excepted_endpoints,1296
+schist_ttm_lp_eco,exceptions,16
+schist_ttm_lp_eco,hold_slack_ns,0.109683
+schist_ttm_lp_eco,max_delays_ns,33
+schist_ttm_lp_eco,period_ns,8
+schist_ttm_lp_eco,power_mw,19.6263
+schist_ttm_lp_eco,setup_slack_ns,0.706028
+schist_ttm_lp_eco,synth_cells,48005
+schist_ttm_lp_eco,timed_endpoints,47854
+schist_ttm_lp_eco,wire_length_um,3.7803e+06
