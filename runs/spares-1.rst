@@ -101,3 +101,37 @@ The low-power level's closing ECO stage added 3 buffers and rerouted 6 nets (11 
 database unmoved, on its master, with its dont_touch marks and tie connections, and the 180 spare flops
 stitched into the chains. The floorplan checks passed at 70.83% and 70.11% without spares, and the early
 sign-off on both placed DEFs passed.
+
+Sign-off
+--------
+
+Both levels were signed off with ``--record`` at commit 2e1a349 (signoff-compact-2, signoff-lp-3), and
+their own checks passed once the clock-tree check counted the spare flops apart (commit 7dae54c):
+
+.. code-block:: text
+
+   SIGNOFF PASS schist_ttm_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS schist_ttm_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL check-clock-tree: spare_g00_flop0/CLK is clocked by 0 clocks
+   PASS check-clock-tree: slow corner, wires extracted, largest register skew 0.299 ns on core_clk; ...
+
+=============================== ==================== ==================== ==================== ====================
+Sign-off                        compact 1.1          compact              low-power 1.3        low-power
+                                (signoff-compact-1)  (signoff-compact-2)  (signoff-lp-2)       (signoff-lp-3)
+=============================== ==================== ==================== ==================== ====================
+setup, func, slow corner        +0.842 ns            +1.091 ns            +0.908 ns            +0.948 ns
+setup, shift, slow corner       +5.217 ns            +4.116 ns            +4.152 ns            +3.762 ns
+hold, fast corner               +0.107 ns            +0.115 ns            +0.119 ns            +0.108 ns
+power at the workload           34.65 mW             35.10 mW             19.02 mW             19.50 mW
+static IR drop, VDD and VSS     0.20%, 0.19%         0.20%, 0.19%         0.13%, 0.13%         0.14%, 0.12%
+port skew, func, core_clk       0.111 ns             0.079 ns             0.103 ns             0.116 ns
+utilization, routed             76.83%               78.16% (76.77%)      76.26%               77.88% (76.49%)
+register skew (own check)       0.215 ns             0.216 ns             0.275 ns             0.299 ns
+hold cells (own check)          1.95%                2.01%                1.61%                1.95%
+mutants caught                  28 of 30, 18 of 20   28 of 30, 18 of 20   27 of 30, 18 of 20   27 of 30, 18 of 20
+DRC markers, LVS                0, clean             0, clean             0, clean             0, clean
+=============================== ==================== ==================== ==================== ====================
+
+The routed utilization is sign-off's, spares included, with the design's own in parentheses. The low-power
+level draws 0.48 mW more than in 1.3, the 90 spare clock gates on the tree and the longer routes round
+the groups, close to the 0.39 mW that the specification expected for the gates.

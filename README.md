@@ -2,40 +2,43 @@
 
 Schist-TTM is the photon time-tag calibration and merge block of a discrete-variable QKD receiver chip. It takes eight channels from the abutting tapped-delay-line TDC front end, calibrates each hit's fine time by code density in eight two-port SRAMs, adds a per-channel skew offset, drops hits inside the detector dead time, flags afterpulses, and merges the accepted hits through per-channel reorder queues and an eight-leaf tournament tree into one time-ordered stream of 48-bit tags. It is built flat on IHP SG13G2 at 8.51 ns (117.5 MHz) with a 25 ns register port, and at 8.0 ns (125 MHz) for the chip's faster grade.
 
-<img src="runs/layout-lp.png" alt="Routed layout of the low-power level" width="560">
+<img src="runs/layout-lp.png" alt="Routed layout of the low-power level with its spare cells" width="560">
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the databases that each chip part takes and their hand-off views, are in [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit c430d84. Five databases are built from it: the frozen block, its ECO for the kit's late release ([eco/README.rst](eco/README.rst)), which the current chip takes, the compact derivative in the 2200 x 1100 um slot of the next revision, its 125 MHz grade, and the grade's low-power level, whose clock gates come from a patch on a copy of the RTL ([lp/README.rst](lp/README.rst)). The other layouts are pictured in [runs/layout.png](runs/layout.png), [runs/layout-compact.png](runs/layout-compact.png) and [runs/layout-fast.png](runs/layout-fast.png).
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the database that each chip part takes and its hand-off views, are in [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit c430d84. Seven databases are built from it: the frozen block; its ECO for the kit's late release ([eco/README.rst](eco/README.rst)), which the current chip takes; the compact derivative in the 2200 x 1100 um slot of the next revision, its 125 MHz grade, and the grade's low-power level, whose clock gates come from a patch on a copy of the RTL ([lp/README.rst](lp/README.rst)); and, on the compact derivative and the low-power level, which carry spare cells, the metal-only change that adds `STATUS.TAGS_LOST` ([eco/tags_lost/README.rst](eco/tags_lost/README.rst)). The next revision's 117.5 MHz parts take the compact derivative with the change, and its 125 MHz parts the low-power level with the change. The change's nets are drawn in [runs/layout-eco-lp.png](runs/layout-eco-lp.png), and the other layouts in [runs/layout.png](runs/layout.png), [runs/layout-compact.png](runs/layout-compact.png) and [runs/layout-fast.png](runs/layout-fast.png).
 
 ## Status
 
-Release 1.3 is commit 28ea546, tagged `1.3`. It adds the low-power level of the 125 MHz grade for the next revision's 125 MHz parts, 89 more clock gates on a patched copy of the RTL whose outputs equal the frozen RTL's in every cycle (`make lp-lockstep`), signed off by run signoff-lp-2 (commit 9ebbb3b) at 19.02 mW against its goal of 25.5 mW and the grade's 36.64 mW (runs/lp-1.rst). Run release-4 rebuilt all five databases from a fresh clone in 65 minutes, passed the release bars on all five with the 39 own checks, left the layouts of 1.2 unchanged and reproduced the table below (runs/release-4.rst). Closed in 1.3: the level at every target of its limits, its views and integration notes, and CI with its lockstep comparison. Open: the points below.
+Release 1.4 is being prepared. The compact derivative and the low-power level, which the next revision's parts take, now carry 90 groups of spare cells, 1.98% of the rows (runs/spares-1.rst), and were signed off again at their own limits by runs signoff-compact-2 and signoff-lp-3 (commit 2e1a349). `STATUS.TAGS_LOST` was then taken on each as a metal-only ECO from 43 spare cells and 16 or 19 spare buffers, with no cell added or moved, and signed off with its base layers held by runs signoff-compact-eco-2 and signoff-lp-eco-2 (commit c4c062d, runs/metal-eco-1.rst); the low-power level draws 19.63 mW with the change against its goal of 25.5 mW. The release run of all seven configurations from a fresh clone is under way. Release 1.3 (28ea546) is the last release.
 
+- Release 1.3 (28ea546) added the low-power level of the 125 MHz grade (runs/release-4.rst).
 - Release 1.2 (1b20e59) added the 125 MHz grade (runs/release-3.rst).
 - Release 1.1 (1cd5a2f) added the compact derivative (runs/release-2.rst).
 - Release 1.0 (ce7c615) is the frozen block and its ECO for the kit update (runs/release-1.rst).
 
-Nothing is open in `signoff/pending`.
+Nothing is open in `signoff/pending`. The table gives the databases that a chip part takes and the frozen block. The figures of the compact derivative and the low-power level with spares are in runs/spares-1.rst, and those of the 125 MHz grade and of the levels of 1.1 to 1.3 in their release records.
 
-| Target | Limit | Frozen block | ECO database (kit update, 12% more capacitance) | Compact derivative (next revision, update from the start) | 125 MHz grade (next revision, 8.0 ns) | Low-power level (next revision, 8.0 ns) |
-|---|---|---|---|---|---|---|
-| Core clock setup, slow corner, 5% OCV | 8.51 ns met; 8.0 ns for the grade and its low-power level | +1.122 ns func, +5.508 ns shift (signoff-2, b226386) | +0.697 ns func, +5.403 ns shift (signoff-eco-1, 9502efe) | +0.842 ns func, +5.217 ns shift (signoff-compact-1, 17c0043) | +1.053 ns func at 8.0 ns, +4.420 ns shift (signoff-fast-1, 1e9eca1) | +0.908 ns func at 8.0 ns, +4.152 ns shift (signoff-lp-2, 9ebbb3b) |
-| Hold at every corner, both modes | met | +0.121 ns, fast corner (signoff-2, b226386) | +0.110 ns, fast corner (signoff-eco-1, 9502efe) | +0.107 ns, fast corner (signoff-compact-1, 17c0043) | +0.124 ns, fast corner (signoff-fast-1, 1e9eca1) | +0.119 ns, fast corner (signoff-lp-2, 9ebbb3b) |
-| Uncertainty, port budgets, drivers and loads | as specified | sdc, constrained, exceptions pass (signoff-2, b226386) | pass (signoff-eco-1, 9502efe) | pass (signoff-compact-1, 17c0043) | pass (signoff-fast-1, 1e9eca1) | pass (signoff-lp-2, 9ebbb3b) |
-| Skew at port registers, slow corner | 0.5 ns func, 1.2 ns shift | 0.078 ns func, 0.078 ns shift (signoff-2, b226386) | 0.094 ns func, 0.098 ns shift (signoff-eco-1, 9502efe) | 0.111 ns func, 0.111 ns shift (signoff-compact-1, 17c0043) | 0.090 ns func, 0.105 ns shift (signoff-fast-1, 1e9eca1) | 0.103 ns func, 0.120 ns shift (signoff-lp-2, 9ebbb3b) |
-| Register clock skew, slow corner | | 0.218 ns (`make checks`, b226386) | 0.213 ns (`make eco-checks`, 9502efe) | 0.215 ns (`make compact-checks`, 17c0043) | 0.230 ns (`make fast-checks`, 1e9eca1) | 0.275 ns (`make lp-checks`, 9ebbb3b) |
-| Starting utilization | 53% | 52.80% at the floorplan (route-3) | same layout | 70.19% at the floorplan, 70.80% placed (compact-5); its outline is the slot, not 53% | 70.24% at the floorplan, 70.85% placed (fast-1); the slot, as the compact derivative | 69.47% at the floorplan, 70.09% placed (lp-3); the slot, as the compact derivative |
-| Utilization, routed | | 56.91% (`make checks`, b226386) | 57.13% (`make eco-checks`, 9502efe) | 76.83% (`make compact-checks`, 17c0043) | 76.67% (`make fast-checks`, 1e9eca1) | 76.26% (`make lp-checks`, 9ebbb3b) |
-| Outline | 2:1, die at most 3,187,914 um2 (1.0), 2,420,000 um2 (compact, grade and low-power level) | 2525.04 x 1262.52 um (signoff-2, b226386) | unchanged, frozen check (signoff-eco-1, 9502efe) | 2200.00 x 1100.00 um, die at most 2,420,000 um2 met (signoff-compact-1, 17c0043) | 2200.00 x 1100.00 um, die at most 2,420,000 um2 met (signoff-fast-1, 1e9eca1) | 2200.00 x 1100.00 um, die at most 2,420,000 um2 met (signoff-lp-2, 9ebbb3b) |
-| Static IR drop | 3% per rail | 0.23% VDD, 0.22% VSS (signoff-2, b226386) | 0.23% VDD, 0.22% VSS (signoff-eco-1, 9502efe) | 0.20% VDD, 0.19% VSS (signoff-compact-1, 17c0043) | 0.21% VDD, 0.22% VSS (signoff-fast-1, 1e9eca1) | 0.13% VDD, 0.13% VSS (signoff-lp-2, 9ebbb3b) |
-| Hold buffers | under 8% of cell area | 0.77% (`make checks`, b226386) | 0.76% (`make eco-checks`, 9502efe) | 1.95% (`make compact-checks`, 17c0043) | 1.46% (`make fast-checks`, 1e9eca1) | 1.61% (`make lp-checks`, 9ebbb3b) |
-| DRC and LVS | clean | 0 markers, LVS clean (signoff-2, b226386) | 0 markers, LVS clean (signoff-eco-1, 9502efe) | 0 markers, LVS clean (signoff-compact-1, 17c0043) | 0 markers, LVS clean (signoff-fast-1, 1e9eca1) | 0 markers, LVS clean (signoff-lp-2, 9ebbb3b) |
-| Withdrawn cells | none in the ECO and all later databases | 3,332 XOR2 and XNOR2 | none (signoff-eco-1 and `make eco-checks`, 9502efe) | none (signoff-compact-1 and `make compact-checks`, 17c0043) | none (signoff-fast-1 and `make fast-checks`, 1e9eca1) | none (signoff-lp-2 and `make lp-checks`, 9ebbb3b) |
-| Sustained hit rate | 100 M hits/s | 109.78 M tags/s, none lost (signoff-2, b226386) | 109.78 M tags/s (signoff-eco-1, 9502efe) | 109.78 M tags/s (signoff-compact-1, 17c0043) | 116.78 M tags/s at 8.0 ns (signoff-fast-1, 1e9eca1) | 116.78 M tags/s at 8.0 ns (signoff-lp-2, 9ebbb3b) |
-| Merge rate | 117.5 M tags/s; 125 M tags/s at 8.0 ns | 117.51 M tags/s (signoff-2, b226386) | 117.51 M tags/s (signoff-eco-1, 9502efe) | 117.51 M tags/s (signoff-compact-1, 17c0043) | 125.00 M tags/s (signoff-fast-1, 1e9eca1) | 125.00 M tags/s (signoff-lp-2, 9ebbb3b) |
-| Coverage | 90% lines and branches | 100%, 99.3% (signoff-2, b226386) | 100%, 99.3% (signoff-eco-1, 9502efe) | 100%, 99.3% (signoff-compact-1, 17c0043) | 100%, 99.3% (signoff-fast-1, 1e9eca1) | 100%, 99.3% (signoff-lp-2, 9ebbb3b) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (signoff-2, b226386); 28 of 30 with the testbench after 1.0 (signoff-tb-1) | 27 of 30, 18 of 20 (signoff-eco-1, 9502efe); 28 of 30 with the testbench after 1.0 (release-2, 1cd5a2f) | 28 of 30, 18 of 20 (signoff-compact-1, 17c0043) | 27 of 30, 18 of 20 (signoff-fast-1, 1e9eca1); mutant 25 survives only at 8.0 ns (design review GR-2) | 27 of 30, 18 of 20 (signoff-lp-2, 9ebbb3b); mutant 29 survives only at 8.0 ns, as the grade's 25 (design review LP-4) |
-| Cells | 48,000 planned, at most 72,000 | 47,988 synthesized, 45,357 without buffers and ties (signoff-2, b226386) | same netlist, 3,384 cells added by the ECO (eco-2) | 50,475 synthesized, 47,643 without buffers and ties (signoff-compact-1, 17c0043) | 50,580 synthesized, 47,820 without buffers and ties (signoff-fast-1, 1e9eca1) | 48,396 synthesized, 46,080 without buffers and ties (signoff-lp-2, 9ebbb3b) |
-| Power, workload, typical corner | 25.5 mW for the low-power level | 33.62 mW (signoff-2, b226386) | 34.12 mW (signoff-eco-1, 9502efe) | 34.65 mW (signoff-compact-1, 17c0043) | 36.64 mW at 8.0 ns (signoff-fast-1, 1e9eca1) | 19.02 mW at 8.0 ns, 48% below the grade (signoff-lp-2, 9ebbb3b) |
+| Target | Limit | Frozen block | ECO database (current chip: kit update, 12% more capacitance) | Compact derivative with `TAGS_LOST` (next revision, 117.5 MHz parts) | Low-power level with `TAGS_LOST` (next revision, 125 MHz parts) |
+|---|---|---|---|---|---|
+| Core clock setup, slow corner, 5% OCV | 8.51 ns met; 8.0 ns for the low-power level | +1.122 ns func, +5.508 ns shift (signoff-2, b226386) | +0.697 ns func, +5.403 ns shift (signoff-eco-1, 9502efe) | +1.004 ns func, +4.114 ns shift (signoff-compact-eco-2, c4c062d) | +0.706 ns func at 8.0 ns, +3.733 ns shift (signoff-lp-eco-2, c4c062d) |
+| Hold at every corner, both modes | met | +0.121 ns, fast corner (signoff-2, b226386) | +0.110 ns, fast corner (signoff-eco-1, 9502efe) | +0.114 ns, fast corner (signoff-compact-eco-2, c4c062d) | +0.110 ns, fast corner (signoff-lp-eco-2, c4c062d) |
+| Uncertainty, port budgets, drivers and loads | as specified | sdc, constrained, exceptions pass (signoff-2, b226386) | pass (signoff-eco-1, 9502efe) | pass (signoff-compact-eco-2, c4c062d) | pass (signoff-lp-eco-2, c4c062d) |
+| Skew at port registers, slow corner | 0.5 ns func, 1.2 ns shift | 0.078 ns func, 0.078 ns shift (signoff-2, b226386) | 0.094 ns func, 0.098 ns shift (signoff-eco-1, 9502efe) | 0.077 ns func, 0.078 ns shift (signoff-compact-eco-2, c4c062d) | 0.117 ns func, 0.127 ns shift (signoff-lp-eco-2, c4c062d) |
+| Register clock skew, slow corner |  | 0.218 ns (`make checks`, b226386) | 0.213 ns (`make eco-checks`, 9502efe) | 0.216 ns (`make compact-eco-checks`, c4c062d) | 0.293 ns (`make lp-eco-checks`, c4c062d) |
+| Starting utilization | 53% | 52.80% at the floorplan (route-3) | same layout | 70.19% at the floorplan, 70.83% placed without spares and 72.22% with them (spares-3); the slot | 69.47% at the floorplan, 70.11% placed without spares and 71.50% with them (spares-3); the slot |
+| Utilization, routed |  | 56.91% (`make checks`, b226386) | 57.13% (`make eco-checks`, 9502efe) | 76.77% without spares (`make compact-eco-checks`), 78.16% with them (signoff-compact-eco-2, c4c062d) | 76.49% without spares (`make lp-eco-checks`), 77.88% with them (signoff-lp-eco-2, c4c062d) |
+| Outline | 2:1, die at most 3,187,914 um2 (1.0), 2,420,000 um2 (next revision) | 2525.04 x 1262.52 um (signoff-2, b226386) | unchanged, frozen check (signoff-eco-1, 9502efe) | 2200.00 x 1100.00 um, die at most 2,420,000 um2 met (signoff-compact-eco-2, c4c062d) | 2200.00 x 1100.00 um, die at most 2,420,000 um2 met (signoff-lp-eco-2, c4c062d) |
+| Base layers under a metal-only change | unchanged | | | base layers, pins, pin order and outline unchanged: 0 cells added, 0 moved, 195 nets routed again (signoff-compact-eco-2, c4c062d) | base layers, pins, pin order and outline unchanged: 0 cells added, 0 moved, 196 nets routed again (signoff-lp-eco-2, c4c062d) |
+| Static IR drop | 3% per rail | 0.23% VDD, 0.22% VSS (signoff-2, b226386) | 0.23% VDD, 0.22% VSS (signoff-eco-1, 9502efe) | 0.20% VDD, 0.19% VSS (signoff-compact-eco-2, c4c062d) | 0.14% VDD, 0.13% VSS (signoff-lp-eco-2, c4c062d) |
+| Hold buffers | under 8% of cell area | 0.77% (`make checks`, b226386) | 0.76% (`make eco-checks`, 9502efe) | 2.01% (`make compact-eco-checks`, c4c062d) | 1.95% (`make lp-eco-checks`, c4c062d) |
+| DRC and LVS | clean | 0 markers, LVS clean (signoff-2, b226386) | 0 markers, LVS clean (signoff-eco-1, 9502efe) | 0 markers, LVS clean (signoff-compact-eco-2, c4c062d) | 0 markers, LVS clean (signoff-lp-eco-2, c4c062d) |
+| Withdrawn cells | none in the ECO and all later databases | 3,332 XOR2 and XNOR2 | none (signoff-eco-1 and `make eco-checks`, 9502efe) | none (signoff-compact-eco-2 and `make compact-eco-checks`, c4c062d) | none (signoff-lp-eco-2 and `make lp-eco-checks`, c4c062d) |
+| Sustained hit rate | 100 M hits/s | 109.78 M tags/s, none lost (signoff-2, b226386) | 109.78 M tags/s (signoff-eco-1, 9502efe) | 109.78 M tags/s (signoff-compact-eco-2, c4c062d) | 116.78 M tags/s at 8.0 ns (signoff-lp-eco-2, c4c062d) |
+| Merge rate | 117.5 M tags/s; 125 M tags/s at 8.0 ns | 117.51 M tags/s (signoff-2, b226386) | 117.51 M tags/s (signoff-eco-1, 9502efe) | 117.51 M tags/s (signoff-compact-eco-2, c4c062d) | 125.00 M tags/s (signoff-lp-eco-2, c4c062d) |
+| `STATUS.TAGS_LOST` | set within 4 cycles of a counted drop, write 1 to clear | | | twelve runs with the three `+lost` phases pass (signoff-compact-eco-2, c4c062d) | the same (signoff-lp-eco-2, c4c062d); lockstep with the frozen RTL and the change, 0 mismatches in 16,644,845 comparisons (`make lp-eco-checks`, c4c062d) |
+| Coverage | 90% lines and branches | 100%, 99.3% (signoff-2, b226386) | 100%, 99.3% (signoff-eco-1, 9502efe) | 100%, 99.4% (signoff-compact-eco-2, c4c062d) | 100%, 99.3% (signoff-lp-eco-2, c4c062d) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (signoff-2, b226386); 28 of 30 with the testbench after 1.0 (signoff-tb-1) | 27 of 30, 18 of 20 (signoff-eco-1, 9502efe); 28 of 30 with the testbench after 1.0 (release-2, 1cd5a2f) | 28 of 30, 18 of 20 (signoff-compact-eco-2, c4c062d) | 27 of 30, 18 of 20 (signoff-lp-eco-2, c4c062d); mutant 29 survives only at 8.0 ns (design review LP-4) |
+| Cells | 48,000 planned, at most 72,000 | 47,988 synthesized, 45,357 without buffers and ties (signoff-2, b226386) | same netlist, 3,384 cells added by the ECO (eco-2) | 50,334 synthesized, 47,692 without buffers and ties, 2,070 spare cells apart (signoff-compact-eco-2, c4c062d) | 48,005 synthesized, 45,771 without buffers and ties, 2,070 spare cells apart (signoff-lp-eco-2, c4c062d) |
+| Power, workload, typical corner | 25.5 mW for the low-power level | 33.62 mW (signoff-2, b226386) | 34.12 mW (signoff-eco-1, 9502efe) | 35.23 mW (signoff-compact-eco-2, c4c062d) | 19.63 mW at 8.0 ns (signoff-lp-eco-2, c4c062d); 19.50 mW before the change (signoff-lp-3, 2e1a349) |
 
 The planned size was corrected from the first estimate of about 32,000 cells to 48,000 after the first synthesis, at REORDER_DEPTH 10, the least depth of the operating range (runs/synth-1.rst).
 
@@ -44,8 +47,11 @@ Open points, none of which a sign-off check measures:
 * The IR drop assumes that the chip feeds every TopMetal1 strap at both ends, where the strap meets the core ring.
 * The kit's density rules were not run, and the block has no metal fill. Fill is left to the chip.
 * Four mutants survive the testbench in the sign-off draw of the 8.51 ns levels, and none can be reached within the interface rules: a stale-tag compare in the tree stuck at 0 (numbers 5 and 90), and a tagger's `tag_valid` and the tree's `stale_present` without reset (24 and 106), which load 0 at the first edge of a reset (runs/mutants-1.rst). The same four survive the low-power level's draw as 5, 90, 28 and 106.
-* The bench runs at 8.0 ns of the grade and of its low-power level do not exercise the calibration run's race of a window's abandon against its timeout, since the locked testbench places the disable write in `reg_clk` periods, and the mutant of the timeout condition survives there (25 in the grade's draw, 29 in the level's). The 8.51 ns runs catch it: those of the other configurations on the frozen RTL, and `make lp-bench-851` on the level's copy. The workload run's check of the offered rate reads its threshold as 100 M hits/s, which is 106 M hits/s at 8.0 ns (design review GR-1, GR-2 and LP-4).
-* The lockstep comparison of the level starts both designs from zero. From a random start the register ports differ until the first `reg_clk` edge and the first read, so no random start is compared (checks/README.rst).
+* The bench runs at 8.0 ns of the grade and of its low-power level do not exercise the calibration run's race of a window's abandon against its timeout, since the locked testbench places the disable write in `reg_clk` periods, and the mutant of the timeout condition survives there (25 in the grade's draw, 29 in the level's). The 8.51 ns runs catch it: those of the other configurations on the frozen RTL, and `make lp-bench-851` and `make lp-eco-bench-851` on the level's copies. The workload run's check of the offered rate reads its threshold as 100 M hits/s, which is 106 M hits/s at 8.0 ns (design review GR-1, GR-2 and LP-4).
+* The lockstep comparisons of the level and of its change start both designs from zero. From a random start the register ports differ until the first `reg_clk` edge and the first read, so no random start is compared (checks/README.rst).
+* The testbench cannot see the cycle in which a drop is counted, so it checks `TAGS_LOST` against reads and clears within a window of 16 cycles and the two-cycle timing only relative to a clear (the single-drop alignment of `+lost=clear`). An extra register stage in the set path, which moves reads and clears alike, would pass it; equivalence with the RTL patch, which has none, rules that out in the layouts.
+* The change's first-level registers take the enables of the drop counters' clock gates, which are the strobe or the reset, so they differ from the RTL's strobes only while their own reset holds them at 0, which equivalence proved (runs/metal-eco-1.rst).
+* The spares reach every row within about 110 um but for the tops of the three channels (up to 186 um), whose rows lie under a 10% blockage, and the rows in the halos beside the lookup macros (154 um). The register block's neighbourhood has no NOR3 left after this change (doc/integration.rst).
 * The timing models have been read back against the block's own budgets, not timed inside a chip top. `scan_en` and `test_mode` have no arcs; the scan-enable network's latency and slew at the slow corner are given for each database instead (doc/integration.rst).
 * The 125 MHz grade and its low-power level are signed off at 8.0 ns only, so the 117.5 MHz parts of the next revision take the compact derivative (doc/integration.rst).
 * The compact derivative and the later databases start at about 70% utilization, not the 53% that set 1.0's outline at RTL freeze, because their outline is the chip's slot (design review, CD-1).
@@ -58,16 +64,18 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: sign-off of the testbench, coverage and mutants, the flow through global placement, equivalence of the placed netlist, early sign-off and the floorplan check, then the compact derivative, the 125 MHz grade and its low-power level through global placement, each with its floorplan check and early sign-off, and the level's lockstep comparison (14 minutes in run ci-lp-3) |
+| `make ci` | the test command of CI: sign-off of the testbench, coverage and mutants, the flow through global placement, equivalence of the placed netlist, early sign-off and the floorplan check, then the compact derivative, the 125 MHz grade and its low-power level through global placement, the first and last with their spare cells, each with its floorplan check and early sign-off, and the level's lockstep comparison (18 minutes beside two sign-offs in run ci-eco-1). The changed databases need a routed level and stay out of CI. |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make ci-flow` | synthesis, floorplan, scan, power grid and global placement into `build/schist_ttm/` |
 | `make views` | the hand-off views of the frozen block into `build/schist_ttm/views/` |
 | `make eco`, `make eco-views`, `make eco-checks` | the ECO for the late kit update on the frozen database into `build/eco/`, its views, and the project's own checks on it |
-| `make compact-gds`, `make compact-views`, `make compact-checks` | the compact derivative's layout into `build/schist_ttm_compact/`, its views and its own checks; `make compact-STEP` runs any step of the flow for it |
+| `make compact-gds`, `make compact-views`, `make compact-checks` | the compact derivative's layout with its spare cells into `build/schist_ttm_compact/`, its views and its own checks; `make compact-STEP` runs any step of the flow for it, and `make compact-spares-check` holds every stage to the spare stage's record |
 | `make fast-gds`, `make fast-views`, `make fast-checks` | the same for the 125 MHz grade in `build/schist_ttm_fast/` (`make fast-STEP`) |
 | `make lp-gds`, `make lp-views`, `make lp-checks` | the same for the low-power level in `build/schist_ttm_lp/`, on the copy of the RTL that `make lp-rtl` patches; its checks end with `make lp-lockstep` and `make lp-bench-851` (`make lp-STEP`) |
-| `make lp-power-estimate POWER_STAGE=4_cts` | the flow's power estimate of a stage at the workload's activity (specification, Low-power level) |
-| `make scan-enable-figures` | latency and slew of the scan-enable network in each of the five databases (doc/integration.rst) |
-| `make signoff` | every stage from a clean checkout to GDS and the views, then side by side the whole sign-off and the project's own checks ([checks/README.rst](checks/README.rst)) of the frozen block, the ECO, the compact derivative, the 125 MHz grade and its low-power level; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make compact-eco`, `make compact-eco-views`, `make compact-eco-checks`, `make compact-eco-picture` | the `TAGS_LOST` change on the compact derivative's routed database into `build/schist_ttm_compact_eco/`, its views, its own checks and the picture of its nets; `make compact-eco-synth` resynthesizes the changed RTL copy |
+| `make lp-eco`, `make lp-eco-views`, `make lp-eco-checks`, `make lp-eco-picture` | the same for the low-power level in `build/schist_ttm_lp_eco/`; its checks end with `make lp-eco-lockstep` and `make lp-eco-bench-851` |
+| `make lp-power-estimate POWER_STAGE=4_cts` | the flow's power estimate of a stage at the workload's activity (specification, Low-power level), spare cells as a group of their own |
+| `make scan-enable-figures` | latency and slew of the scan-enable network in each of the seven databases (doc/integration.rst) |
+| `make signoff` | every stage from a clean checkout to GDS and the views, then the whole sign-off and the project's own checks ([checks/README.rst](checks/README.rst)) of the frozen block, the ECO, the compact derivative, the 125 MHz grade, its low-power level and the two changed databases; `SIGNOFF_FLAGS=--release` applies the release bars |
 
-`make signoff` runs the five sign-offs side by side (`SIGNOFF_LEVELS=5`), which took 65 minutes and left about 1 GB of a 47 GB machine free at its peak in run release-4; `SIGNOFF_LEVELS=4` needs less memory and takes longer. `build/` may be a link to a cache folder. Each stage runs again when the content of its inputs changes. The synthesis stage holds the thread count among its settings, so the flow is built at `THREADS=8` (the default) and repeats exactly at that count.
+`make signoff` builds each level's layout once, then runs the seven sign-offs at most four at a time (`SIGNOFF_LEVELS=4`), which fits a 47 GB machine: four sign-offs side by side used up to about 30 GB in the runs of this release. Five ran side by side in release-4 and left about 1 GB free at their peak. `build/` may be a link to a cache folder. Each stage runs again when the content of its inputs changes. The synthesis stage holds the thread count among its settings, so the flow is built at `THREADS=8` (the default) and repeats exactly at that count.
