@@ -260,8 +260,8 @@ ME-1    Spare flops with their clock pins tied low stop the scan   high     Each
         chain 0's ``reg_clk`` end without a lockup latch.                   tied low as a stopped clock in shift mode too). The ECO      slack in shift mode)
                                                                             moves a used group's enable to the tie-high net, and no
                                                                             chain link or clock sink changes.
-ME-2    A bit that only a core reset clears reports the first loss high     Write 1 to clear, and a drop counted in the cycle of the     ``+test=lost_clear``,
-        after a reset alone, and re-arming it by ``core_rst_n``             clear or the cycle before leaves the bit set. Only           ``+test=lost_reset``
+ME-2    A bit that only a core reset clears reports the first loss high     Write 1 to clear, and a drop counted in the cycle of the     ``+lost=clear``,
+        after a reset alone, and re-arming it by ``core_rst_n``             clear or the cycle before leaves the bit set. Only           ``+lost=reset``
         disables every channel and loses the tags in flight.                ``tags_lost_q`` holds state, so the clear needs no long net.
 ME-3    A grid under the lookup row alone leaves the pair band,    medium   The grid covers the south region, the pair band (three a     the levels' spare stage
         the west area and the tag strip without spares: pair 1's            column), the channels, the west area and the tag strip (two  (spares-3: 90 groups, largest
@@ -288,12 +288,12 @@ SR-3    A metal-only change needs the strobes and the read bit as  medium   The 
                                                                             equivalence.
 SR-4    The 98 um reach holds in the open grid only. The tag strip low      The tag strip has two staggered columns. Distances are       spares-3 (largest distance by
         with one column leaves 132 um, the pair band 107 um.                straight lines, and the largest ones are given by area.      area)
-SR-5    Whether an even channel can be dropped at its pair queue   low      The even channels' ``QUEUE_DROPS`` are constant 0 in the     ``+test=lost_drops``
+SR-5    Whether an even channel can be dropped at its pair queue   low      The even channels' ``QUEUE_DROPS`` are constant 0 in the     ``+lost=drops``
         was not stated.                                                     RTL, since the hit issued in a cycle frees its slot in that
                                                                             cycle. Stated.
-SR-6    A bench holding only the four-cycle bound would pass a     low      The interface gives the exact two cycles, from which the     ``+test=lost_clear``
+SR-6    A bench holding only the four-cycle bound would pass a     low      The interface gives the exact two cycles, from which the     ``+lost=clear``
         bit set at d + 3, which breaks the read and clear rows.             race rows follow.                                            (single-drop alignment)
-SR-7    The power figures were low: 0.39 mW for the spare gates    low      Corrected: about 19.5 mW expected for the low-power change.  signoff-lp-eco-1 (power)
+SR-7    The power figures were low: 0.39 mW for the spare gates    low      Corrected: about 19.5 mW expected for the low-power change.  signoff-lp-eco-2 (power)
         and 0.13 mW for the change, not 0.2 and under 0.1.
 SR-8    ``STATUS`` was typed ``ro`` with a write-1-to-clear bit,   low      Typed ``rw1c``, and the citation given by title and          this document
         and the specification cited the interface by file name.             section.

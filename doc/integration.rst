@@ -432,10 +432,28 @@ open, or, for a flop, while its data pin is tied.
 
 Both parts of the next revision take their level with the ``STATUS.TAGS_LOST`` change, built into
 ``build/schist_ttm_compact_eco`` and ``build/schist_ttm_lp_eco`` by ``make compact-eco`` and ``make
-lp-eco``, with views by ``make compact-eco-views`` and ``make lp-eco-views`` (same files and read-back
-as their levels, named ``schist_ttm_compact_eco*`` and ``schist_ttm_lp_eco*``). Their outline, pins,
-pin order, supplies and every cell are those of the level, which their sign-off's frozen check holds,
-so the base masks are the level's. The change took 43 spares and 16 or 19 spare buffers in each, and
+lp-eco``, with views by ``make compact-eco-views`` and ``make lp-eco-views`` into their ``views``
+folders, with the same files, names and read-back as their levels' views. The spare gates put more of the
+tree below gates, so the low-power level's mean clock arrival, from which the port budgets count, is
+later than in 1.3 (1.897 ns against 1.655 ns at the slow corner), and the timing models include it.
+The read-back of the changed databases' models, from ``views_check.rpt``:
+
+=============================== ======================== ========================
+Figure                          Compact with the change  Low-power with the change
+=============================== ======================== ========================
+``core_clk`` mean arrival, slow 1.632 ns                 1.897 ns
+typical                         1.020 ns                 1.171 ns
+fast                            0.667 ns                 0.760 ns
+``reg_clk`` mean arrival, slow  0.387 ns                 0.439 ns
+func slow, setup                1.369 ns at ``epoch``    1.140 ns at ``tag_ready``
+func fast, hold                 0.131 ns at              0.138 ns at
+                                ``tdc_valid[7]``         ``tag_time[12]``
+shift slow, setup               23.090 ns at             22.894 ns at
+                                ``core_rst_n``           ``core_rst_n``
+=============================== ======================== ========================
+
+The changed databases' outline, pins, pin order, supplies and every cell are those of their level,
+which their sign-off's frozen check holds, so the base masks are the level's. The change took 43 spares and 16 or 19 spare buffers in each, and
 left 169 of the 180 spare flops free, in 88 and 87 of the 90 groups (runs/metal-eco-1.rst).
 
 A later metal-only change is taken the same way, on the changed database: its RTL and testbench

@@ -1168,7 +1168,11 @@ closed in operation either way.
 
 The change took 43 spares in each level, and the slow nets' repeats 16 spare buffers in the compact
 derivative and 19 in the low-power level (runs/metal-eco-1.rst). Its nets were routed with no router
-or antenna violation, and no cell moved.
+or antenna violation, and no cell moved. Both levels with spares (signoff-compact-2, signoff-lp-3) and
+both changes (signoff-compact-eco-2, signoff-lp-eco-2) were signed off at their limits: the low-power
+level draws 19.50 mW with its spares and 19.63 mW with the change, against the 19.5 mW expected. Its worst path after
+the change is an existing one, from ``address_q[5]``, which now also feeds the clear's decode, to
+``read_hold_q[0]``: +0.706 ns at 8.0 ns, against +0.948 ns before the change.
 
 RTL freeze
 ----------

@@ -13,7 +13,9 @@ File                         Content
                              (``schist_ttm_compact_eco``) and of the low-power copy
                              (``schist_ttm_lp_eco``)
 ``testbench.patch``          the testbench change, applied to a copy of the locked testbench that
-                             both ECO configurations run
+                             both ECO configurations run: the bit in the reference model and
+                             three phases on it, appended to a run by ``+lost=drops``,
+                             ``+lost=clear`` or ``+lost=reset``
 ``change.tcl``               the change as spare cells and rewired pins, read by
                              ``flow/lib/metal_eco.tcl``
 ============================ =====================================================================
