@@ -97,7 +97,19 @@ spares-check:
 	    SPARES_STAGE=$$stage $(call run_layout_script,$(FLOW_DIR)/lib/spare_check.tcl,spares_check_$$stage) || exit 1; \
 	done
 
-.PHONY: spares spares-check
+# the check on a copy with one spare moved and one spare input off its tie, where it must fail
+SPARE_FAULT_DIR = $(BUILD_DIR)/bad/spares
+
+spares-check-bad:
+	@rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)/reports $(SPARE_FAULT_DIR)/logs
+	@cp $(BUILD_DIR)/reports/2_4_spares_cells.txt $(SPARE_FAULT_DIR)/reports/
+	@SPARE_FAULT_DIR=$(SPARE_FAULT_DIR) $(call run_layout_script,tests/cases/spare_faults.tcl,spare_faults) > /dev/null
+	@if SPARES_STAGE=bad BUILD_DIR=$(SPARE_FAULT_DIR) $(call run_layout_script,$(FLOW_DIR)/lib/spare_check.tcl,spares_check_bad) \
+	    > $(SPARE_FAULT_DIR)/check.log 2>&1; then echo "FAIL $@: the check passed the damaged copy"; exit 1; fi
+	@grep -h '^FAIL:' $(SPARE_FAULT_DIR)/reports/spares_bad.rpt
+	@echo "PASS $@: the check failed on the damaged copy"
+
+.PHONY: spares spares-check spares-check-bad
 
 # global placement, then scan chains stitched by location
 $(STAMPS)/3_1_global_place.hash: $(BUILD_DIR)/$(PLACE_INPUT).odb $(FLOW_DIR)/lib/global_place.tcl $(LIBRARY) $(SDC_FILE) FORCE

@@ -99,7 +99,9 @@ of which spare cells                                                         0.1
 The low-power level's closing ECO stage added 3 buffers and rerouted 6 nets (11 and 20 in 1.3).
 ``make LEVEL-spares-check`` found every spare cell in every stage from global placement to the final
 database unmoved, on its master, with its dont_touch marks and tie connections, and the 180 spare flops
-stitched into the chains. The floorplan checks passed at 70.83% and 70.11% without spares, and the early
+stitched into the chains. ``make compact-spares-check-bad`` runs the check on a copy of the final
+database with one spare gate moved by a site and one spare input taken off its tie net, and the check
+failed there on both. The floorplan checks passed at 70.83% and 70.11% without spares, and the early
 sign-off on both placed DEFs passed.
 
 Sign-off
