@@ -1164,7 +1164,9 @@ south region, 97.5 um in the pair band, 109.6 um in the tag strip and 71.3 um in
 186.1 um at the top of a channel, where the channel's blockage keeps the rows nearly empty. Each
 group's clock gate takes ``scan_en`` on its enable as well as on its test enable, because a timer
 takes a gate whose enable is tied low as a stopped clock in shift mode too (run spares-1). The gate is
-closed in operation either way.
+closed in operation either way. The sign-off's structure check finds no latch, loop, constant output,
+unread input or undriven net in the spares, so no ``[[allow]]`` entry lists them (run spares-logic-1
+and the four sign-offs).
 
 The change took 43 spares in each level, and the slow nets' repeats 16 spare buffers in the compact
 derivative and 19 in the low-power level (runs/metal-eco-1.rst). Its nets were routed with no router
