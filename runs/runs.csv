@@ -55,3 +55,5 @@ signoff-lp-3,2026-12-26,2e1a349,whole sign-off with --record,0.948,0.000,0.108,0
 signoff-compact-eco-1,2026-12-26,82d96f5,whole sign-off with --record,,,,,,,"stopped: a dry run of make signoff started the same configurations and emptied their folders; own checks passed"
 signoff-lp-eco-1,2026-12-26,82d96f5,whole sign-off with --record,,,,,,,"stopped as signoff-compact-eco-1; own checks, lockstep (0 mismatches) and the 8.51 ns runs passed"
 ci-eco-1,2026-12-26,7dae54c,make ci from a fresh clone with an empty HOME,,,,,,,"22 passed, 0 failed in 1056 s, beside two sign-offs"
+signoff-compact-eco-2,2026-12-26,c4c062d,whole sign-off with --record,1.004,0.000,0.114,0,0,1196103,"SIGNOFF PASS of the compact derivative with TAGS_LOST: 30 checks passed; frozen: base layers, pins, pin order and outline unchanged, 0 cells added or moved, 195 nets routed again; 35.23 mW; make compact-eco-checks passed (runs/metal-eco-1.rst)"
+signoff-lp-eco-2,2026-12-26,c4c062d,whole sign-off with --record,0.706,0.000,0.110,0,0,1189628,"SIGNOFF PASS of the low-power level with TAGS_LOST at 8.0 ns: 30 checks passed; frozen holds the base layers, 196 nets routed again; 19.63 mW against the goal of 25.5 mW; make lp-eco-checks passed, lockstep 0 mismatches in 16,644,845 comparisons (runs/metal-eco-1.rst)"
