@@ -8,14 +8,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.4 is being prepared. The compact derivative and the low-power level, which the next revision's parts take, now carry 90 groups of spare cells, 1.98% of the rows (runs/spares-1.rst), and were signed off again at their own limits by runs signoff-compact-2 and signoff-lp-3 (commit 2e1a349). `STATUS.TAGS_LOST` was then taken on each as a metal-only ECO from 43 spare cells and 16 or 19 spare buffers, with no cell added or moved, and signed off with its base layers held by runs signoff-compact-eco-2 and signoff-lp-eco-2 (commit c4c062d, runs/metal-eco-1.rst); the low-power level draws 19.63 mW with the change against its goal of 25.5 mW. The release run of all seven configurations from a fresh clone is under way. Release 1.3 (28ea546) is the last release.
+Release 1.4 is commit d3976af, tagged `1.4`. The compact derivative and the low-power level, which the next revision's parts take, now carry 90 groups of spare cells, 1.98% of the rows (runs/spares-1.rst), and were signed off again at their own limits by runs signoff-compact-2 and signoff-lp-3 (commit 2e1a349). `STATUS.TAGS_LOST` was then taken on each as a metal-only ECO from 43 spare cells and 16 or 19 spare buffers, with no cell added or moved, and signed off with its base layers held by runs signoff-compact-eco-2 and signoff-lp-eco-2 (commit c4c062d, runs/metal-eco-1.rst); the low-power level draws 19.63 mW with the change against its goal of 25.5 mW. Run release-5 rebuilt all seven databases from a fresh clone, passed the release bars on all seven with the 52 own checks, left the three layouts of 1.3 that this release does not change identical, and rebuilt the four new ones identical to those of the table (runs/release-5.rst). Closed in 1.4: the spare cells, the change at every limit of both levels, their views, integration notes and CI. Open: the points below.
 
 - Release 1.3 (28ea546) added the low-power level of the 125 MHz grade (runs/release-4.rst).
 - Release 1.2 (1b20e59) added the 125 MHz grade (runs/release-3.rst).
 - Release 1.1 (1cd5a2f) added the compact derivative (runs/release-2.rst).
 - Release 1.0 (ce7c615) is the frozen block and its ECO for the kit update (runs/release-1.rst).
 
-Nothing is open in `signoff/pending`. The table gives the databases that a chip part takes and the frozen block. The figures of the compact derivative and the low-power level with spares are in runs/spares-1.rst, and those of the 125 MHz grade and of the levels of 1.1 to 1.3 in their release records.
+Nothing is open in `signoff/pending`. The table gives the databases that a chip part takes and the frozen block. The figures of the compact derivative and the low-power level with spares are in runs/spares-1.rst, with the 125 MHz grade beside them in runs/release-5.rst, and those of 1.1 to 1.3 in their release records.
 
 | Target | Limit | Frozen block | ECO database (current chip: kit update, 12% more capacitance) | Compact derivative with `TAGS_LOST` (next revision, 117.5 MHz parts) | Low-power level with `TAGS_LOST` (next revision, 125 MHz parts) |
 |---|---|---|---|---|---|
@@ -78,4 +78,4 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 | `make scan-enable-figures` | latency and slew of the scan-enable network in each of the seven databases (doc/integration.rst) |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then the whole sign-off and the project's own checks ([checks/README.rst](checks/README.rst)) of the frozen block, the ECO, the compact derivative, the 125 MHz grade, its low-power level and the two changed databases; `SIGNOFF_FLAGS=--release` applies the release bars |
 
-`make signoff` builds each level's layout once, then runs the seven sign-offs at most four at a time (`SIGNOFF_LEVELS=4`), which fits a 47 GB machine: four sign-offs side by side used up to about 30 GB in the runs of this release. Five ran side by side in release-4 and left about 1 GB free at their peak. `build/` may be a link to a cache folder. Each stage runs again when the content of its inputs changes. The synthesis stage holds the thread count among its settings, so the flow is built at `THREADS=8` (the default) and repeats exactly at that count.
+`make signoff` builds each level's layout once, then runs the seven sign-offs at most four at a time (`SIGNOFF_LEVELS=4`), which fits a 47 GB machine: in run release-5 four sign-offs side by side used at most 42.6 GB and left 5.7 GB available, and the sign-offs took 104 minutes after 18.5 minutes of layouts. `build/` may be a link to a cache folder. Each stage runs again when the content of its inputs changes. The synthesis stage holds the thread count among its settings, so the flow is built at `THREADS=8` (the default) and repeats exactly at that count.
