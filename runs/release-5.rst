@@ -71,6 +71,8 @@ whose layout this release rebuilds unchanged.
 Not run
 -------
 
-CI was not run at the release commit; run ci-eco-1 passed at commit 7dae54c, and the commits up to
-the release changed the Makefile's sign-off target, ``runs/signoff.csv`` and documents. The spare
+CI was not run at the release commit itself; run ci-eco-1 passed at commit 7dae54c, and the commits up to
+the release changed the Makefile's sign-off target, ``runs/signoff.csv`` and documents. Run ci-rel-1
+then ran ``.ci/run`` from a fresh clone of commit b4efcea, which adds this record to the release, with
+an empty ``HOME``: 22 passed, 0 failed in 900 s, alone on the machine. The spare
 check's bad-input target came after the release. The kit's density rules and metal fill stay outside this release, as before.

@@ -58,3 +58,4 @@ ci-eco-1,2026-12-26,7dae54c,make ci from a fresh clone with an empty HOME,,,,,,,
 signoff-compact-eco-2,2026-12-26,c4c062d,whole sign-off with --record,1.004,0.000,0.114,0,0,1196103,"SIGNOFF PASS of the compact derivative with TAGS_LOST: 30 checks passed; frozen: base layers, pins, pin order and outline unchanged, 0 cells added or moved, 195 nets routed again; 35.23 mW; make compact-eco-checks passed (runs/metal-eco-1.rst)"
 signoff-lp-eco-2,2026-12-26,c4c062d,whole sign-off with --record,0.706,0.000,0.110,0,0,1189628,"SIGNOFF PASS of the low-power level with TAGS_LOST at 8.0 ns: 30 checks passed; frozen holds the base layers, 196 nets routed again; 19.63 mW against the goal of 25.5 mW; make lp-eco-checks passed, lockstep 0 mismatches in 16,644,845 comparisons (runs/metal-eco-1.rst)"
 release-5,2026-12-26,d3976af (tag 1.4),make signoff SIGNOFF_FLAGS=--release in a fresh clone after its layouts,1.004,0.000,0.110,0,0,1196103,"SIGNOFF PASS of all seven under the release bars; 52 own checks passed; the three unchanged layouts identical to 1.3's and the four new ones to the signed-off databases by SHA-256; sign-offs 104 minutes after 18.5 minutes of layouts, 42.6 GB used at the peak (runs/release-5.rst)"
+ci-rel-1,2026-12-26,b4efcea,make ci from a fresh clone with an empty HOME,,,,,,,"22 passed, 0 failed in 900 s, alone on the machine; the first CI run after the release commit d3976af, whose later commits changed records only"
