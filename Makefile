@@ -672,3 +672,42 @@ lp-eco-signoff: lp-eco-layout
 
 include checks/lockstep.mk
 include flow/lib/power.mk
+
+# The single-port lookup derivative (specification, section Single-port lookup derivative): the frozen
+# RTL with the change's patch and then the level's own from sp/, laid out in 2,200,000 um2 with its
+# spare groups, built into build/schist_ttm_sp. 'make sp-TARGET' makes TARGET for it.
+SP := schist_ttm_sp
+SP_DIR := build/$(SP)
+SP_PATCH := sp/rtl.patch
+SP_BENCH_PATCH := sp/testbench.patch
+SP_RTL_FILES := $(call design_files,design_sp.json)
+SP_VARIABLES := DESIGN=$(SP) BUILD_DIR=$(SP_DIR) DESIGN_JSON=design_sp.json RTL_FILES="$(SP_RTL_FILES)" \
+    PLACE_INPUT=2_4_spares SPARE_SETTINGS=flow/$(SP)/spares.tcl \
+    SDC_FILE=constraints/schist_ttm_func.sdc SHIFT_SDC_FILE=constraints/schist_ttm_shift.sdc \
+    CHECK_SDC=constraints/schist_ttm_func.sdc SETUP_INCLUDES="flow/schist_ttm/setup.tcl flow/schist_ttm/clock.tcl eco/setup.tcl"
+
+# copies: the frozen RTL and the locked testbench, each with the change's patch and then the level's
+$(SP_DIR)/rtl/applied: $(wildcard rtl/*.sv) $(CHANGE_PATCH) $(SP_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	patch --no-backup-if-mismatch -s -p1 -d $(SP_DIR) < $(CHANGE_PATCH)
+	patch --no-backup-if-mismatch -s -p1 -d $(SP_DIR) < $(SP_PATCH)
+	touch $@
+
+$(SP_DIR)/tb/applied: $(wildcard tb/*.sv) $(CHANGE_BENCH_PATCH) $(SP_BENCH_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp tb/*.sv $(@D)/
+	patch --no-backup-if-mismatch -s -p1 -d $(SP_DIR) < $(CHANGE_BENCH_PATCH)
+	patch --no-backup-if-mismatch -s -p1 -d $(SP_DIR) < $(SP_BENCH_PATCH)
+	touch $@
+
+$(SP_RTL_FILES): $(SP_DIR)/rtl/applied ;
+
+sp-rtl: $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
+
+sp-%: $(ECO_RULES) $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
+	$(MAKE) --no-print-directory $* $(SP_VARIABLES)
+
+.PHONY: sp-rtl

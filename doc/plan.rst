@@ -1176,6 +1176,153 @@ level draws 19.50 mW with its spares and 19.63 mW with the change, against the 1
 the change is an existing one, from ``address_q[5]``, which now also feeds the clear's decode, to
 ``read_hold_q[0]``: +0.706 ns at 8.0 ns, against +0.948 ns before the change.
 
+Single-port lookup derivative
+-----------------------------
+
+The cost-reduced parts of the next revision run at 117.5 MHz and give the block at most 2,200,000
+um2, a 2:1 outline of 2097.6 x 1048.8 um. ``schist_ttm_sp`` takes that area from the memories. The
+four lookup tables become single-port ``RM_IHPSG13_1P_512x16_c2_bm_bist`` macros, 236.8 x 191.34 um
+(45,310 um2) against 402.61 x 219.77 um (88,482 um2) for the two-port macro, which frees 172,688 um2
+of macro area and about 15,500 um2 of halo. The histograms stay two-port, because a window samples
+every hit of its channel, double hits one or two cycles apart included, and each sample needs a read
+and a write-back in the same cycles. The level keeps the compact derivative's pin edges and order,
+supplies, kit update from synthesis, 8.51 ns and every limit, with the die-area goal at 2,200,000
+um2 (``signoff/schist_ttm_sp.limits.toml``). It carries the next revision's register map with
+``STATUS.TAGS_LOST`` and its own spare groups, counted apart as in section Spare cells and a
+metal-only change.
+
+Its RTL is a copy of the frozen RTL with ``eco/tags_lost/rtl.patch`` and then the level's own
+``sp/rtl.patch``, both applied by make, so every released database keeps rebuilding bit for bit. Its
+testbench is a copy of the locked testbench with ``eco/tags_lost/testbench.patch`` and then
+``sp/testbench.patch``, which adds checks and changes none.
+
+The shared port
+~~~~~~~~~~~~~~~
+
+The lookup macro's one port serves three requesters. Each cycle the pair decides which of them takes
+the port in the next cycle, and loads the port registers (``port_read``, ``port_write``,
+``port_address`` and ``port_wdata``) with it, so the macro's enable, write, address and data pins
+are driven straight from flops. The port registers load in the same cycle as the lookup address
+register of cycle 2, so a hit's lookup is still read in cycle 3 and the pipeline keeps its seven
+cycles.
+
+======== ======================================= ==================================================
+Priority Request                                 Taken when
+======== ======================================= ==================================================
+1        sweep write or register access that has no other request is forced; the pair queue's
+         waited ``N`` cycles (forced)            head waits this one cycle
+2        hit lookup                              the pair queue issues a hit
+3        sweep write                             no lookup is issued
+4        register access to ``LOOKUP``           no lookup is issued and no sweep of the pair runs
+======== ======================================= ==================================================
+
+A request waits in every cycle in which it is pending and another takes the port. ``N`` is 3. The
+dead-time rule lets each channel hit at most once in three cycles, so a pair issues at most two
+lookups in any three consecutive cycles and a write or access waits at most two. The bound therefore
+never fires while the rule holds, and a lookup is never delayed: the pair queue, its drops and the
+seven-cycle pipeline are those of the frozen design. Only double hits that break the rule can keep
+the queue issuing in every cycle. A forced cycle holds the queue's head, and a hit that then finds
+the three entries full is dropped, the newest first (channel 1 of the pair before channel 0 of the
+same cycle). Both channels' drops count in their own ``QUEUE_DROPS[n]`` and set
+``STATUS.TAGS_LOST``, so the even channels' counters are no longer constant 0 in this level.
+
+A register access is never forced during a sweep. Under the rule a sweep's writes take every free
+cycle of the port for up to about 770 cycles, and an access forced in that time would take a cycle
+that a hit had already waited one cycle for, which would bring that hit to its reorder queue in 9
+cycles against the limit of 8. A register access to ``LOOKUP`` therefore waits for the end of a
+running sweep of its pair, as in the frozen design, so a register write to a word that the sweep
+writes keeps its value. Histogram accesses keep their own port and their timing.
+
+A sweep write is decided in a cycle without a lookup issue and is performed in the next cycle, the
+port cycle. It pops the sweep's queue of bin centres and steps the bin counter in the cycle of the
+decision, as the frozen design does in the cycle of its write. The sweep ends with its last
+decision, so ``TABLE_SELECT``, ``SWEEPS`` and the next window follow the cycle of that decision, and
+a lookup issued in any later cycle reads the new word. A lookup issued before a write's decision
+reads the old word. A register read of ``LOOKUP`` has one more cycle of latency than in the frozen
+design, the port cycle, and a register write lands in its port cycle.
+
+Waiting times
+~~~~~~~~~~~~~
+
+In the frozen design a sweep performs its last write 261 cycles after the capture cycle of the
+window's last sampled hit. Here each of its 256 writes can wait, the first up to two cycles and each
+later one up to two cycles more than its predecessor's spacing of one.
+
+=========================================== =============================== ===============================
+Time                                        Dead-time rule holds            Double hits force the bound
+=========================================== =============================== ===============================
+wait of one sweep write or access outside a at most 2 cycles                at most ``N`` = 3 cycles
+sweep
+last sweep write after the window's last    at most 261 + 2 x 256 = 773     at most 261 + 3 x 256 = 1,029
+sampled hit                                 cycles (6.58 us)                cycles (8.76 us)
+core's start of a ``LOOKUP`` access to its  at most 773 + 2 + 4 = 779       at most 1,029 + 3 + 4 = 1,036
+acknowledge                                 cycles (6.63 us)                cycles (8.82 us)
+=========================================== =============================== ===============================
+
+The last line counts from the cycle in which the register block takes a request that arrives just
+after the window's last hit. It waits for the sweep's end, then at most two (three) cycles for the
+port, and then its decision, port cycle, read-data register and acknowledge take four. The register
+handshake adds its 5 to 11 ``reg_clk`` cycles, so a table access takes at most about 9.3 us at the
+ports, against about 2.6 us in the frozen design. A histogram access is unchanged.
+
+Resets while a table access waits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block takes its own copies of the address, write data and write flag when it takes the
+synchronized request (``address_q``, ``table_wdata_q``, ``write_q``), and the pair takes them from
+there. A waiting access uses only these copies. The register port's held registers may therefore be
+loaded for the next request while it waits, and a request that ``reg_rst_n`` withdraws stays with
+the core:
+
+* ``reg_rst_n`` asserted while a table access waits. ``reg_ack`` stays 0. The access is still
+  performed when the port serves it, and is not acknowledged. The core takes the next request only
+  after it, so the next request waits for it too.
+* ``core_rst_n`` asserted while a table access waits. The request, the port registers and the sweep
+  are reset, so the access is not performed, unless its port cycle has already begun. The register
+  port still holds the request, which the core takes again after the reset, as for every request in
+  flight.
+
+Both resets at their minimum lengths while an access waits at the longest sweep, and a request in
+the first cycle after each, are runs of the level's testbench patch.
+
+Timing of the issue path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision sits in front of the port registers, in the same cycle as the pair queue's issue: the
+queue's count, the capture registers' valid bits and the first entry select the lookup address, and
+the sweep's and the register block's requests the rest. It adds a 3:1 multiplexer and the bound's
+compare to the path into the lookup address register, about 0.6 ns at the slow corner, against the
+compact derivative's +2.9 ns at that register. The port registers' outputs reach the macro pins
+within the column, and the SRAM clock branch arrives about 1.1 ns early, so the path from a port
+register to the macro has about 7.1 ns after uncertainty for clock-to-output, about 200 um of wire
+and the macro's setup. These two budgets are checked at the first placement.
+
+Checks of the level
+~~~~~~~~~~~~~~~~~~~
+
+The bench runs on the copy at 8.51 ns with coverage and mutants. The locked bench never makes a
+sweep wait for lookups for long, never forces the bound and never meets a register write and a sweep
+write on one word in this port's way, so the level's testbench patch adds:
+
+* a sweep under peak-rate lookups of both channels (both hitting every third cycle in the same
+  cycle), checked against the longest sweep above,
+* a ``LOOKUP`` read and a ``LOOKUP`` write during that sweep, checked against the longest access and
+  against the value that stays,
+* double hits that force the bound, with the ``QUEUE_DROPS`` that they add on both channels, and the
+  longest sweep under them,
+* ``reg_rst_n`` and ``core_rst_n`` at their minimum lengths while a table access waits at the longest
+  sweep, each followed by an access in the first cycle after it.
+
+Equivalence with the frozen RTL can't hold, so the shared port has its own check: a formal proof on
+the pair with the macro left out, that a lookup is never delayed or altered while the dead-time rule
+holds, that each sweep write and register access is performed exactly once with its own address and
+data, that no cycle carries two accesses and that no request waits longer than its bound. It is seen
+to fail on a copy with a broken arbiter. The lookup wrapper asserts that the port never takes a read
+and a write in one cycle. A lockstep run compares every output of the copy with the frozen RTL with
+the change's patch in every cycle of each bench run, up to the first cycle in which the copy holds a
+sweep write or a register access to ``LOOKUP`` for a lookup, or takes a register access to
+``LOOKUP``, whose port cycle delays it, and reports the cycles compared in each run.
+
 RTL freeze
 ----------
 
