@@ -12,6 +12,8 @@ CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
                 $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
                 $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+                $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(CELL_MODEL_DIR)/sg13g2_stdcell.v \
                 $(CELL_MODEL_DIR)/sg13g2_udp.v
 
