@@ -14,11 +14,14 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_MODELS := $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
                 $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
                 $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+                $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                 $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
            $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds \
-           $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_512x16_c2_bm_bist.gds
+           $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_512x16_c2_bm_bist.gds \
+           $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x16_c2_bm_bist.gds
 
 # laypnr names the cells of its hold repair by this prefix
 HOLD_CELL_PREFIX := hold
