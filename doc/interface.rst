@@ -171,28 +171,32 @@ After ``core_rst_n`` ends, the first epoch starts within three ``core_clk`` cycl
 Single-port lookup derivative
 -----------------------------
 
-``schist_ttm_sp`` has the ports, registers and reset behaviour above, ``STATUS.TAGS_LOST`` included, with its lookup tables in single-port macros (specification, section Single-port lookup derivative). While the dead-time rule holds, the tag stream is that of the other levels in every cycle but for the sweeps' timing. A sweep takes longer by the cycles in which its writes wait for lookups, and with it the channel's ``TABLE_SELECT`` bit, the pair's ``SWEEPS`` count and the next window start later. A ``LOOKUP`` access takes one more ``core_clk`` cycle and waits for lookups. A table access can take up to 779 ``core_clk`` cycles (6.63 us) from the cycle in which the core takes it while the dead-time rule holds, and up to 1,036 (8.82 us) where double hits break it, plus the 5 to 11 ``reg_clk`` cycles of the handshake. Double hits can also add drops at the pair queue of either channel of a pair, counted in ``QUEUE_DROPS[n]`` of the even channel too. These rows replace or add to those of the table of requests that meet:
+``schist_ttm_sp`` has the ports, registers and reset behaviour above, ``STATUS.TAGS_LOST`` included, with its lookup tables in single-port macros (specification, section Single-port lookup derivative). While the dead-time rule holds, the tag stream is that of the other levels in every cycle but for the sweeps' timing. A sweep takes longer by the cycles in which its writes wait for lookups, and with it the channel's ``TABLE_SELECT`` bit, the pair's ``SWEEPS`` count and the next window start later. A ``LOOKUP`` access takes one more ``core_clk`` cycle and waits for lookups. A table access can take up to 779 ``core_clk`` cycles (6.63 us) from the cycle in which the core takes it while the dead-time rule holds, and up to 16,456 (140.0 us) where hits in consecutive cycles break it, plus the 5 to 11 ``reg_clk`` cycles of the handshake. Where the rule is broken, a forced port cycle can also add drops at the pair queue of either channel of a pair, counted in ``QUEUE_DROPS[n]`` of the even channel too. These rows replace or add to those of the table of requests that meet:
 
 ============================================= ==========================================================
 Case                                          Outcome in ``schist_ttm_sp``
 ============================================= ==========================================================
-sweep write and a hit lookup in the same      the lookup takes the port and the write waits, whatever
-cycle of one pair                             the addresses; a lookup issued before the write reads the
-                                              old word and one issued after it the new word
+sweep write and a hit lookup in the same      the lookup takes the port and the write waits; a hit
+cycle of one pair                             issued in or before the cycle in which the write is
+                                              decided gets the old word and one issued after it the new
+                                              word
+sweep write or register write to the word     waits for as long as hits on that word are issued in
+that hits look up in consecutive cycles       consecutive cycles, and is never forced meanwhile
 register write to a ``LOOKUP`` word during a  the register write waits until the sweep ends, so its
 sweep of that channel                         value is the one that stays
-register read or write of ``LOOKUP`` outside  served in a cycle in which the pair issues no lookup; after
-a sweep                                       three cycles of waiting it is served at once, and the pair
-                                              queue's head waits that cycle
+register read or write of ``LOOKUP`` outside  served in a cycle in which no lookup of the pair takes the
+a sweep                                       port; after 63 cycles of waiting it is served at once, and
+                                              a queue head that needs the port waits that cycle
 register access to ``LOOKUP`` during a sweep  waits until the sweep ends, and is never forced before
-of the pair                                   
-sweep write that has waited three cycles      performed in the next cycle; the pair queue's head waits
-                                              that cycle, and a hit that finds the queue full is dropped
-                                              and counted, channel 1 of the pair before channel 0
+of the pair
+sweep write that has waited 63 cycles         performed in the next cycle; a queue head that needs the
+                                              port waits that cycle, and a hit that finds the queue full
+                                              is dropped and counted, channel 1 of the pair before
+                                              channel 0
 table access waiting when ``reg_rst_n``       ``reg_ack`` stays 0; the access is still performed from the
 asserts                                       core's own copies of address, data and write flag, and the
                                               core takes the next request after it
-table access waiting when ``core_rst_n``      not performed unless its port cycle has begun; the request
-asserts                                       still held by the register port is taken again after the
-                                              reset
+table access waiting when ``core_rst_n``      not performed unless the clock edge that ends its port
+asserts                                       cycle has passed; the request still held by the register
+                                              port is taken again after the reset
 ============================================= ==========================================================

@@ -1206,25 +1206,40 @@ are driven straight from flops. The port registers load in the same cycle as the
 register of cycle 2, so a hit's lookup is still read in cycle 3 and the pipeline keeps its seven
 cycles.
 
+A hit whose lookup address ``{c, code}`` equals that of the hit issued in the cycle before is a
+repeat. It needs no port cycle, because the word that its predecessor read is still in the pair's
+``look_lut_fine`` register, whose clock gate stays closed for the repeat. A run of hits on one word
+therefore reads the macro once.
+
 ======== ======================================= ==================================================
 Priority Request                                 Taken when
 ======== ======================================= ==================================================
-1        sweep write or register access that has no other request is forced; the pair queue's
-         waited ``N`` cycles (forced)            head waits this one cycle
-2        hit lookup                              the pair queue issues a hit
-3        sweep write                             no lookup is issued
-4        register access to ``LOOKUP``           no lookup is issued and no sweep of the pair runs
+1        sweep write or register access that has no other request is forced; a queue head that
+         waited ``N`` cycles (forced)            needs the port waits this one cycle
+2        hit lookup                              the pair queue issues a hit that is not a repeat
+3        sweep write                             no lookup takes the port
+4        register access to ``LOOKUP``           no lookup takes the port and no sweep of the pair
+                                                 runs
 ======== ======================================= ==================================================
 
-A request waits in every cycle in which it is pending and another takes the port. ``N`` is 3. The
-dead-time rule lets each channel hit at most once in three cycles, so a pair issues at most two
-lookups in any three consecutive cycles and a write or access waits at most two. The bound therefore
-never fires while the rule holds, and a lookup is never delayed: the pair queue, its drops and the
-seven-cycle pipeline are those of the frozen design. Only double hits that break the rule can keep
-the queue issuing in every cycle. A forced cycle holds the queue's head, and a hit that then finds
-the three entries full is dropped, the newest first (channel 1 of the pair before channel 0 of the
-same cycle). Both channels' drops count in their own ``QUEUE_DROPS[n]`` and set
-``STATUS.TAGS_LOST``, so the even channels' counters are no longer constant 0 in this level.
+A sweep write or a register write whose address equals that of the hit issued in the same cycle
+waits, as in every level, and the bound does not force it. A run of hits on one word thus holds a
+write to that word for as long as the run lasts, and no write lands between two hits of one run, so
+a repeat always gets the word that a read would give.
+
+Apart from such a write, a request waits in every cycle in which a lookup takes the port, and ``N``
+is 63. The dead-time rule lets each channel hit at most once in three cycles, so a pair issues at
+most two lookups in any three consecutive cycles and a write or access waits at most two. The bound
+therefore never fires while the rule holds, and a lookup is never delayed: the pair queue, its drops
+and the seven-cycle pipeline are those of the frozen design. A channel that hits in every cycle, or
+both channels doing so, break the rule and can keep the queue issuing in every cycle. Such a stream
+leaves the port free only on repeats, and 63 cycles let a waiting request find a repeat's cycle in
+nearly every case (a stream with one repeat in ten hits leaves none in 63 cycles with a probability
+of 0.1%), so the queue's drops stay those of the frozen design in such streams as well. A forced
+cycle holds a queue head that needs the port, and a hit that then finds the three entries full is
+dropped, the newest first (channel 1 of the pair before channel 0 of the same cycle). Both channels'
+drops count in their own ``QUEUE_DROPS[n]`` and set ``STATUS.TAGS_LOST``, so the even channels'
+counters are no longer constant 0 in this level.
 
 A register access is never forced during a sweep. Under the rule a sweep's writes take every free
 cycle of the port for up to about 770 cycles, and an access forced in that time would take a cycle
@@ -1233,37 +1248,40 @@ cycles against the limit of 8. A register access to ``LOOKUP`` therefore waits f
 running sweep of its pair, as in the frozen design, so a register write to a word that the sweep
 writes keeps its value. Histogram accesses keep their own port and their timing.
 
-A sweep write is decided in a cycle without a lookup issue and is performed in the next cycle, the
-port cycle. It pops the sweep's queue of bin centres and steps the bin counter in the cycle of the
-decision, as the frozen design does in the cycle of its write. The sweep ends with its last
-decision, so ``TABLE_SELECT``, ``SWEEPS`` and the next window follow the cycle of that decision, and
-a lookup issued in any later cycle reads the new word. A lookup issued before a write's decision
-reads the old word. A register read of ``LOOKUP`` has one more cycle of latency than in the frozen
-design, the port cycle, and a register write lands in its port cycle.
+A sweep write is decided in a cycle in which no lookup takes the port and is performed in the next
+cycle, the port cycle. It pops the sweep's queue of bin centres and steps the bin counter in the
+cycle of the decision, as the frozen design does in the cycle of its write. The sweep ends with its
+last decision, so ``TABLE_SELECT``, ``SWEEPS`` and the next window follow the cycle of that
+decision, and a hit issued in any later cycle gets the new word. A hit issued in or before the cycle
+of a write's decision gets the old word. A register read of ``LOOKUP`` has one more cycle of latency
+than in the frozen design, the port cycle, and a register write lands in its port cycle.
 
 Waiting times
 ~~~~~~~~~~~~~
 
 In the frozen design a sweep performs its last write 261 cycles after the capture cycle of the
-window's last sampled hit. Here each of its 256 writes can wait, the first up to two cycles and each
-later one up to two cycles more than its predecessor's spacing of one.
+window's last sampled hit. Here each of its 256 writes can wait, the first for up to two cycles (63
+where the bound forces) and each later one for up to two (63) cycles more than the single cycle
+that separates consecutive writes in the frozen design. Cycles in which a write is held by a hit on its own
+word are left out, as in the frozen design.
 
 =========================================== =============================== ===============================
-Time                                        Dead-time rule holds            Double hits force the bound
+Time                                        Dead-time rule holds            Rule broken, bound forces
 =========================================== =============================== ===============================
-wait of one sweep write or access outside a at most 2 cycles                at most ``N`` = 3 cycles
+wait of one sweep write or access outside a at most 2 cycles                at most ``N`` = 63 cycles
 sweep
-last sweep write after the window's last    at most 261 + 2 x 256 = 773     at most 261 + 3 x 256 = 1,029
-sampled hit                                 cycles (6.58 us)                cycles (8.76 us)
-core's start of a ``LOOKUP`` access to its  at most 773 + 2 + 4 = 779       at most 1,029 + 3 + 4 = 1,036
-acknowledge                                 cycles (6.63 us)                cycles (8.82 us)
+last sweep write after the window's last    at most 261 + 2 x 256 = 773     at most 261 + 63 x 256 =
+sampled hit                                 cycles (6.58 us)                16,389 cycles (139.5 us)
+core's start of a ``LOOKUP`` access to its  at most 773 + 2 + 4 = 779       at most 16,389 + 63 + 4 =
+acknowledge                                 cycles (6.63 us)                16,456 cycles (140.0 us)
 =========================================== =============================== ===============================
 
 The last line counts from the cycle in which the register block takes a request that arrives just
-after the window's last hit. It waits for the sweep's end, then at most two (three) cycles for the
+after the window's last hit. It waits for the sweep's end, then at most two (63) cycles for the
 port, and then its decision, port cycle, read-data register and acknowledge take four. The register
-handshake adds its 5 to 11 ``reg_clk`` cycles, so a table access takes at most about 9.3 us at the
-ports, against about 2.6 us in the frozen design. A histogram access is unchanged.
+handshake adds its 5 to 11 ``reg_clk`` cycles, so a table access takes at most about 6.9 us at the
+ports while the rule holds, against about 2.6 us in the frozen design. A histogram access is
+unchanged.
 
 Resets while a table access waits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1278,7 +1296,8 @@ the core:
   performed when the port serves it, and is not acknowledged. The core takes the next request only
   after it, so the next request waits for it too.
 * ``core_rst_n`` asserted while a table access waits. The request, the port registers and the sweep
-  are reset, so the access is not performed, unless its port cycle has already begun. The register
+  are reset, so the access is not performed, unless the clock edge that ends its port cycle has
+  passed, because the port registers take the core's reset asynchronously. The register
   port still holds the request, which the core takes again after the reset, as for every request in
   flight.
 
@@ -1290,8 +1309,8 @@ Timing of the issue path
 
 The decision sits in front of the port registers, in the same cycle as the pair queue's issue: the
 queue's count, the capture registers' valid bits and the first entry select the lookup address, and
-the sweep's and the register block's requests the rest. It adds a 3:1 multiplexer and the bound's
-compare to the path into the lookup address register, about 0.6 ns at the slow corner, against the
+the sweep's and the register block's requests the rest. It adds a 3:1 multiplexer, the repeat's 9-bit compare and the bound's
+compare to the path into the lookup address register, about 0.8 ns at the slow corner, against the
 compact derivative's +2.9 ns at that register. The port registers' outputs reach the macro pins
 within the column, and the SRAM clock branch arrives about 1.1 ns early, so the path from a port
 register to the macro has about 7.1 ns after uncertainty for clock-to-output, about 200 um of wire
@@ -1300,28 +1319,34 @@ and the macro's setup. These two budgets are checked at the first placement.
 Checks of the level
 ~~~~~~~~~~~~~~~~~~~
 
-The bench runs on the copy at 8.51 ns with coverage and mutants. The locked bench never makes a
-sweep wait for lookups for long, never forces the bound and never meets a register write and a sweep
-write on one word in this port's way, so the level's testbench patch adds:
+The bench runs on the copy at 8.51 ns with coverage and mutants. The locked bench drives one channel
+in every cycle in its calibration, dark-channel and register runs, which breaks the dead-time rule,
+and it expects the frozen design's queue drops there and a register write to the word that such a
+stream reads to wait until the stream ends. The repeats, the writes held by a run on their own word
+and the bound of 63 cycles keep both. The locked bench never makes a sweep wait for lookups for long,
+never forces the bound and never meets a register write and a sweep write on one word in this port's
+way, so the level's testbench patch adds:
 
 * a sweep under peak-rate lookups of both channels (both hitting every third cycle in the same
   cycle), checked against the longest sweep above,
 * a ``LOOKUP`` read and a ``LOOKUP`` write during that sweep, checked against the longest access and
   against the value that stays,
-* double hits that force the bound, with the ``QUEUE_DROPS`` that they add on both channels, and the
-  longest sweep under them,
+* hits in every cycle without repeats that force the bound, with the ``QUEUE_DROPS`` that they add
+  on both channels, and the longest sweep under them,
 * ``reg_rst_n`` and ``core_rst_n`` at their minimum lengths while a table access waits at the longest
   sweep, each followed by an access in the first cycle after it.
 
 Equivalence with the frozen RTL can't hold, so the shared port has its own check: a formal proof on
-the pair with the macro left out, that a lookup is never delayed or altered while the dead-time rule
-holds, that each sweep write and register access is performed exactly once with its own address and
-data, that no cycle carries two accesses and that no request waits longer than its bound. It is seen
+the pair with a model of the macro, that a lookup is never delayed while the dead-time rule holds
+and always gets the word that the frozen design's read would give, that each sweep write and
+register access is performed exactly once with its own address and data, that no cycle carries two
+accesses and that no request waits longer than its bound but for a write held by a run of hits on its
+own word. It is seen
 to fail on a copy with a broken arbiter. The lookup wrapper asserts that the port never takes a read
 and a write in one cycle. A lockstep run compares every output of the copy with the frozen RTL with
 the change's patch in every cycle of each bench run, up to the first cycle in which the copy holds a
-sweep write or a register access to ``LOOKUP`` for a lookup, or takes a register access to
-``LOOKUP``, whose port cycle delays it, and reports the cycles compared in each run.
+sweep write or a register access to ``LOOKUP`` because a lookup takes the port, or takes a register
+access to ``LOOKUP``, whose port cycle delays it, and reports the cycles compared in each run.
 
 RTL freeze
 ----------
