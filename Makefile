@@ -20,7 +20,7 @@ SETUP := $(FLOW_DIR)/$(DESIGN)/setup.tcl
 SETUP_INCLUDES ?=
 LIBRARY := $(FLOW_DIR)/lib/common.tcl $(SETUP) $(SETUP_INCLUDES)
 
-.PHONY: all synth floorplan scan power_grid place ci-flow check equivalence ci picture views signoff frozen-signoff region-trial merge-region merge-figures placement-figures power_sources closing-eco clean FORCE
+.PHONY: all synth floorplan scan power_grid place ci-flow check equivalence ci ci-function ci-levels ci-sp picture views signoff frozen-signoff region-trial merge-region merge-figures placement-figures power_sources closing-eco clean FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -227,12 +227,23 @@ check: $(BUILD_DIR)/reports/floorplan_check.rpt
 
 ci-flow: synth floorplan scan power_grid place check
 
-ci: ci-flow equivalence
+# the testbench's sign-off, the released levels and the single-port level side by side
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-levels ci-sp
+
+ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 4
+
+ci-levels: ci-flow equivalence
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def
 	$(MAKE) --no-print-directory compact-ci
 	$(MAKE) --no-print-directory fast-ci
 	$(MAKE) --no-print-directory lp-ci
+
+ci-sp:
+	$(MAKE) --no-print-directory sp-ci
+	$(MAKE) --no-print-directory sp-port-check
+	$(MAKE) --no-print-directory sp-lockstep
 
 # pictures of the placed and the final layout
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/lib/picture.tcl
@@ -240,8 +251,22 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def $(FLOW_DIR)/lib/picture.tcl
 
 picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
+# the final layout with its spare groups marked
+$(BUILD_DIR)/6_final_spares.png: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/lib/spare_picture.tcl $(FLOW_DIR)/lib/spare_overlay.py
+	@mkdir -p $(BUILD_DIR)/pictures
+	PICTURE_DEF=$< PICTURE_BASE=$(BUILD_DIR)/pictures/base.png PICTURE_SPARES=$(BUILD_DIR)/pictures/spares.png \
+	    PICTURE_EMPTY=$(BUILD_DIR)/pictures/empty.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOGS)/picture_spares.log $(FLOW_DIR)/lib/spare_picture.tcl
+	$(PYTHON_EXE) $(FLOW_DIR)/lib/spare_overlay.py $(BUILD_DIR)/pictures/base.png $(BUILD_DIR)/pictures/spares.png \
+	    $(BUILD_DIR)/pictures/empty.png $@
+
+spare-picture: $(BUILD_DIR)/6_final_spares.png
+
+.PHONY: spare-picture
+
 # The whole sign-off of the frozen block, of its kit-update ECO, of the compact derivative, of the
-# 125 MHz grade, of its low-power level and of the metal-only change on the last two, on layouts
+# 125 MHz grade, of its low-power level, of the metal-only change on the last two and of the
+# single-port lookup derivative, on layouts
 # rebuilt from the sources, at most SIGNOFF_LEVELS jobs at a time to fit the machine's memory. Each
 # level's layout is made once, before its own sign-off and its change. Each sign-off runs the project's
 # own checks after it, whatever its verdict, and any failing fails the target.
@@ -252,7 +277,7 @@ SIGNOFF_LEVELS ?= 4
 
 signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png views
 	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target frozen-signoff eco-signoff compact-signoff \
-	    fast-signoff lp-signoff compact-eco-signoff lp-eco-signoff
+	    fast-signoff lp-signoff compact-eco-signoff lp-eco-signoff sp-signoff
 
 frozen-signoff:
 	status=0; \
@@ -682,9 +707,10 @@ SP_PATCH := sp/rtl.patch
 SP_BENCH_PATCH := sp/testbench.patch
 SP_RTL_FILES := $(call design_files,design_sp.json)
 SP_VARIABLES := DESIGN=$(SP) BUILD_DIR=$(SP_DIR) DESIGN_JSON=design_sp.json RTL_FILES="$(SP_RTL_FILES)" \
-    PLACE_INPUT=2_4_spares SPARE_SETTINGS=flow/$(SP)/spares.tcl \
+    PLACE_INPUT=2_4_spares FINAL_INPUT=5_3_eco SPARE_SETTINGS="flow/$(SP)/spares.tcl flow/$(COMPACT)/spares.tcl" \
     SDC_FILE=constraints/schist_ttm_func.sdc SHIFT_SDC_FILE=constraints/schist_ttm_shift.sdc \
-    CHECK_SDC=constraints/schist_ttm_func.sdc SETUP_INCLUDES="flow/schist_ttm/setup.tcl flow/schist_ttm/clock.tcl eco/setup.tcl"
+    CHECK_SDC=constraints/schist_ttm_func.sdc \
+    SETUP_INCLUDES="flow/schist_ttm/setup.tcl eco/setup.tcl flow/$(COMPACT)/setup.tcl"
 
 # copies: the frozen RTL and the locked testbench, each with the change's patch and then the level's
 $(SP_DIR)/rtl/applied: $(wildcard rtl/*.sv) $(CHANGE_PATCH) $(SP_PATCH)
@@ -710,4 +736,41 @@ sp-rtl: $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
 sp-%: $(ECO_RULES) $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
 	$(MAKE) --no-print-directory $* $(SP_VARIABLES)
 
-.PHONY: sp-rtl
+# the level's own checks, as for the compact derivative, and its spares in every stage after their own
+SP_CHECKS := $(SP_VARIABLES) CHECKS_DIR=build/checks-sp CHECK_RULES=$(word 2,$(ECO_RULES))
+
+sp-checks: $(ECO_RULES) $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
+	@status=0; \
+	$(MAKE) --no-print-directory check $(SP_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory checks $(SP_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-withdrawn-cells $(SP_CHECKS) \
+	    WITHDRAWN_NETLIST=$(SP_DIR)/6_final.v WITHDRAWN_GDS=$(SP_DIR)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory spares-check $(SP_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory sp-port-check || status=1; \
+	$(MAKE) --no-print-directory sp-lockstep || status=1; \
+	exit $$status
+
+# the level's layout, views and whole sign-off, then its own checks, each run to its end
+sp-layout: $(ECO_RULES) $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
+	$(MAKE) --no-print-directory $(SP_VARIABLES) $(SP_DIR)/1_synth.v $(SP_DIR)/6_final.def \
+	    $(SP_DIR)/6_final.gds $(SP_DIR)/6_final.png $(SP_DIR)/6_final_spares.png $(SP_DIR)/power_sources.toml views
+
+sp-signoff: sp-layout
+	status=0; \
+	signoff run signoff/$(SP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory sp-checks || status=1; \
+	exit $$status
+
+# the level through placement, its floorplan check, its spares as placed and the early sign-off
+sp-ci: $(ECO_RULES) $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
+	$(MAKE) --no-print-directory $(SP_VARIABLES) ci-flow power_sources
+	$(MAKE) --no-print-directory $(SP_VARIABLES) spares-check SPARE_CHECK_STAGES="3_1_global_place 3_place"
+	signoff run signoff/$(SP).toml --early $(SP_DIR)/3_place.def
+
+# the placed layout's picture, which the pattern above can't name with its folder
+sp-placed-picture: $(ECO_RULES) $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
+	$(MAKE) --no-print-directory $(SP_VARIABLES) $(SP_DIR)/3_place.png
+
+.PHONY: sp-rtl sp-checks sp-layout sp-signoff sp-ci sp-placed-picture
+
+include checks/sp_port.mk

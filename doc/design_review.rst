@@ -306,3 +306,45 @@ crossing through ``read_hold_q``, the group's 23 cells and 352 um2, 31 tied-low 
 loads, the spare area (1.87% of the rows), long nets of about 2 mm with two or three repeaters, the
 antenna limit of about 315 um of Metal2 a segment, hold with one delay cell a group, and scan shift
 through the spare flops.
+
+Single-port lookup derivative
+-----------------------------
+
+The section Single-port lookup derivative of the specification was reviewed before the RTL patch,
+from the requirements, the specification and the kit's SRAM views, working the shared port, its
+bounds and the budgets. The macro areas, the outline (2097.6 x 1048.8 um, 2,199,963 um2), the
+histogram row's 1,759.8 um in a 2057 um core beside a 225 um tag strip, the two-cycle longest write
+wait and a sweep of about 770 cycles under the dead-time rule, the single-port macro's clock to
+output (6.14 to 6.39 ns) and its input setup and hold, scan shift with the enable held off, a core
+reset during a held sweep write and keeping the histograms two-port were worked and found sound. The
+rows and the south region's height were recomputed in the plan. SP-R1 to SP-R3 are the review's
+findings. SP-4 was found when the first RTL patch ran the locked testbench.
+
+======= ========================================================== ======== ============================================================ ================================
+Finding Failing case                                               Severity Fix                                                          Covered by
+======= ========================================================== ======== ============================================================ ================================
+SP-R1   Channels 0 and 1 both hit every third cycle in one cycle,  high     A register access to the table waits until a running sweep   ``+sp=sweep`` (access during a
+        as the rule allows, while channel 0 is swept: every free            of its pair ends, as in the frozen design. The bound forces  sweep at the peak rate);
+        port cycle goes to a sweep write for about 770 cycles. A            a sweep write during a sweep and a register access only      ``make sp-port-check``
+        bound that forced the waiting register access would take            outside one, and ``N`` is above the two-cycle longest wait   (never forced under the rule)
+        a cycle that channel 1's hit needed after waiting one,              under the rule.
+        and the hit would reach its reorder queue in 9 cycles
+        against the limit of 8.
+SP-R2   A ``LOOKUP`` write waits about 775 cycles behind a sweep   medium   The specification states how a waiting table access ends     ``+sp=resets``; the locked
+        at the legal peak rate, and ``reg_rst_n`` is pulsed for             under either reset, from the core's own copies of address,   bench's cut table write
+        its minimum length. The plan said neither whether the               data and write flag, and gives the longest access.           (``+test=dark``)
+        access is still performed nor that the port's held
+        registers, which have no reset, may be loaded for the
+        next request meanwhile.
+SP-R3   The locked bench never makes a sweep wait long, never      medium   The level's testbench patch adds checks only: a sweep under  ``+sp=sweep``, ``+sp=bound``,
+        forces the bound and never meets a register write and a             peak-rate lookups against the longest sweep, a ``LOOKUP``    ``+sp=resets``, and the mutants
+        sweep write on one word in this port's order, so mutants            read and write during it against the longest access and the  of the level's sign-off
+        of that logic would survive it.                                     value that stays, hits that force the bound with the drops
+                                                                            they add, and the resets of SP-R2.
+SP-4    The first patch, with ``N`` at 3, failed the locked        high     A hit on the word of the hit issued before it is a repeat    the locked runs on the copy
+        calibration, dark-channel and register runs. They drive             and takes that word from ``look_lut_fine``, whose gate       (signoff-sp-1, bench), and
+        one channel in every cycle, so forced cycles left a                 holds it. A write to the word of the hit issued in its       ``make sp-port-check``
+        backlog that dropped hits the locked model does not                 cycle waits and is not forced, as in the frozen design.
+        expect, and a register write to the word that such a                ``N`` is 63, so such streams leave a waiting request a
+        stream reads landed before the stream ended.                        repeat's cycle in nearly every case.
+======= ========================================================== ======== ============================================================ ================================

@@ -1316,6 +1316,62 @@ within the column, and the SRAM clock branch arrives about 1.1 ns early, so the 
 register to the macro has about 7.1 ns after uncertainty for clock-to-output, about 200 um of wire
 and the macro's setup. These two budgets are checked at the first placement.
 
+Floorplan of the level
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 2097.60 x 1048.80 um (2,199,963 um2, 2:1) and the core 2057.28 x 1001.70 um, 4,286 sites
+by 265 rows, with the compact derivative's margins. The columns keep the data flow: pair p's
+histogram (R0) over its lookup (MX), the band between them, under channels 2p and 2p + 1, and the tag
+bus rising east of column 3. The histogram row, four 419.95 um macros with their 10 um halos (1,759.8
+um), sets the width. Its gaps carried 13 to 20 nets each in the compact derivative (compact-5),
+which 20 um of routing holds with 2.5 times the tracks, so the channels there are as wide as the two
+halos and hold no rows, and the width left goes to the tag strip (267.9 um) and the west area (49.9
+um).
+
+Each lookup macro stands at its column's west edge (columns at x = 70.08, 509.76, 949.92 and 1389.60
+um), so the 183.15 um that the narrower macro leaves opens east of it into the next gap. The fine
+times leave each band at its east end for the taggers of that pair, which lie below and east of it,
+and column 3's band reaches the merge area down the strip, so the two largest demands of the compact
+derivative's lookup row (209 nets in channel 1 and 358 in the strip) both lie east of a lookup macro.
+Macros at the east side would give the room to the west gap, whose 57 nets already fit, and centred
+macros would split each gap's rows into pieces of about 82 um.
+
+========== ============= =============== ================ ==============================
+Gap        Histogram row Lookup row      compact-5 nets   Usable tracks at the lookup
+                                         (hist., lookup)  row, and per compact-5 net
+========== ============= =============== ================ ==============================
+west       49.92 um      49.92 um        13, 57           124, 2.2
+channel 1  19.73 um      202.88 um       18, 209          507, 2.4
+channel 2  20.21 um      203.36 um       20, 77           508, 6.6
+channel 3  19.73 um      202.88 um       18, 143          507, 3.5
+east strip 267.89 um     451.04 um       125, 358         1,127, 3.1
+========== ============= =============== ================ ==============================
+
+The histogram row stands flush with the core's north edge (y = 884.52 um), the lookup row at y =
+540.54 um, and the band is 152.64 um. The south region is 2057.28 x 507.86 um. The channels'
+placement blockages at 10% run from the lookup macros' top edge to the core's north edge, where they
+keep the TDC nets' way down to the band. Each band's nets to its taggers now come down beside their
+lookup macro and turn at its south-east corner, as column 3's did in the compact derivative, so an
+area of 80 x 130 um at each lookup macro's south-east corner is kept at 30% density (run sp-5, which
+took the global route's overflow from 17 to 6 tracks).
+
+=========================== ============ ==============================
+Rows                        um2          Compact derivative, um2
+=========================== ============ ==============================
+south region                1,042,053    1,152,750
+pair band                   218,526      215,888
+beside the lookup macros    152,511      in the channels
+tag strip above the south   131,105      117,206
+west area above the south   21,023       32,187
+channels                    7,760        84,021
+all                         1,572,980    1,602,052
+=========================== ============ ==============================
+
+The spare grid is that of the compact derivative, and the rows beside the lookup macros take a line
+of groups of their own (``spare_beside_lookup`` in ``flow/schist_ttm_sp/spares.tcl``): 96 groups,
+2,208 cells and 33,791 um2, 2.15% of the rows, with no row point farther than 103.5 um from a group.
+The record of the floorplan runs is runs/sp-1.rst.
+
 Checks of the level
 ~~~~~~~~~~~~~~~~~~~
 

@@ -24,6 +24,7 @@ foreach {kind master} [concat $spare_gate $spare_flops $spare_logic $spare_diode
 
 # standard-cell areas, from the placed macros and the core
 set columns {}
+set lookups {}
 set lookup_y0 1e9
 set lookup_y1 -1e9
 set hist_y0 1e9
@@ -42,6 +43,7 @@ foreach inst [$block getInsts] {
     }
     dict set columns $pair [list $x0 $x1]
     if {$master eq $lut_master} {
+        dict set lookups $pair [list [microns [$box xMin]] [microns [$box xMax]]]
         set lookup_y0 [expr {min($lookup_y0, [microns [$box yMin]])}]
         set lookup_y1 [expr {max($lookup_y1, [microns [$box yMax]])}]
     } else {
@@ -69,6 +71,21 @@ lappend areas [list "west area" [list $core_x0 $south_top [expr {[lindex $column
 lappend areas [list "tag strip" [list [expr {[lindex $columns end 1] + $macro_halo}] $south_top $core_x1 $core_y1] column]
 
 set area_order {"south region" "pair band" "channels" "west area" "tag strip"}
+
+# A lookup macro narrower than its column leaves rows beside it, which a level may give groups of
+# their own, laid as spare_beside_lookup says.
+if {[info exists spare_beside_lookup]} {
+    foreach pair [lsort -integer [dict keys $lookups]] column $columns {
+        lassign $column column_x0 column_x1
+        lassign [dict get $lookups $pair] lookup_x0 lookup_x1
+        foreach {x0 x1} [list $column_x0 [expr {$lookup_x0 - $macro_halo}] [expr {$lookup_x1 + $macro_halo}] $column_x1] {
+            if {$x1 - $x0 >= $spare_cluster_width} {
+                lappend areas [list "beside the lookup macros" [list $x0 $south_top $x1 [expr {$lookup_y1 + $macro_halo}]] $spare_beside_lookup]
+            }
+        }
+    }
+    lappend area_order "beside the lookup macros"
+}
 
 # Group centres. The staggered grid leaves no row point farther from a group than the circumradius
 # of its triangles, and its outer rows stand in from the edges by no more than that allows.
