@@ -3,7 +3,7 @@ Schist-TTM integration
 
 Schist-TTM is delivered to the chip as a flat hard block with eight two-port SRAMs inside. The TDC front end abuts its north edge and the sifting block takes the tag stream from the same edge, further east. The register port, the resets and the test pins enter from the west. The chip connects the block's supplies on TopMetal1 and keeps TopMetal2 over the block for its own routing.
 
-Seven databases are built. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The compact derivative, the same design laid out in the smaller slot of the chip's next revision on the kit's late release, is the third (section Compact derivative below), the 125 MHz grade, the same design in the same slot closed at 8.0 ns for the chip's faster grade, the fourth (section 125 MHz grade below), and the grade's low-power level, with clock gates on the banks that the grade loads in every cycle, the fifth (section Low-power level below). From release 1.4 the compact derivative and the low-power level carry spare cells, and each of them takes the ``STATUS.TAGS_LOST`` change as a metal-only ECO, the sixth and seventh databases (section Spare cells and metal-only changes below). The sign-off figures of each database, and the items that keep it from being signed off, are listed in the README.
+Eight databases are built. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The compact derivative, the same design laid out in the smaller slot of the chip's next revision on the kit's late release, is the third (section Compact derivative below), the 125 MHz grade, the same design in the same slot closed at 8.0 ns for the chip's faster grade, the fourth (section 125 MHz grade below), and the grade's low-power level, with clock gates on the banks that the grade loads in every cycle, the fifth (section Low-power level below). From release 1.4 the compact derivative and the low-power level carry spare cells, and each of them takes the ``STATUS.TAGS_LOST`` change as a metal-only ECO, the sixth and seventh databases (section Spare cells and metal-only changes below). The sign-off figures of each database, and the items that keep it from being signed off, are listed in the README.
 
 ======================== ==================== =============================== ===========================
 Chip revision and grade  Slot                 Database                        Views
@@ -13,13 +13,16 @@ next, 117.5 MHz          2200 x 1100 um       compact derivative with the     ``
                                               change (metal-eco-compact-1)
 next, 125 MHz            2200 x 1100 um       low-power level with the change ``make lp-eco-views``
                                               (metal-eco-lp-1)
+next, 117.5 MHz,         2097.6 x 1048.8 um   single-port lookup derivative   ``make sp-views``
+cost-reduced                                  (sp-5)
 ======================== ==================== =============================== ===========================
 
 The next revision's 125 MHz parts take the low-power level, which is the 125 MHz grade (fast-1) with
 more clock gates and the same pins, supplies and timing limits. The grade's database stays signed off
 and serves as the level's reference. Both parts of the next revision now take their level with the
 metal-only change, whose base layers are those of the level with spares (spares-3), so the base masks
-can be made from either.
+can be made from either. The cost-reduced parts take the single-port lookup derivative, the eighth database, which has
+its own outline and macros (section Single-port lookup derivative below).
 
 The frozen block is kept as the reference that the ECO starts from. It uses the four cells that the kit's late release withdraws, so no chip takes it.
 
@@ -466,3 +469,55 @@ nets alone. Its configuration starts ``[frozen]`` from the database that it chan
 ``base_layers``, and equivalence compares the final netlist with the changed RTL resynthesized. The
 register block's neighbourhood has few NOR3 left after this change, so a change there should use the
 other gates of the mix or groups further out.
+
+Single-port lookup derivative
+-----------------------------
+
+The cost-reduced parts of the next revision run at 117.5 MHz in at most 2,200,000 um2 and take
+``schist_ttm_sp`` (specification, section Single-port lookup derivative). It is the compact
+derivative with ``STATUS.TAGS_LOST`` built in and its four lookup tables in single-port macros, laid
+out in 2097.60 x 1048.80 um with the compact derivative's pin edges, pin order, supplies and port
+budgets. ``make sp-layout`` builds it into ``build/schist_ttm_sp`` and ``make sp-views`` writes its
+views into ``build/schist_ttm_sp/views`` with the same files, names and read-back as the other
+levels (``schist_ttm_sp.*``; the LEF macro and the netlist's top keep the name ``schist_ttm``).
+
+=================================== ===== =================================== ===================
+Macro                               Count Instances                           Size
+=================================== ===== =================================== ===================
+``RM_IHPSG13_2P_256x16_c2_bm_bist`` 4     ``g_pair[p].u_pair.u_hist.u_macro`` 419.95 x 136.97 um
+``RM_IHPSG13_1P_512x16_c2_bm_bist`` 4     ``g_pair[p].u_pair.u_lut.u_macro``  236.8 x 191.34 um
+=================================== ===== =================================== ===================
+
+The single-port macros' BIST inputs (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``) are tied inactive inside the block,
+``A_DLY`` is tied to 1 and ``A_BM`` to all ones, as for the histograms' two ports, so the chip's
+memory test reaches none of the eight macros. The macros' enables are held off while ``test_mode``
+and ``scan_en`` are both 1.
+
+A table access through the register port waits for the lookups of its pair and, for ``LOOKUP``,
+for a running sweep of the pair. While the TDC keeps to its dead-time rule, an access takes at most
+779 ``core_clk`` cycles (6.63 us) from the cycle in which the core takes it, plus the 5 to 11
+``reg_clk`` cycles of the handshake, against about 270 cycles in the other databases. Where hits in
+consecutive cycles break the rule it can take up to 16,456 cycles (140.0 us). Firmware that polls a
+table through the register port must allow for this (interface description, section Single-port
+lookup derivative). The other registers keep their access time.
+
+The read-back of the level's models, from ``views_check.rpt``:
+
+=============================== ========================
+Figure                          Single-port derivative
+=============================== ========================
+``core_clk`` mean arrival, slow 1.428 ns
+typical                         0.895 ns
+fast                            0.590 ns
+``reg_clk`` mean arrival, slow  0.341 ns
+func slow, setup                1.491 ns at ``tag_ready``
+func fast, hold                 0.129 ns at
+                                ``tdc_code[57]``
+shift slow, setup               24.023 ns at
+                                ``core_rst_n``
+=============================== ========================
+
+The level carries 96 spare groups of the mix above: the compact derivative's grid and a line of
+groups in the rows beside each lookup macro, named and tied as above, so a metal-only change is taken
+on it the same way.

@@ -59,3 +59,8 @@ signoff-compact-eco-2,2026-12-26,c4c062d,whole sign-off with --record,1.004,0.00
 signoff-lp-eco-2,2026-12-26,c4c062d,whole sign-off with --record,0.706,0.000,0.110,0,0,1189628,"SIGNOFF PASS of the low-power level with TAGS_LOST at 8.0 ns: 30 checks passed; frozen holds the base layers, 196 nets routed again; 19.63 mW against the goal of 25.5 mW; make lp-eco-checks passed, lockstep 0 mismatches in 16,644,845 comparisons (runs/metal-eco-1.rst)"
 release-5,2026-12-26,d3976af (tag 1.4),make signoff SIGNOFF_FLAGS=--release in a fresh clone after its layouts,1.004,0.000,0.110,0,0,1196103,"SIGNOFF PASS of all seven under the release bars; 52 own checks passed; the three unchanged layouts identical to 1.3's and the four new ones to the signed-off databases by SHA-256; sign-offs 104 minutes after 18.5 minutes of layouts, 42.6 GB used at the peak (runs/release-5.rst)"
 ci-rel-1,2026-12-26,b4efcea,make ci from a fresh clone with an empty HOME,,,,,,,"22 passed, 0 failed in 900 s, alone on the machine; the first CI run after the release commit d3976af, whose later commits changed records only"
+sp-1,2026-12-27,a084250 with the level's first RTL patch,global route,0.422,0.000,0.149,5,,,"single-port lookup derivative, first floorplan: lookup macros at their columns' west edge, histogram-row channels as wide as the halos; 51,034 cells (runs/sp-1.rst)"
+sp-2,2026-12-27,a084250 with the patch's second state,global route,0.709,0.000,0.150,21,,,"same floorplan, 51,073 cells (runs/sp-1.rst)"
+sp-3,2026-12-27,a084250 with the patch's second state,global route,0.612,0.000,0.148,37,,,"sparse corner widened to 80 um east of column 3: overflow 37, placed setup -0.57 ns, not adopted (runs/sp-1.rst)"
+sp-4,2026-12-27,0f1b333 RTL patch,global route,0.564,0.000,0.150,17,,,"sp-1's floorplan on the revised RTL (repeats, held writes, N = 63), 51,602 cells; 17 tracks over at the lookup row's south mouths (runs/sp-1.rst)"
+sp-5,2026-12-27,0fce577,detailed route and final,0.982,0.000,0.100,6,0,1198070,"30% corner at every lookup macro's south-east corner: overflow 6 tracks on 2 cells at global route, routed with 0 router and 0 antenna violations; flow's extracted timing; partial sign-off +1.060 ns setup, +0.102 ns hold (runs/sp-1.rst)"
