@@ -456,7 +456,8 @@ SCAN_ENABLE_DATABASES := schist_ttm:build/schist_ttm/6_final.odb:build/schist_tt
     schist_ttm_fast:build/schist_ttm_fast/6_final.odb:build/schist_ttm_fast/extracted_slow.spef \
     schist_ttm_lp:build/schist_ttm_lp/6_final.odb:build/schist_ttm_lp/extracted_slow.spef \
     schist_ttm_compact_eco:build/schist_ttm_compact_eco/final.odb:build/schist_ttm_compact_eco/extracted_slow.spef \
-    schist_ttm_lp_eco:build/schist_ttm_lp_eco/final.odb:build/schist_ttm_lp_eco/extracted_slow.spef
+    schist_ttm_lp_eco:build/schist_ttm_lp_eco/final.odb:build/schist_ttm_lp_eco/extracted_slow.spef \
+    schist_ttm_sp:build/schist_ttm_sp/6_final.odb:build/schist_ttm_sp/extracted_slow.spef
 
 scan-enable-figures:
 	@mkdir -p $(SCAN_ENABLE_DIR)/logs

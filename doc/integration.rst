@@ -163,6 +163,8 @@ low-power level with     0.354 to 8.592 ns      0.415 ns          ``g_queue[4].u
 spares (spares-3)
 its change               0.354 to 8.619 ns      0.415 ns          the same pin
 (metal-eco-lp-1)
+single-port lookup       0.069 to 6.531 ns      0.409 ns          ``g_tagger[7].u_tagger.last_time[27]``
+derivative (sp-5)
 ======================== ====================== ================= ==================================
 
 Timing views

@@ -64,3 +64,4 @@ sp-2,2026-12-27,a084250 with the patch's second state,global route,0.709,0.000,0
 sp-3,2026-12-27,a084250 with the patch's second state,global route,0.612,0.000,0.148,37,,,"sparse corner widened to 80 um east of column 3: overflow 37, placed setup -0.57 ns, not adopted (runs/sp-1.rst)"
 sp-4,2026-12-27,0f1b333 RTL patch,global route,0.564,0.000,0.150,17,,,"sp-1's floorplan on the revised RTL (repeats, held writes, N = 63), 51,602 cells; 17 tracks over at the lookup row's south mouths (runs/sp-1.rst)"
 sp-5,2026-12-27,0fce577,detailed route and final,0.982,0.000,0.100,6,0,1198070,"30% corner at every lookup macro's south-east corner: overflow 6 tracks on 2 cells at global route, routed with 0 router and 0 antenna violations; flow's extracted timing; partial sign-off +1.060 ns setup, +0.102 ns hold (runs/sp-1.rst)"
+ci-sp-1,2026-12-27,140c036,make ci from a fresh clone with an empty HOME,,,,,,,"28 passed, 0 failed in 1055 s beside the sign-off signoff-sp-1; the testbench sign-off, the released levels and the single-port level (through global placement with its spares, floorplan check, early sign-off, the shared port proof and the lockstep) side by side"
