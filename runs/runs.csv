@@ -65,3 +65,5 @@ sp-3,2026-12-27,a084250 with the patch's second state,global route,0.612,0.000,0
 sp-4,2026-12-27,0f1b333 RTL patch,global route,0.564,0.000,0.150,17,,,"sp-1's floorplan on the revised RTL (repeats, held writes, N = 63), 51,602 cells; 17 tracks over at the lookup row's south mouths (runs/sp-1.rst)"
 sp-5,2026-12-27,0fce577,detailed route and final,0.982,0.000,0.100,6,0,1198070,"30% corner at every lookup macro's south-east corner: overflow 6 tracks on 2 cells at global route, routed with 0 router and 0 antenna violations; flow's extracted timing; partial sign-off +1.060 ns setup, +0.102 ns hold (runs/sp-1.rst)"
 ci-sp-1,2026-12-27,140c036,make ci from a fresh clone with an empty HOME,,,,,,,"28 passed, 0 failed in 1055 s beside the sign-off signoff-sp-1; the testbench sign-off, the released levels and the single-port level (through global placement with its spares, floorplan check, early sign-off, the shared port proof and the lockstep) side by side"
+signoff-sp-1,2026-12-27,140c036,whole sign-off with --record (stopped),,,,,,,"design check failed: 15 bench runs against the sign-off's twelve; stopped after the first groups, and the level's three phases were appended to three existing runs (e204763)"
+signoff-sp-2,2026-12-27,e204763,whole sign-off with --record,1.060,0.000,0.103,0,0,1198070,"SIGNOFF PASS of the single-port lookup derivative (sp-5): 29 checks passed; 2,199,963 um2 against the goal of 2,200,000 um2; 35.57 mW; mutants 28 of 30 and 17 of 20 (mutant 92 survives); make sp-checks passed, sp-port-check and sp-lockstep included; 81 minutes beside CI and the release layouts (runs/sp-1.rst)"

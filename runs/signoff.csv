@@ -111,3 +111,19 @@ schist_ttm_lp_eco,setup_slack_ns,0.706028
 schist_ttm_lp_eco,synth_cells,48005
 schist_ttm_lp_eco,timed_endpoints,47854
 schist_ttm_lp_eco,wire_length_um,3.7803e+06
+schist_ttm_sp,bench_cycles,26354
+schist_ttm_sp,bench_merge_mtags_per_s,117.51
+schist_ttm_sp,bench_sustained_mhits_per_s,109.78
+schist_ttm_sp,cell_area_um2,1.19807e+06
+schist_ttm_sp,core_area_um2,2.06078e+06
+schist_ttm_sp,die_area_um2,2.19996e+06
+schist_ttm_sp,excepted_endpoints,1296
+schist_ttm_sp,exceptions,16
+schist_ttm_sp,hold_slack_ns,0.102299
+schist_ttm_sp,max_delays_ns,33.51
+schist_ttm_sp,period_ns,8.51
+schist_ttm_sp,power_mw,35.5709
+schist_ttm_sp,setup_slack_ns,1.06012
+schist_ttm_sp,synth_cells,51602
+schist_ttm_sp,timed_endpoints,48688
+schist_ttm_sp,wire_length_um,3.51528e+06

@@ -210,6 +210,64 @@ hold at the flow's corners, 78.10% utilization with spares. A partial sign-off (
 size,placement,grid,macros,electrical,slack,clocks``) passed all 7 groups: setup +1.060 ns, hold
 +0.102 ns, die 2,199,963 um2 against the goal of 2,200,000 um2.
 
+Sign-off
+--------
+
+Run signoff-sp-2 signed off sp-5's layout at commit e204763 with ``--record``, followed by the
+level's own checks (``make sp-signoff``), which all passed. Run signoff-sp-1 at 140c036 had stopped
+at the design check, because the level's three testbench phases stood as runs of their own (15
+against the sign-off's 12); they now follow three of the twelve runs.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 2160 s
+   PASS  drc          3 of 3 items passed, 3747 s
+   PASS  ir           2 of 2 items passed, 3794 s
+   PASS  mutants      2 of 2 items passed, 4874 s
+   figures: synth_cells=51602 die_area_um2=2.2e+06 power_mw=35.571 setup_slack_ns=1.0601 hold_slack_ns=0.1023
+   SIGNOFF PASS schist_ttm_sp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS check-scan-shift: 10882 flops in 8 chains of 1360 to 1361, 1 lockup latch, ...
+   PASS check-clock-tree: slow corner, wires extracted, largest register skew 0.223 ns on core_clk; ...
+   PASS check-hold-buffers: 1.08 % of standard-cell area (12612 of 1164279 um2 ...), limit 8 %, 2208 spare cells apart
+   PASS sp-port-check: properties proved by k-induction at depth 8, 33 in rule, 27 in free, 2 s
+   PASS sp-lockstep: 12 runs at 8.51 ns, 0 mismatches in 4605293 comparisons over 245417 cycles compared
+
+Against the compact derivative with ``TAGS_LOST`` (signoff-compact-eco-2, whose cells and their
+places are those of spares-3 and whose routed densities are given for compact-5 in the
+specification):
+
+=============================== ========================== ==========================
+Figure                          signoff-sp-2               compact with ``TAGS_LOST``
+=============================== ========================== ==========================
+die                             2,199,963 um2              2,420,000 um2
+macros                          411,319 um2                584,009 um2
+rows                            1,572,980 um2              1,602,052 um2
+cells synthesized               51,602                     50,334
+spare cells                     2,208 (96 groups)          2,070 (90 groups)
+utilization routed, no spares   76.46%                     76.77%
+density, south region           78.0%                      78.3% (compact-5)
+density, pair band              83.7%                      81.4% (compact-5)
+density, tag strip              72.6%                      61.3% (compact-5)
+density, west area              38.9%                      48.4% (compact-5)
+wire length                     3,515,300 um               3,637,590 um
+setup, func, slow               +1.060 ns, queue 7's       +1.004 ns
+                                compare into
+                                ``first_below``
+setup, shift, slow              +5.092 ns                  +4.114 ns
+hold, fast                      +0.103 ns                  +0.114 ns
+IR drop, VDD and VSS            0.23%, 0.24%               0.20%, 0.19%
+power, workload, typical        35.57 mW                   35.23 mW
+register skew, slow             0.223 ns                   0.216 ns
+hold buffers                    1.08%                      2.01%
+=============================== ========================== ==========================
+
+Densities are cells over rows by area, spares included, from
+``flow/schist_ttm_compact/plan_figures.py`` on the final DEF. The routed crossings at the lookup row
+are 28 nets in the west gap and 253, 250, 234 and 485 in gaps 1 to 3 and east of lookup macro 3,
+about 2 tracks per net, and 12 to 20 nets in the histogram row's narrow channels. The power is 0.34
+mW above the compact derivative's. The sign-off's power was not split by instance, so the difference
+was not attributed.
+
 Power
 -----
 
@@ -222,8 +280,6 @@ digit, so the estimate does not show what the single-port macros save.
 Not checked
 -----------
 
-Detailed routing, the level's final checks (``make sp-checks``) and the early sign-off of the placed
-DEF were not run, nor were the routed crossing counts by gap, which need a routed DEF. The single-port
-models added to the checks' simulation models were not yet compiled by a check. The compact
+The early sign-off of the placed DEF ran in CI (ci-sp-1), not in these runs. The compact
 derivative's figures script stops where the trial route has no congested cell, because the router
 then writes no congestion report, so the level's script leaves an empty one in its place first.
