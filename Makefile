@@ -775,3 +775,21 @@ sp-placed-picture: $(ECO_RULES) $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
 .PHONY: sp-rtl sp-checks sp-layout sp-signoff sp-ci sp-placed-picture
 
 include checks/sp_port.mk
+
+# the level's bench on a copy whose bound fires after 31 cycles of waiting, where +sp=bound must fail
+SP_BOUND_BAD_DIR := build/sp-bound-bad
+SP_BOUND_FAULT := tests/cases/sp_bound_fault.patch
+
+sp-bound-bad: $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
+	@rm -rf $(SP_BOUND_BAD_DIR) && mkdir -p $(SP_BOUND_BAD_DIR)/rtl
+	@cp $(SP_RTL_FILES) $(SP_BOUND_BAD_DIR)/rtl/
+	@patch --no-backup-if-mismatch -s -p1 -d $(SP_BOUND_BAD_DIR) < $(SP_BOUND_FAULT)
+	@if $(MAKE) --no-print-directory bench BENCH_RTL="$(addprefix $(SP_BOUND_BAD_DIR)/rtl/,$(notdir $(SP_RTL_FILES)))" \
+	    BENCH_FILES="$(call CHANGE_BENCH_FILES,$(SP_DIR))" BENCH_RUNS="+test=traffic,+seed=2,+sp=bound" \
+	    BENCH_DIR=$(SP_BOUND_BAD_DIR)/bench PERIOD_NS=8.51 > $(SP_BOUND_BAD_DIR)/bench.log 2>&1; then \
+	    echo "FAIL $@: the bound run passed on the faulty copy"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(SP_BOUND_BAD_DIR)/bench/logs/*.log || { echo "FAIL $@: the bound run gave no verdict on the faulty copy"; exit 1; }
+	@grep -h -m2 'ended before\|less than the' $(SP_BOUND_BAD_DIR)/bench/logs/*.log | cut -c1-160
+	@echo "PASS $@: the bound run fails on the copy whose bound fires early"
+
+.PHONY: sp-bound-bad

@@ -57,7 +57,7 @@ Open points, none of which a sign-off check measures:
 * The 125 MHz grade and its low-power level are signed off at 8.0 ns only, so the 117.5 MHz parts of the next revision take the compact derivative (doc/integration.rst).
 * The compact derivative and the later databases start at about 70% utilization, not the 53% that set 1.0's outline at RTL freeze, because their outline is the chip's slot (design review, CD-1).
 
-* The single-port derivative's testbench checks the sweep and table-access times against their upper limits only, so mutant 92 of its sign-off draw, whose bound's counter is cleared to 32 and forces a request after 31 cycles of waiting instead of 63, survives (signoff-sp-2).
+* Mutant 92 of the single-port derivative's sign-off draw, whose bound's counter is cleared to 32 and forces a request after 31 cycles of waiting instead of 63, survived the testbench of release 1.5 (signoff-sp-2), which checked the sweep and table-access times against upper limits only. After the release, `+sp=bound` also checks that a forced sweep has not ended 15,621 cycles after the window's last hit and that a forced read takes at least 628.1 ns, and `make sp-bound-bad` shows that run failing on that mutant; the sign-off's draw has not been run again with it.
 * The single-port derivative's lockstep comparison stops at the first cycle in which a sweep write or a register access waits for a lookup, or a `LOOKUP` access starts, so it compares 245,417 cycles of the twelve runs, 1,420 of them in the calibration run (checks/README.rst). Beyond that point the bench, the proof and equivalence with the level's RTL stand in.
 * The bench's check of repeated lookups uses the linear fine time, so that a repeat takes the right table word is shown by the proof (`lookup_word`) and the lockstep comparison, not by the bench.
 * Where the TDC breaks the dead-time rule with hits in consecutive cycles, a table access of the single-port derivative can take up to 16,456 `core_clk` cycles (140 us), and forced port cycles can add queue drops on either channel of a pair (interface description, section Single-port lookup derivative).
