@@ -58,6 +58,7 @@ Open points, none of which a sign-off check measures:
 * The compact derivative and the later databases start at about 70% utilization, not the 53% that set 1.0's outline at RTL freeze, because their outline is the chip's slot (design review, CD-1).
 
 * Mutant 92 of the single-port derivative's sign-off draw, whose bound's counter is cleared to 32 and forces a request after 31 cycles of waiting instead of 63, survived the testbench of release 1.5 (signoff-sp-2), which checked the sweep and table-access times against upper limits only. After the release, `+sp=bound` also checks that a forced sweep has not ended 15,621 cycles after the window's last hit and that a forced read takes at least 628.1 ns, and `make sp-bound-bad` shows that run failing on that mutant; the sign-off's draw has not been run again with it.
+* In release 1.5 the single-port derivative's `+sp` phases left the bench's watermark limit at the host test's last `BOUND` after their core reset, which returns `BOUND` to 16. The twelve listed runs pass with it, but `+sp=bound` after the traffic runs of seeds 3 and 5 failed on tags that correctly left 25 cycles after capture. After the release the phases set `BOUND` to 16 after their reset, and the twelve runs and those two pass (build/sp-bench-fix).
 * The single-port derivative's lockstep comparison stops at the first cycle in which a sweep write or a register access waits for a lookup, or a `LOOKUP` access starts, so it compares 245,417 cycles of the twelve runs, 1,420 of them in the calibration run (checks/README.rst). Beyond that point the bench, the proof and equivalence with the level's RTL stand in.
 * The bench's check of repeated lookups uses the linear fine time, so that a repeat takes the right table word is shown by the proof (`lookup_word`) and the lockstep comparison, not by the bench.
 * Where the TDC breaks the dead-time rule with hits in consecutive cycles, a table access of the single-port derivative can take up to 16,456 `core_clk` cycles (140 us), and forced port cycles can add queue drops on either channel of a pair (interface description, section Single-port lookup derivative).
