@@ -24,7 +24,7 @@ The seven layouts of 1.4 are identical to release-5's by the SHA-256 of their fi
 block ``d68c4116``, kit-update ECO ``84bf0eb3``, 125 MHz grade ``6a7c298f``, compact derivative
 ``dd448267``, low-power level ``cbae1a5d``, and the two changed databases ``b1b27d39`` and
 ``0d75085a``. The single-port derivative's final DEF (``c7a121cf``) is identical to the one that
-signoff-sp-2 signed off. Memory peaked at 43 GB used with 3 GB available (at 04:33, while other
-simulations ran beside the release).
+signoff-sp-2 signed off. Memory, sampled every 30 s, peaked at 45 GB used with 1 GB available
+at 05:29, with four sign-offs side by side and nothing else running.
 
 The single-port derivative's sign-off was still running when this record was written.
