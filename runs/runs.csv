@@ -67,3 +67,4 @@ sp-5,2026-12-27,0fce577,detailed route and final,0.982,0.000,0.100,6,0,1198070,"
 ci-sp-1,2026-12-27,140c036,make ci from a fresh clone with an empty HOME,,,,,,,"28 passed, 0 failed in 1055 s beside the sign-off signoff-sp-1; the testbench sign-off, the released levels and the single-port level (through global placement with its spares, floorplan check, early sign-off, the shared port proof and the lockstep) side by side"
 signoff-sp-1,2026-12-27,140c036,whole sign-off with --record (stopped),,,,,,,"design check failed: 15 bench runs against the sign-off's twelve; stopped after the first groups, and the level's three phases were appended to three existing runs (e204763)"
 signoff-sp-2,2026-12-27,e204763,whole sign-off with --record,1.060,0.000,0.103,0,0,1198070,"SIGNOFF PASS of the single-port lookup derivative (sp-5): 29 checks passed; 2,199,963 um2 against the goal of 2,200,000 um2; 35.57 mW; mutants 28 of 30 and 17 of 20 (mutant 92 survives); make sp-checks passed, sp-port-check and sp-lockstep included; 81 minutes beside CI and the release layouts (runs/sp-1.rst)"
+release-6,2026-12-27,19cad28 (tag 1.5),make signoff SIGNOFF_FLAGS=--release in a fresh clone,1.060,0.000,0.102,0,0,1198070,"SIGNOFF PASS of all eight under the release bars in one make call, 8246 s with layouts; 61 own check lines passed; the seven layouts of 1.4 identical by SHA-256 and the single-port derivative's identical to signoff-sp-2's; 45 GB used at the peak, 1 GB available (runs/release-6.rst)"

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.5 adds the single-port lookup derivative `schist_ttm_sp` for the next revision's cost-reduced 117.5 MHz parts, in 2097.60 x 1048.80 um (2,199,963 um2 against their 2,200,000 um2). Its four lookup tables are single-port macros, 45,310 um2 each against 88,482 um2, whose one port serves hit lookups first, then sweep writes and register accesses, with a bound of 63 cycles (specification, section Single-port lookup derivative). It carries `STATUS.TAGS_LOST` in its RTL and 96 spare groups, and was signed off at every limit of the compact derivative by run signoff-sp-2 (commit e204763): +1.060 ns setup, +0.103 ns hold, 35.57 mW (runs/sp-1.rst). The shared port has its own proof (`make sp-port-check`), a lockstep comparison with the frozen RTL and the change, and a testbench patch of its own. Release 1.4 is commit d3976af, tagged `1.4`: The compact derivative and the low-power level, which the next revision's parts take, now carry 90 groups of spare cells, 1.98% of the rows (runs/spares-1.rst), and were signed off again at their own limits by runs signoff-compact-2 and signoff-lp-3 (commit 2e1a349). `STATUS.TAGS_LOST` was then taken on each as a metal-only ECO from 43 spare cells and 16 or 19 spare buffers, with no cell added or moved, and signed off with its base layers held by runs signoff-compact-eco-2 and signoff-lp-eco-2 (commit c4c062d, runs/metal-eco-1.rst); the low-power level draws 19.63 mW with the change against its goal of 25.5 mW. Run release-5 rebuilt all seven databases from a fresh clone, passed the release bars on all seven with the 52 own checks, left the three layouts of 1.3 that this release does not change identical, and rebuilt the four new ones identical to those of the table (runs/release-5.rst). Closed in 1.4: the spare cells, the change at every limit of both levels, their views, integration notes and CI. Open: the points below.
+Release 1.5 is commit 19cad28, tagged `1.5`. It adds the single-port lookup derivative `schist_ttm_sp` for the next revision's cost-reduced 117.5 MHz parts, in 2097.60 x 1048.80 um (2,199,963 um2 against their 2,200,000 um2). Its four lookup tables are single-port macros, 45,310 um2 each against 88,482 um2, whose one port serves hit lookups first, then sweep writes and register accesses, with a bound of 63 cycles (specification, section Single-port lookup derivative). It carries `STATUS.TAGS_LOST` in its RTL and 96 spare groups, and was signed off at every limit of the compact derivative by run signoff-sp-2 (commit e204763): +1.060 ns setup, +0.103 ns hold, 35.57 mW (runs/sp-1.rst). The shared port has its own proof (`make sp-port-check`), a lockstep comparison with the frozen RTL and the change, and a testbench patch of its own. Run release-6 rebuilt all eight databases from a fresh clone of 19cad28 with an empty `build/` and `HOME` in one `make signoff SIGNOFF_FLAGS=--release` (137 minutes), passed the release bars on all eight with every own check, left the seven layouts of 1.4 identical by SHA-256, and reproduced the new column (runs/release-6.rst). Closed in 1.5: the level at every limit, its checks, views, integration notes and CI. Open: the points below, two of which (mutant 92 and the bench's `BOUND` after the `+sp` phases' reset) were mended after the tag. Release 1.4 is commit d3976af, tagged `1.4`: The compact derivative and the low-power level, which the next revision's parts take, now carry 90 groups of spare cells, 1.98% of the rows (runs/spares-1.rst), and were signed off again at their own limits by runs signoff-compact-2 and signoff-lp-3 (commit 2e1a349). `STATUS.TAGS_LOST` was then taken on each as a metal-only ECO from 43 spare cells and 16 or 19 spare buffers, with no cell added or moved, and signed off with its base layers held by runs signoff-compact-eco-2 and signoff-lp-eco-2 (commit c4c062d, runs/metal-eco-1.rst); the low-power level draws 19.63 mW with the change against its goal of 25.5 mW. Run release-5 rebuilt all seven databases from a fresh clone, passed the release bars on all seven with the 52 own checks, left the three layouts of 1.3 that this release does not change identical, and rebuilt the four new ones identical to those of the table (runs/release-5.rst). Closed in 1.4: the spare cells, the change at every limit of both levels, their views, integration notes and CI. Open: the points below.
 
 - Release 1.4 (d3976af) added the spare cells and the `TAGS_LOST` change on the next revision's two databases (runs/release-5.rst).
 - Release 1.3 (28ea546) added the low-power level of the 125 MHz grade (runs/release-4.rst).
@@ -87,4 +87,4 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 | `make scan-enable-figures` | latency and slew of the scan-enable network in each of the eight databases (doc/integration.rst) |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then the whole sign-off and the project's own checks ([checks/README.rst](checks/README.rst)) of the frozen block, the ECO, the compact derivative, the 125 MHz grade, its low-power level, the two changed databases and the single-port derivative; `SIGNOFF_FLAGS=--release` applies the release bars |
 
-`make signoff` builds each level's layout once, then runs the eight sign-offs at most four at a time (`SIGNOFF_LEVELS=4`), which fits a 47 GB machine: in run release-5, with seven, four sign-offs side by side used at most 42.6 GB and left 5.7 GB available, and the sign-offs took 104 minutes after 18.5 minutes of layouts. `build/` may be a link to a cache folder. Each stage runs again when the content of its inputs changes. The synthesis stage holds the thread count among its settings, so the flow is built at `THREADS=8` (the default) and repeats exactly at that count.
+`make signoff` builds each level's layout once, then runs the eight sign-offs at most four at a time (`SIGNOFF_LEVELS=4`), which fits a 47 GB machine with little to spare: in run release-6 it took 137 minutes with the layouts, and four sign-offs side by side used at most 45 GB and left 1 GB available, so `SIGNOFF_LEVELS=3` is safer on a machine that runs anything else. In run release-5, with seven, four sign-offs side by side used at most 42.6 GB and left 5.7 GB available, and the sign-offs took 104 minutes after 18.5 minutes of layouts. `build/` may be a link to a cache folder. Each stage runs again when the content of its inputs changes. The synthesis stage holds the thread count among its settings, so the flow is built at `THREADS=8` (the default) and repeats exactly at that count.
