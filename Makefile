@@ -790,6 +790,35 @@ sp-bound-bad: $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
 	    echo "FAIL $@: the bound run passed on the faulty copy"; exit 1; fi
 	@grep -q '^BENCH FAIL' $(SP_BOUND_BAD_DIR)/bench/logs/*.log || { echo "FAIL $@: the bound run gave no verdict on the faulty copy"; exit 1; }
 	@grep -h -m2 'ended before\|less than the' $(SP_BOUND_BAD_DIR)/bench/logs/*.log | cut -c1-160
-	@echo "PASS $@: the bound run fails on the copy whose bound fires early"
+	@echo "PASS $@: the bound run fails on the copy whose bound fires early in pair 0 alone"
 
 .PHONY: sp-bound-bad
+
+# Each +sp phase after every host run of the level's twelve, 36 runs side by side on one bench build.
+# SP_PHASE_RTL_DIR and SP_PHASE_HOSTS take another RTL copy and fewer host runs.
+SP_PHASE_DIR := build/sp-phases
+SP_PHASE_RTL_DIR ?= $(SP_DIR)/rtl
+SP_PHASE_HOSTS ?= +test=workload +test=traffic,+seed=1 +test=traffic,+seed=2 +test=backpressure,+seed=3,+lost=drops \
+    +test=epochs,+seed=4 +test=range,+seed=5 +test=contention,+seed=6 +test=calibrate,+seed=7 +test=dark,+seed=8 \
+    +test=registers,+seed=9,+lost=clear +test=resets,+seed=10,+lost=reset +test=resets,+seed=11
+SP_PHASE_JOBS ?= $(THREADS)
+SP_PHASE_BENCH := $(SP_PHASE_DIR)/bench/verilator/V$(BENCH_TOP)
+
+sp-phases: $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
+	@rm -rf $(SP_PHASE_DIR)/logs && mkdir -p $(SP_PHASE_DIR)/logs
+	@$(MAKE) --no-print-directory $(SP_PHASE_BENCH) BENCH_DIR=$(SP_PHASE_DIR)/bench \
+	    BENCH_RTL="$(addprefix $(SP_PHASE_RTL_DIR)/,$(notdir $(SP_RTL_FILES)))" BENCH_FILES="$(call CHANGE_BENCH_FILES,$(SP_DIR))"
+	@for host in $(SP_PHASE_HOSTS); do for phase in sweep bound resets; do echo "$$host,+sp=$$phase"; done; done | \
+	    xargs -P $(SP_PHASE_JOBS) -I RUN sh -c 'log=$(SP_PHASE_DIR)/logs/$$(echo RUN | tr -d "+" | tr ",=" "_-").log; \
+	        $(SP_PHASE_BENCH) $$(echo RUN | tr "," " ") +verilator+error+limit+50 +verilator+quiet +period_ns=8.51 > $$log 2>&1; \
+	        verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	        if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "%Error" $$log; then echo "pass RUN"; else echo "FAIL RUN: $$(grep -m1 "%Error" $$log | cut -c1-150)"; fi' \
+	    | sort > $(SP_PHASE_DIR)/verdicts.txt
+	@cat $(SP_PHASE_DIR)/verdicts.txt
+	@runs=$$(grep -c . $(SP_PHASE_DIR)/verdicts.txt); failed=$$(grep -c '^FAIL' $(SP_PHASE_DIR)/verdicts.txt); \
+	expected=$$(( $(words $(SP_PHASE_HOSTS)) * 3 )); \
+	if [ "$$runs" -ne "$$expected" ]; then echo "FAIL $@: $$runs verdicts for $$expected runs"; exit 1; fi; \
+	if [ "$$failed" -ne 0 ]; then echo "FAIL $@: $$failed of $$runs runs failed"; exit 1; fi; \
+	echo "PASS $@: $$runs runs, every +sp phase after each host run"
+
+.PHONY: sp-phases

@@ -318,7 +318,8 @@ wait and a sweep of about 770 cycles under the dead-time rule, the single-port m
 output (6.14 to 6.39 ns) and its input setup and hold, scan shift with the enable held off, a core
 reset during a held sweep write and keeping the histograms two-port were worked and found sound. The
 rows and the south region's height were recomputed in the plan. SP-R1 to SP-R3 are the review's
-findings. SP-4 was found when the first RTL patch ran the locked testbench.
+findings. SP-4 was found when the first RTL patch ran the locked testbench, SP-5 by the mutants that
+survived the level's sign-off, and SP-6 by bound runs after other host runs.
 
 ======= ========================================================== ======== ============================================================ ================================
 Finding Failing case                                               Severity Fix                                                          Covered by
@@ -347,4 +348,14 @@ SP-4    The first patch, with ``N`` at 3, failed the locked        high     A hi
         backlog that dropped hits the locked model does not                 cycle waits and is not forced, as in the frozen design.
         expect, and a register write to the word that such a                ``N`` is 63, so such streams leave a waiting request a
         stream reads landed before the stream ended.                        repeat's cycle in nearly every case.
+SP-5    The level's bound phase forced the bound in one pair drawn medium   ``+sp=bound`` forces the bound in all four pairs at once,    the level's draw (signoff-sp-3),
+        from the run's seed, so a fault in the port of one pair             both the forced sweep, against its longest and earliest end, ``make sp-bound-bad``
+        instance survived the bench whenever the draw chose                 and a forced read after each pair's sweep, against the
+        another pair. Mutant 92 of the sign-off's draw (the wait            longest and shortest access. The bad-input case faults pair
+        counter of pair 0 alone cleared to 32) survived release             0's counter only.
+        1.5 this way.
+SP-6    The ``+sp`` phases reset the core, which returns ``BOUND`` low      The phases set the bench's limit to 16 after their core      ``make sp-phases`` (36 runs)
+        to 16, but left the bench's watermark limit at the host             reset. Each phase runs after every host run of the twelve.
+        run's last ``BOUND``, so the bound phase failed correct
+        tags after the traffic runs of seeds 3 and 5.
 ======= ========================================================== ======== ============================================================ ================================

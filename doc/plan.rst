@@ -1387,8 +1387,11 @@ way, so the level's testbench patch adds:
   cycle), checked against the longest sweep above,
 * a ``LOOKUP`` read and a ``LOOKUP`` write during that sweep, checked against the longest access and
   against the value that stays,
-* hits in every cycle without repeats that force the bound, with the ``QUEUE_DROPS`` that they add
-  on both channels, and the longest sweep under them,
+* hits in every cycle without repeats in all four pairs at once, which force the bound, with the
+  ``QUEUE_DROPS`` that they add on both channels of each pair, each pair's sweep under them checked
+  against the longest forced sweep and against the earliest end that 63 cycles of waiting for each
+  write allow, and a read forced after each pair's sweep checked against the longest and the
+  shortest forced access,
 * ``reg_rst_n`` and ``core_rst_n`` at their minimum lengths while a table access waits at the longest
   sweep, each followed by an access in the first cycle after it.
 
