@@ -266,18 +266,24 @@ spare-picture: $(BUILD_DIR)/6_final_spares.png
 
 # The whole sign-off of the frozen block, of its kit-update ECO, of the compact derivative, of the
 # 125 MHz grade, of its low-power level, of the metal-only change on the last two and of the
-# single-port lookup derivative, on layouts
-# rebuilt from the sources, at most SIGNOFF_LEVELS jobs at a time to fit the machine's memory. Each
-# level's layout is made once, before its own sign-off and its change. Each sign-off runs the project's
-# own checks after it, whatever its verdict, and any failing fails the target.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# single-port lookup derivative, on layouts rebuilt from the sources. Each level's layout is made once,
+# before its own sign-off and its change. Each sign-off runs the project's own checks after it, whatever
+# its verdict, and any failing fails the target. SIGNOFF_FLAGS=--release applies the release bars.
+# Memory sets SIGNOFF_LEVELS, the jobs side by side (checks/README.rst, section Memory of make signoff).
+# The single-port derivative takes longest and goes first, so that it does not finish alone.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LEVELS ?= 4
+SIGNOFF_LEVELS ?= 2
+SIGNOFF_MEMORY := $(BUILD_DIR)/signoff-memory.csv
 
 signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png views
-	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target frozen-signoff eco-signoff compact-signoff \
-	    fast-signoff lp-signoff compact-eco-signoff lp-eco-signoff sp-signoff
+	@python3 checks/memory_use.py $(SIGNOFF_MEMORY) & sampler=$$!; start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target sp-signoff frozen-signoff eco-signoff \
+	    compact-signoff fast-signoff lp-signoff compact-eco-signoff lp-eco-signoff || status=1; \
+	kill $$sampler; wait $$sampler || status=1; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s for the eight sign-offs, $(SIGNOFF_LEVELS) side by side"; \
+	cat $(SIGNOFF_MEMORY).peaks || status=1; \
+	exit $$status
 
 frozen-signoff:
 	status=0; \
@@ -749,6 +755,7 @@ sp-checks: $(ECO_RULES) $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
 	$(MAKE) --no-print-directory spares-check $(SP_VARIABLES) || status=1; \
 	$(MAKE) --no-print-directory sp-port-check || status=1; \
 	$(MAKE) --no-print-directory sp-lockstep || status=1; \
+	$(MAKE) --no-print-directory sp-phases || status=1; \
 	exit $$status
 
 # the level's layout, views and whole sign-off, then its own checks, each run to its end
@@ -801,7 +808,7 @@ SP_PHASE_RTL_DIR ?= $(SP_DIR)/rtl
 SP_PHASE_HOSTS ?= +test=workload +test=traffic,+seed=1 +test=traffic,+seed=2 +test=backpressure,+seed=3,+lost=drops \
     +test=epochs,+seed=4 +test=range,+seed=5 +test=contention,+seed=6 +test=calibrate,+seed=7 +test=dark,+seed=8 \
     +test=registers,+seed=9,+lost=clear +test=resets,+seed=10,+lost=reset +test=resets,+seed=11
-SP_PHASE_JOBS ?= $(THREADS)
+SP_PHASE_JOBS ?= 4
 SP_PHASE_BENCH := $(SP_PHASE_DIR)/bench/verilator/V$(BENCH_TOP)
 
 sp-phases: $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
