@@ -3,7 +3,7 @@ Schist-TTM integration
 
 Schist-TTM is delivered to the chip as a flat hard block with eight two-port SRAMs inside. The TDC front end abuts its north edge and the sifting block takes the tag stream from the same edge, further east. The register port, the resets and the test pins enter from the west. The chip connects the block's supplies on TopMetal1 and keeps TopMetal2 over the block for its own routing.
 
-Eight databases are built. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The compact derivative, the same design laid out in the smaller slot of the chip's next revision on the kit's late release, is the third (section Compact derivative below), the 125 MHz grade, the same design in the same slot closed at 8.0 ns for the chip's faster grade, the fourth (section 125 MHz grade below), and the grade's low-power level, with clock gates on the banks that the grade loads in every cycle, the fifth (section Low-power level below). From release 1.4 the compact derivative and the low-power level carry spare cells, and each of them takes the ``STATUS.TAGS_LOST`` change as a metal-only ECO, the sixth and seventh databases (section Spare cells and metal-only changes below). The sign-off figures of each database, and the items that keep it from being signed off, are listed in the README.
+Eight databases are built. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The compact derivative, the same design laid out in the smaller slot of the chip's next revision on the kit's late release, is the third (section Compact derivative below), the 125 MHz grade, the same design in the same slot closed at 8.0 ns for the chip's faster grade, the fourth (section 125 MHz grade below), and the grade's low-power level, with clock gates on the banks that the grade loads in every cycle, the fifth (section Low-power level below). From release 1.4 the compact derivative and the low-power level carry spare cells, and each of them takes the ``STATUS.TAGS_LOST`` change as a metal-only ECO, the sixth and seventh databases (section Spare cells and metal-only changes below). The README gives the frozen block's and the ECO database's figures against the specification's targets, and section Sign-off figures below those of the databases that the next revision's parts take.
 
 ======================== ==================== =============================== ===========================
 Chip revision and grade  Slot                 Database                        Views
@@ -25,6 +25,10 @@ can be made from either. The cost-reduced parts take the single-port lookup deri
 its own outline and macros (section Single-port lookup derivative below).
 
 The frozen block is kept as the reference that the ECO starts from. It uses the four cells that the kit's late release withdraws, so no chip takes it.
+
+The routed layouts are drawn in ``runs/layout.png`` (frozen block), ``runs/layout-compact.png``,
+``runs/layout-fast.png``, ``runs/layout-lp.png`` and ``runs/layout-sp.png``, which marks the single-port
+derivative's spare groups. ``runs/layout-eco-lp.png`` draws the nets of the low-power level's change.
 
 Views
 -----
@@ -523,3 +527,187 @@ shift slow, setup               24.023 ns at
 The level carries 96 spare groups of the mix above: the compact derivative's grid and a line of
 groups in the rows beside each lookup macro, named and tied as above, so a metal-only change is taken
 on it the same way.
+
+
+Sign-off figures
+----------------
+
+The three databases that the next revision's parts take were measured against the specification's
+targets as below, each figure with the run and commit that gave it. The figures of the compact
+derivative and the low-power level with spares, on which the changes were made, are in
+runs/spares-1.rst, with the 125 MHz grade beside them in runs/release-5.rst, and those of releases 1.1
+to 1.3 in their release records.
+
+The compact derivative with ``STATUS.TAGS_LOST`` (``schist_ttm_compact_eco``), taken by the 117.5 MHz
+parts:
+
+============================================ ============================ ================================================================
+Target                                       Limit                        Measured
+============================================ ============================ ================================================================
+Core clock setup, slow corner, 5% OCV        8.51 ns met                  +1.004 ns func, +4.114 ns shift (signoff-compact-eco-2, c4c062d)
+Hold at every corner, both modes             met                          +0.114 ns, fast corner (signoff-compact-eco-2, c4c062d)
+Uncertainty, port budgets, drivers and loads as specified                 pass (signoff-compact-eco-2, c4c062d)
+Skew at port registers, slow corner          0.5 ns func, 1.2 ns shift    0.077 ns func, 0.078 ns shift (signoff-compact-eco-2, c4c062d)
+Register clock skew, slow corner                                          0.216 ns (``make compact-eco-checks``, c4c062d)
+Starting utilization                         53%                          70.19% at the floorplan, 70.83% placed without spares and 72.22%
+                                                                          with them (spares-3), the outline being the slot
+Utilization, routed                                                       76.77% without spares (``make compact-eco-checks``), 78.16% with
+                                                                          them (signoff-compact-eco-2, c4c062d)
+Outline                                      2:1, die at most 2,420,000   2200.00 x 1100.00 um, die at most 2,420,000 um2 met
+                                             um2 (next revision)          (signoff-compact-eco-2, c4c062d)
+Base layers under a metal-only change        unchanged                    base layers, pins, pin order and outline unchanged, 0 cells
+                                                                          added, 0 moved, 195 nets routed again (signoff-compact-eco-2,
+                                                                          c4c062d)
+Static IR drop                               3% per rail                  0.20% VDD, 0.19% VSS (signoff-compact-eco-2, c4c062d)
+Hold buffers                                 under 8% of cell area        2.01% (``make compact-eco-checks``, c4c062d)
+DRC and LVS                                  clean                        0 markers, LVS clean (signoff-compact-eco-2, c4c062d)
+Withdrawn cells                              none in the ECO and all      none (signoff-compact-eco-2 and ``make compact-eco-checks``,
+                                             later databases              c4c062d)
+Sustained hit rate                           100 M hits/s                 109.78 M tags/s (signoff-compact-eco-2, c4c062d)
+Merge rate                                   117.5 M tags/s               117.51 M tags/s (signoff-compact-eco-2, c4c062d)
+``STATUS.TAGS_LOST``                         set within 4 cycles of a     twelve runs with the three ``+lost`` phases pass
+                                             counted drop, write 1 to     (signoff-compact-eco-2, c4c062d)
+                                             clear
+Coverage                                     90% lines and branches       100%, 99.4% (signoff-compact-eco-2, c4c062d)
+Mutants caught                               26 of 30, 14 of 20           28 of 30, 18 of 20 (signoff-compact-eco-2, c4c062d)
+Cells                                        48,000 planned, at most      50,334 synthesized, 47,692 without buffers and ties, 2,070 spare
+                                             72,000                       cells apart (signoff-compact-eco-2, c4c062d)
+Power, workload, typical corner              none                         35.23 mW (signoff-compact-eco-2, c4c062d)
+============================================ ============================ ================================================================
+
+The low-power level with the change (``schist_ttm_lp_eco``), taken by the 125 MHz parts and signed off
+at 8.0 ns:
+
+============================================ ============================ ================================================================
+Target                                       Limit                        Measured
+============================================ ============================ ================================================================
+Core clock setup, slow corner, 5% OCV        8.0 ns met                   +0.706 ns func at 8.0 ns, +3.733 ns shift (signoff-lp-eco-2,
+                                                                          c4c062d)
+Hold at every corner, both modes             met                          +0.110 ns, fast corner (signoff-lp-eco-2, c4c062d)
+Uncertainty, port budgets, drivers and loads as specified                 pass (signoff-lp-eco-2, c4c062d)
+Skew at port registers, slow corner          0.5 ns func, 1.2 ns shift    0.117 ns func, 0.127 ns shift (signoff-lp-eco-2, c4c062d)
+Register clock skew, slow corner                                          0.293 ns (``make lp-eco-checks``, c4c062d)
+Starting utilization                         53%                          69.47% at the floorplan, 70.11% placed without spares and 71.50%
+                                                                          with them (spares-3), the outline being the slot
+Utilization, routed                                                       76.49% without spares (``make lp-eco-checks``), 77.88% with them
+                                                                          (signoff-lp-eco-2, c4c062d)
+Outline                                      2:1, die at most 2,420,000   2200.00 x 1100.00 um, die at most 2,420,000 um2 met
+                                             um2 (next revision)          (signoff-lp-eco-2, c4c062d)
+Base layers under a metal-only change        unchanged                    base layers, pins, pin order and outline unchanged, 0 cells
+                                                                          added, 0 moved, 196 nets routed again (signoff-lp-eco-2,
+                                                                          c4c062d)
+Static IR drop                               3% per rail                  0.14% VDD, 0.13% VSS (signoff-lp-eco-2, c4c062d)
+Hold buffers                                 under 8% of cell area        1.95% (``make lp-eco-checks``, c4c062d)
+DRC and LVS                                  clean                        0 markers, LVS clean (signoff-lp-eco-2, c4c062d)
+Withdrawn cells                              none in the ECO and all      none (signoff-lp-eco-2 and ``make lp-eco-checks``, c4c062d)
+                                             later databases
+Sustained hit rate                           100 M hits/s                 116.78 M tags/s at 8.0 ns (signoff-lp-eco-2, c4c062d)
+Merge rate                                   125 M tags/s at 8.0 ns       125.00 M tags/s (signoff-lp-eco-2, c4c062d)
+``STATUS.TAGS_LOST``                         set within 4 cycles of a     twelve runs with the three ``+lost`` phases pass
+                                             counted drop, write 1 to     (signoff-lp-eco-2, c4c062d), lockstep with the frozen RTL and
+                                             clear                        the change, 0 mismatches in 16,644,845 comparisons (``make
+                                                                          lp-eco-checks``, c4c062d)
+Coverage                                     90% lines and branches       100%, 99.3% (signoff-lp-eco-2, c4c062d)
+Mutants caught                               26 of 30, 14 of 20           27 of 30, 18 of 20 (signoff-lp-eco-2, c4c062d), mutant 29
+                                                                          surviving only at 8.0 ns (design review LP-4)
+Cells                                        48,000 planned, at most      48,005 synthesized, 45,771 without buffers and ties, 2,070 spare
+                                             72,000                       cells apart (signoff-lp-eco-2, c4c062d)
+Power, workload, typical corner              25.5 mW                      19.63 mW at 8.0 ns (signoff-lp-eco-2, c4c062d), 19.50 mW before
+                                                                          the change (signoff-lp-3, 2e1a349)
+============================================ ============================ ================================================================
+
+The single-port lookup derivative (``schist_ttm_sp``), taken by the cost-reduced 117.5 MHz parts, in
+release 1.5.1:
+
+============================================ ============================ ================================================================
+Target                                       Limit                        Measured
+============================================ ============================ ================================================================
+Core clock setup, slow corner, 5% OCV        8.51 ns met                  +1.060 ns func, +5.092 ns shift (signoff-sp-3, 4e47e04)
+Hold at every corner, both modes             met                          +0.102 ns, fast corner (signoff-sp-3, 4e47e04)
+Uncertainty, port budgets, drivers and loads as specified                 pass (signoff-sp-3, 4e47e04)
+Skew at port registers, slow corner          0.5 ns func, 1.2 ns shift    0.087 ns func, 0.122 ns shift (signoff-sp-3, 4e47e04)
+Register clock skew, slow corner                                          0.223 ns (``make sp-checks``, e204763)
+Starting utilization                         53%                          70.18% at the floorplan, 70.90% placed without spares and 72.54%
+                                                                          with them (sp-5), the outline being 2,200,000 um2
+Utilization, routed                                                       76.46% without spares (``make sp-checks``), 78.10% with them
+                                                                          (signoff-sp-3, 4e47e04)
+Outline                                      2:1, die at most 2,200,000   2097.60 x 1048.80 um, die at most 2,200,000 um2 met with
+                                             um2 (cost-reduced parts)     2,199,963 um2 (signoff-sp-3, 4e47e04)
+Static IR drop                               3% per rail                  0.23% VDD, 0.24% VSS (signoff-sp-3, 4e47e04)
+Hold buffers                                 under 8% of cell area        1.08% (``make sp-checks``, e204763)
+DRC and LVS                                  clean                        0 markers, LVS clean (signoff-sp-3, 4e47e04)
+Withdrawn cells                              none in the ECO and all      none (signoff-sp-3, 4e47e04, and ``make sp-checks``, e204763)
+                                             later databases
+Sustained hit rate                           100 M hits/s                 109.78 M tags/s (signoff-sp-3, 4e47e04)
+Merge rate                                   117.5 M tags/s               117.51 M tags/s (signoff-sp-3, 4e47e04)
+``STATUS.TAGS_LOST``                         set within 4 cycles of a     in the RTL, twelve runs with the three ``+lost`` and the three
+                                             counted drop, write 1 to     ``+sp`` phases pass (signoff-sp-3, 4e47e04), the shared port
+                                             clear                        proved by k-induction (``make sp-port-check``) and in lockstep
+                                                                          with the frozen RTL and the change up to the first port wait, 0
+                                                                          mismatches in 245,417 cycles (``make sp-checks``, e204763)
+Coverage                                     90% lines and branches       99.1%, 97.3% (signoff-sp-3, 4e47e04)
+Mutants caught                               26 of 30, 14 of 20           28 of 30, 18 of 20 (signoff-sp-3, 4e47e04), mutant 92, a bound
+                                                                          that fires early in pair 0, caught
+Cells                                        48,000 planned, at most      51,602 synthesized, 49,151 without buffers and ties, 2,208 spare
+                                             72,000                       cells apart (signoff-sp-3, 4e47e04)
+Power, workload, typical corner              none                         35.57 mW (signoff-sp-3, 4e47e04)
+============================================ ============================ ================================================================
+
+These figures come from the layout of release 1.5 (final DEF ``c7a121cf``), signed off again on the
+testbench whose bound phase forces the bound in every pair (runs/sp-2.rst). The figures of ``make
+sp-checks`` are those of that layout at e204763.
+
+Open points
+-----------
+
+None of the points below is measured by a sign-off check.
+
+* The static IR drop assumes that the chip feeds every TopMetal1 strap at both ends, where the strap
+  meets the core ring (section Supplies).
+* The kit's density rules were not run, and the block has no metal fill. Fill is left to the chip.
+* Four mutants survive the testbench in the sign-off draw of the 8.51 ns levels, and none can be
+  reached within the interface rules. They are a stale-tag compare in the tree stuck at 0 (numbers 5
+  and 90), and a tagger's ``tag_valid`` and the tree's ``stale_present`` without reset (24 and 106),
+  which load 0 at the first edge of a reset (runs/mutants-1.rst). The same four survive the low-power
+  level's draw as 5, 90, 28 and 106.
+* The bench runs at 8.0 ns of the grade and of its low-power level do not exercise the calibration
+  run's race of a window's abandon against its timeout, because the locked testbench places the disable
+  write in ``reg_clk`` periods. The mutant of the timeout condition survives there (25 in the grade's
+  draw, 29 in the level's). The 8.51 ns runs catch it, which are those of the other configurations on
+  the frozen RTL, and ``make lp-bench-851`` and ``make lp-eco-bench-851`` on the level's copies. The
+  workload run's check of the offered rate reads its threshold as 100 M hits/s, which is 106 M hits/s
+  at 8.0 ns (design review GR-1, GR-2 and LP-4).
+* The lockstep comparisons of the low-power level and of its change start both designs from zero.
+  From a random start the register ports differ until the first ``reg_clk`` edge and the first read,
+  so no random start is compared (checks/README.rst).
+* The testbench cannot see the cycle in which a drop is counted, so it checks ``TAGS_LOST`` against
+  reads and clears within a window of 16 cycles, and the two-cycle timing only relative to a clear
+  (the single-drop alignment of ``+lost=clear``). An extra register stage in the set path, which moves
+  reads and clears alike, would pass it. Equivalence with the RTL patch, which has no such stage, rules
+  it out in the layouts.
+* The change's first-level registers take the enables of the drop counters' clock gates, which are the
+  strobe or the reset, so they differ from the RTL's strobes only while their own reset holds them at
+  0, which equivalence proved (runs/metal-eco-1.rst).
+* The spares reach every row within about 110 um except the tops of the three channels (up to 186 um),
+  whose rows lie under a 10% blockage, and the rows in the halos beside the lookup macros (154 um).
+  The register block's neighbourhood has no NOR3 left after the ``TAGS_LOST`` change (section Spare
+  cells and metal-only changes).
+* The timing models have been read back against the block's own budgets, not timed inside a chip top.
+  ``scan_en`` and ``test_mode`` have no arcs, and the scan-enable network's latency and slew at the slow
+  corner are given for each database instead (sections Read-back check and Resets and test pins).
+* The 125 MHz grade and its low-power level are signed off at 8.0 ns only, so the 117.5 MHz parts of
+  the next revision take the compact derivative (section 125 MHz grade).
+* The compact derivative and the later databases start at about 70% utilization, not the 53% that set
+  the outline of 1.0 at RTL freeze, because their outline is the chip's slot (design review, CD-1).
+* The single-port derivative's lockstep comparison stops at the first cycle in which a sweep write or
+  a register access waits for a lookup, or a ``LOOKUP`` access starts. It compares 245,417 cycles of
+  the twelve runs, 1,420 of them in the calibration run (checks/README.rst). Beyond that point the
+  bench, the proof and equivalence with the level's RTL stand in.
+* The bench's check of repeated lookups uses the linear fine time. That a repeat takes the right table
+  word is shown by the proof (``lookup_word``) and the lockstep comparison, not by the bench.
+* Where the TDC breaks the dead-time rule with hits in consecutive cycles, a table access of the
+  single-port derivative can take up to 16,456 ``core_clk`` cycles (140 us), and forced port cycles
+  can add queue drops on either channel of a pair (section Single-port lookup derivative, and the
+  interface description, section Single-port lookup derivative).
+* The single-port derivative's global route left 6 tracks over on 2 cells in the merge logic beside
+  lookup macro 3, which the detailed router cleared with 0 violations (runs/sp-1.rst).

@@ -68,3 +68,8 @@ ci-sp-1,2026-12-27,140c036,make ci from a fresh clone with an empty HOME,,,,,,,"
 signoff-sp-1,2026-12-27,140c036,whole sign-off with --record (stopped),,,,,,,"design check failed: 15 bench runs against the sign-off's twelve; stopped after the first groups, and the level's three phases were appended to three existing runs (e204763)"
 signoff-sp-2,2026-12-27,e204763,whole sign-off with --record,1.060,0.000,0.103,0,0,1198070,"SIGNOFF PASS of the single-port lookup derivative (sp-5): 29 checks passed; 2,199,963 um2 against the goal of 2,200,000 um2; 35.57 mW; mutants 28 of 30 and 17 of 20 (mutant 92 survives); make sp-checks passed, sp-port-check and sp-lockstep included; 81 minutes beside CI and the release layouts (runs/sp-1.rst)"
 release-6,2026-12-27,19cad28 (tag 1.5),make signoff SIGNOFF_FLAGS=--release in a fresh clone,1.060,0.000,0.102,0,0,1198070,"SIGNOFF PASS of all eight under the release bars in one make call, 8246 s with layouts; 61 own check lines passed; the seven layouts of 1.4 identical by SHA-256 and the single-port derivative's identical to signoff-sp-2's; 45 GB used at the peak, 1 GB available (runs/release-6.rst)"
+sp-bound-1,2026-12-27,sp/testbench.patch of 4e47e04,bench run +test=traffic +seed=2 +sp=bound on the level's copy and on the copy with pair 0's bound firing after 31 cycles,,,,,,,"correct copy: BENCH PASS, 212509 cycles, all four pairs forced (257 added drops each); faulty copy: BENCH FAIL in pair 0 alone, sweep ended before 15621 cycles and forced read 400.0 ns against at least 628.1 ns (make sp-bound-bad, runs/sp-2.rst)"
+sp-phases-1,2026-12-27,4e47e04,make sp-phases,,,,,,,"36 runs, each +sp phase after every host run of the twelve: all passed, 10 minutes with ten jobs (runs/sp-2.rst)"
+sp-phases-bad-1,2026-12-27,4e47e04,make sp-phases on the sp-bound-bad copy with two host runs,,,,,,,"FAIL as it should: both +sp=bound runs failed in pair 0, the four other runs passed (checks/README.rst)"
+signoff-sp-3,2026-12-27,4e47e04,whole sign-off with --record,1.060,0.000,0.102,0,0,1198070,"SIGNOFF PASS of the single-port lookup derivative on the testbench whose bound phase forces every pair: 29 checks passed; 16 figures recorded, equal to signoff-sp-2's; mutants 28 of 30 and 18 of 20, mutant 92 caught by +test=traffic +seed=2 +sp=bound; 96 minutes beside two other sign-offs (runs/sp-2.rst)"
+memory-1,2026-12-27,4e47e04,three whole sign-offs side by side with checks/memory_use.py,,,,,,,"schist_ttm 16.1 GB, schist_ttm_lp_eco 17.5 GB, schist_ttm_sp 14.0 GB peak per process tree; 4.1 GB available at the worst sample; both other sign-offs SIGNOFF PASS; make signoff default set to two side by side (runs/memory-1.rst)"
