@@ -270,15 +270,16 @@ spare-picture: $(BUILD_DIR)/6_final_spares.png
 # before its own sign-off and its change. Each sign-off runs the project's own checks after it, whatever
 # its verdict, and any failing fails the target. SIGNOFF_FLAGS=--release applies the release bars.
 # Memory sets SIGNOFF_LEVELS, the jobs side by side (checks/README.rst, section Memory of make signoff).
-# The single-port derivative takes longest and goes first, so that it does not finish alone.
+# The single-port derivative takes longest, so its layout is made before the others and its sign-off
+# starts first. Listed as sp-signoff, it would wait behind the goals after it once its layout ends.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LEVELS ?= 2
 SIGNOFF_MEMORY := $(BUILD_DIR)/signoff-memory.csv
 
-signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png views
+signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png views sp-layout
 	@python3 checks/memory_use.py $(SIGNOFF_MEMORY) & sampler=$$!; start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target sp-signoff frozen-signoff eco-signoff \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target sp-signoff-run frozen-signoff eco-signoff \
 	    compact-signoff fast-signoff lp-signoff compact-eco-signoff lp-eco-signoff || status=1; \
 	kill $$sampler; wait $$sampler || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s for the eight sign-offs, $(SIGNOFF_LEVELS) side by side"; \
@@ -764,6 +765,9 @@ sp-layout: $(ECO_RULES) $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
 	    $(SP_DIR)/6_final.gds $(SP_DIR)/6_final.png $(SP_DIR)/6_final_spares.png $(SP_DIR)/power_sources.toml views
 
 sp-signoff: sp-layout
+	@$(MAKE) --no-print-directory sp-signoff-run
+
+sp-signoff-run:
 	status=0; \
 	signoff run signoff/$(SP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory sp-checks || status=1; \
@@ -779,7 +783,7 @@ sp-ci: $(ECO_RULES) $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
 sp-placed-picture: $(ECO_RULES) $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
 	$(MAKE) --no-print-directory $(SP_VARIABLES) $(SP_DIR)/3_place.png
 
-.PHONY: sp-rtl sp-checks sp-layout sp-signoff sp-ci sp-placed-picture
+.PHONY: sp-rtl sp-checks sp-layout sp-signoff sp-signoff-run sp-ci sp-placed-picture
 
 include checks/sp_port.mk
 
