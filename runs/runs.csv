@@ -73,3 +73,5 @@ sp-phases-1,2026-12-27,4e47e04,make sp-phases,,,,,,,"36 runs, each +sp phase aft
 sp-phases-bad-1,2026-12-27,4e47e04,make sp-phases on the sp-bound-bad copy with two host runs,,,,,,,"FAIL as it should: both +sp=bound runs failed in pair 0, the four other runs passed (checks/README.rst)"
 signoff-sp-3,2026-12-27,4e47e04,whole sign-off with --record,1.060,0.000,0.102,0,0,1198070,"SIGNOFF PASS of the single-port lookup derivative on the testbench whose bound phase forces every pair: 29 checks passed; 16 figures recorded, equal to signoff-sp-2's; mutants 28 of 30 and 18 of 20, mutant 92 caught by +test=traffic +seed=2 +sp=bound; 96 minutes beside two other sign-offs (runs/sp-2.rst)"
 memory-1,2026-12-27,4e47e04,three whole sign-offs side by side with checks/memory_use.py,,,,,,,"schist_ttm 16.1 GB, schist_ttm_lp_eco 17.5 GB, schist_ttm_sp 14.0 GB peak per process tree; 4.1 GB available at the worst sample; both other sign-offs SIGNOFF PASS; make signoff default set to two side by side (runs/memory-1.rst)"
+ci-rel-2,2026-12-27,43f0ad0 (tag 1.5.1),make ci from a fresh clone with an empty HOME and no ../shared,,,,,,,"22 passed, 0 failed in 1174 s, beside the last two sign-offs of release-7; the lock checks are not applicable without ../shared (runs/release-7.rst)"
+release-7,2026-12-27,43f0ad0 (tag 1.5.1),make signoff SIGNOFF_FLAGS=--release in a fresh clone,1.060,0.000,0.102,0,0,1198070,"SIGNOFF PASS of all eight under the release bars in one make call at two side by side, 15080 s with layouts; 62 own check lines passed; all eight final DEFs identical to release-6's; least available memory 25.0 GB, sign-off trees 10.9 to 13.7 GB (runs/release-7.rst)"

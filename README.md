@@ -6,13 +6,13 @@ Schist-TTM is the photon time-tag calibration and merge block of a discrete-vari
 
 ## Status
 
-Release 1.5.1 (tag `1.5.1`) changes no layout and no RTL. The single-port derivative's bound phase now forces the bound in all four pairs at once, and the bench resets its `BOUND` limit after the `+sp` phases (design review SP-5, SP-6). Run signoff-sp-3 (commit 4e47e04) signed the derivative off again on that testbench, with 28 of 30 and 18 of 20 mutants caught, mutant 92 among them (runs/sp-2.rst). The other seven databases are those of 1.5. `make signoff` runs two sign-offs side by side, since three left only 4.1 GB of memory (runs/memory-1.rst). All eight are signed off: only a `signoff` run that ends in SIGNOFF PASS counts. Nothing is open in `signoff/pending`, and no sign-off check measures the open points below.
+Release 1.5.1 is commit 43f0ad0 (tag `1.5.1`) and changes no layout or RTL. The single-port derivative's bound phase now forces the bound in all four pairs at once, and the bench resets its `BOUND` limit after the `+sp` phases (design review SP-5, SP-6). Run signoff-sp-3 (4e47e04) signed the derivative off again on that bench, with mutant 92 now caught (runs/sp-2.rst). `make signoff` runs two sign-offs side by side, since three left only 4.1 GB of memory (runs/memory-1.rst). Run release-7 rebuilt all eight databases from a fresh clone of 43f0ad0 in one `make signoff SIGNOFF_FLAGS=--release`, passed the release bars on all eight with every own check, and left every final DEF as in release-6 (runs/release-7.rst). Only a `signoff` run that ends in SIGNOFF PASS counts as a sign-off. Nothing is open in `signoff/pending`, and no sign-off check measures the open points below.
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports in doc/interface.rst, the review findings in doc/design_review.rst and the integration notes, with each part's database and views, in [doc/integration.rst](doc/integration.rst). The RTL is frozen at c430d84, and the derived levels are built from patched copies (eco/, lp/, eco/tags_lost/, sp/). Every run is in runs/runs.csv.
 
 ## Frozen block and ECO database
 
-The current chip takes the ECO database, the frozen layout brought under the kit update with 12% more capacitance.
+The current chip takes the ECO database: the frozen layout under the kit update (12% more capacitance).
 
 | Target | Limit | Frozen block | ECO database |
 |---|---|---|---|
@@ -55,20 +55,20 @@ Full target tables: doc/integration.rst, section Sign-off figures (last three), 
 * Four mutants survive the sign-off draw at 8.51 ns, none reachable within the interface rules (runs/mutants-1.rst).
 * The 8.0 ns bench runs miss the calibration run's race of abandon against timeout, which the 8.51 ns runs catch (design review GR-1, GR-2, LP-4).
 * The lockstep comparisons of the low-power level and its change start both designs from zero (checks/README.rst).
-* The testbench checks `TAGS_LOST` within a 16-cycle window, and only equivalence rules out an extra set stage (doc/integration.rst, section Open points).
-* The change's first-level registers differ from the RTL's strobes only while their own reset holds them (runs/metal-eco-1.rst).
+* The bench checks `TAGS_LOST` within a 16-cycle window; only equivalence rules out an extra set stage (doc/integration.rst).
+* The change's first-level registers differ from the RTL's strobes only in their own reset (runs/metal-eco-1.rst).
 * A few rows lie up to 186 um from a spare group, and no NOR3 spare is left near the register block (doc/integration.rst).
-* The timing models were checked against the block's budgets, not in a chip top, and have no arcs on `scan_en` and `test_mode` (doc/integration.rst).
+* The timing models were checked against the block's budgets only, with no arcs on `scan_en` and `test_mode` (doc/integration.rst).
 * The 125 MHz grade and its low-power level are signed off at 8.0 ns only (doc/integration.rst, section 125 MHz grade).
 * The compact derivative and the later databases start at about 70% utilization, not 53% (design review CD-1).
 * The single-port lockstep comparison stops at the first port wait, after 245,417 cycles (checks/README.rst).
-* The bench checks repeated lookups on the linear fine time, and the proof shows the repeat's word (doc/integration.rst, section Open points).
+* The bench checks repeated lookups on the linear fine time; the proof shows the repeat's word (doc/integration.rst).
 * Where the TDC breaks the dead-time rule, a single-port table access can take 140 us (doc/integration.rst).
 * The single-port global route left 6 tracks over on 2 cells, which detailed routing cleared (runs/sp-1.rst).
 
 ## Releases
 
-* 1.5.1 signs the single-port derivative off again on its corrected testbench (signoff-sp-3) and runs `make signoff` two sign-offs at a time.
+* 1.5.1 (43f0ad0) signs the single-port derivative off again on its corrected testbench and runs `make signoff` two at a time (runs/release-7.rst).
 * 1.5 (19cad28) added the single-port lookup derivative (runs/release-6.rst).
 * 1.4 (d3976af) added spare cells and the `TAGS_LOST` change on the next revision's two databases (runs/release-5.rst).
 * 1.3 (28ea546) added the low-power level of the 125 MHz grade (runs/release-4.rst).
@@ -78,13 +78,13 @@ Full target tables: doc/integration.rst, section Sign-off figures (last three), 
 
 ## Building
 
-The project needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools given with their versions in [tools/README.rst](tools/README.rst), OpenROAD, Yosys with SymbiYosys, Verilator and KLayout, and the IHP SG13G2 PDK in `$PDK_ROOT`. In the targets below, L is `compact`, `fast` or `lp`, and E is `compact` or `lp`.
+The project needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools of [tools/README.rst](tools/README.rst), OpenROAD, Yosys with SymbiYosys, Verilator, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`. Below, L is `compact`, `fast` or `lp`, and E is `compact` or `lp`.
 
 | Command | What it does |
 |---|---|
 | `make` | synthesis to global placement and the floorplan check (`make ci-flow`) |
 | `.ci/run` | CI entry, which checks the tools and runs `make ci` |
-| `make ci` | the test command of CI (17.6 minutes in run ci-sp-1) |
+| `make ci` | the test command of CI (19.6 minutes in run ci-rel-2) |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make views`, `checks` | the frozen block's views and own checks |
 | `make eco`, `eco-views`, `eco-checks` | the kit-update ECO in `build/eco/` |
@@ -99,4 +99,4 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 | `make signoff` | every layout, the eight sign-offs and the own checks ([checks/README.rst](checks/README.rst)) |
 | `make signoff SIGNOFF_FLAGS=--release` | the same under the release bars |
 
-`make signoff` runs at most `SIGNOFF_LEVELS` sign-offs side by side, 2 by default, since one sign-off holds up to 17.5 GB and three side by side left 4.1 GB of the 47 GB machine (runs/memory-1.rst). Synthesis holds the thread count among its settings, so the flow is built at `THREADS=8` (the default) and repeats exactly at that count.
+`make signoff` runs `SIGNOFF_LEVELS` sign-offs side by side, 2 by default, since one holds up to 17.5 GB and three left 4.1 GB of the 47 GB machine (runs/memory-1.rst). In release-7 it took 251 minutes from a fresh clone and left at least 25 GB available, with the single-port sign-off started fifth (753aae7 starts it first). The flow is built at `THREADS=8`, the default, and repeats exactly at that count.
