@@ -1142,6 +1142,8 @@ module schist_ttm_tb;
     longint values [8];
     longint first;
     longint kept_offset;
+    longint kept_offset_3;
+    longint kept_offset_4;
     int     waited;
 
     bring_up();
@@ -1210,10 +1212,17 @@ module schist_ttm_tb;
     for (int n = 0; n < 8; n++)
       check_reg(counter_address(n, COUNT_STALL));
 
-    // a short drain: the stale tag leaves with the pulse while a hit is still in its tagger, and that hit
-    // would be late against the watermark if the drain ended before it reached its queue
+    // a short drain: the stale tag leaves with the pulse while hits are still on their way to their queues.
+    // Channel 3's tag reached its queue before the pulse, and channel 4's older tag (offset -8 cycles,
+    // inside the operating range) was still in flight, so channel 4's tag leaves first. Channel 5's tag
+    // (offset -24 cycles) reaches its queue below the watermark that the drain holds and is dropped as
+    // late, as in normal operation.
     kept_offset = values[5];
-    values[5] = -20 * 4096;
+    kept_offset_3 = values[3];
+    kept_offset_4 = values[4];
+    values[3] = 0;
+    values[4] = -8 * 4096;
+    values[5] = -24 * 4096;
     set_offsets(values);
     first = last_pulse + 530;
     if (first < edge_count + 20)
@@ -1224,6 +1233,8 @@ module schist_ttm_tb;
     ready_mode = READY_LOW;
     model.predict_drain = 1;
     hit_at(2, first + 100, rng.below(256));
+    hit_at(3, first + 1072, rng.below(256));
+    hit_at(4, first + 1078, rng.below(256));
     hit_at(5, first + 1078, rng.below(256));
     while (edge_count < first + 1078)
       @(cycle_done);
@@ -1231,13 +1242,22 @@ module schist_ttm_tb;
     wait_cycles(2);
     if (last_transfer_edge != first + 1080)
       fail("testbench: the stale tag did not leave at the pulse");
-    wait_cycles(60);
+    while (edge_count < first + 1086)
+      @(cycle_done);
+    if (model.expected[5].size() != 1)
+      fail("channel 5's tag below the held watermark was not dropped as late");
+    else
+      void'(model.expected[5].pop_front());
+    model.count_late(5);
+    wait_cycles(54);
     if (!model.draining)
       fail("testbench: the stale tag was expected to start a drain");
     model.end_drain();
     model.predict_drain = 0;
     check_reg(ADDR_STATUS);
     check_reg(counter_address(5, COUNT_LATE));
+    values[3] = kept_offset_3;
+    values[4] = kept_offset_4;
     values[5] = kept_offset;
     set_offsets(values);
 

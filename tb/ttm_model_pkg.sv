@@ -811,6 +811,11 @@ package ttm_model_pkg;
       draining = 0;
     endfunction
 
+    // a late drop that the testbench places itself
+    function void count_late(int n);
+      late_drops[n]++;
+    endfunction
+
     function longint pending_tags();
       longint total;
       total = 0;
