@@ -233,7 +233,11 @@ module ttm_merge_tree (
         && !(|buffer_valid) && !tag_valid;
     assign drain_active = drain_start || drain_hold;
     assign drain = drain_active && !stored_empty;
-    assign release_all = drain;
+    // While a hit captured before the pulse is still on its way to its queue, the queues keep their
+    // normal rules against the watermark that the drain holds: a head below it is offered, and a tag
+    // that arrives below it is dropped as late. Only then is every head offered whatever the watermark,
+    // so that no tag in flight at the pulse leaves after a younger one.
+    assign release_all = drain && !upstream_busy;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
