@@ -45,9 +45,30 @@ module sp_port_props (
     logic [15:0] sweep_count;
     logic [15:0] timeout_count;
 
+    // the core's synchronous clear of the lookup port's registers, one edge after the reset
+    logic port_live = 1'b0;
+
+    always_ff @(posedge clk) begin
+        port_live <= rst_n;
+    end
+
+    // the synchronized core reset is low for at least two edges
+    logic reset_first_edge;
+
+    always_ff @(posedge clk) begin
+        reset_first_edge <= !rst_n && port_live;
+    end
+
+    always_comb begin
+        if (reset_first_edge) begin
+            reset_held: assume (!rst_n);
+        end
+    end
+
     ttm_pair u_pair (
         .clk             (clk),
         .rst_n           (rst_n),
+        .port_clear      (!rst_n && !port_live),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
         .hit_valid       (hit_valid),
@@ -333,19 +354,26 @@ module sp_port_props (
 
     // Cycles that the pending request has lost to lookups before this one, held at 63. A cycle in
     // which a write is held by a hit on its own word keeps the count, any other cycle clears it.
+    // A core reset clears them, because the sequencer's registers clear an edge after the pair's
+    // counter and may still ask for the port in that edge.
     logic [5:0] sweep_waited;
     logic [5:0] access_waited;
 
     always_ff @(posedge clk) begin
-        if (sweep_wait) begin
-            sweep_waited <= sweep_waited == 6'd63 ? sweep_waited : sweep_waited + 6'd1;
-        end else if (!sweep_collision) begin
+        if (!rst_n) begin
             sweep_waited <= '0;
-        end
-        if (access_wait) begin
-            access_waited <= access_waited == 6'd63 ? access_waited : access_waited + 6'd1;
-        end else if (!access_collision) begin
             access_waited <= '0;
+        end else begin
+            if (sweep_wait) begin
+                sweep_waited <= sweep_waited == 6'd63 ? sweep_waited : sweep_waited + 6'd1;
+            end else if (!sweep_collision) begin
+                sweep_waited <= '0;
+            end
+            if (access_wait) begin
+                access_waited <= access_waited == 6'd63 ? access_waited : access_waited + 6'd1;
+            end else if (!access_collision) begin
+                access_waited <= '0;
+            end
         end
     end
 

@@ -39,6 +39,20 @@ module schist_ttm #(
         .rst_sync_n(core_rst_sync_n)
     );
 
+    // The registers behind the lookup macros' pins have no asynchronous reset, so that an asserting
+    // core reset moves no pin between clock edges. core_live is low from the first edge at which the
+    // reset is low: it holds the lookup ports off from that edge, and core_clear clears those
+    // registers at the next edge, all of them on one register's decision. They leave the reset at
+    // the same edge as the rest of the core.
+    logic core_live;
+    logic core_clear;
+
+    always_ff @(posedge core_clk) begin
+        core_live <= core_rst_sync_n;
+    end
+
+    assign core_clear = !core_rst_sync_n && !core_live;
+
     ttm_reset_sync u_reg_reset (
         .clk       (reg_clk),
         .rst_n     (reg_rst_n),
@@ -117,6 +131,8 @@ module schist_ttm #(
         ttm_pair u_pair (
             .clk             (core_clk),
             .rst_n           (core_rst_sync_n),
+            .port_live       (core_live),
+            .port_clear      (core_clear),
             .test_mode       (test_mode),
             .scan_en         (scan_en),
             .hit_valid       (hit_valid[2*p +: 2]),
@@ -267,6 +283,7 @@ module schist_ttm #(
     ttm_registers u_registers (
         .clk                (core_clk),
         .rst_n              (core_rst_sync_n),
+        .table_clear        (core_clear),
         .scan_en            (scan_en),
         .xfer_req           (xfer_req),
         .xfer_write         (xfer_write),

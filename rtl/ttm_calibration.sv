@@ -1,6 +1,7 @@
 module ttm_calibration (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_clear,
     input  logic        scan_en,
     input  logic [1:0]  hit_valid,
     input  logic [15:0] hit_code,
@@ -195,8 +196,8 @@ module ttm_calibration (
     assign sweep_end = lut_write && pass_bin == 8'hff;
     assign clear_end = clear_write && pass_bin == 8'hff;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk) begin
+        if (port_clear) begin
             state <= CLEAR;
             channel <= 1'b1;
         end else begin
@@ -255,13 +256,19 @@ module ttm_calibration (
     always_ff @(posedge sweep_clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_bin <= '0;
-            fine_count <= '0;
         end else if (sweep_start) begin
             issue_bin <= '0;
-        end else begin
-            if (issue) begin
-                issue_bin <= issue_bin + 9'd1;
-            end
+        end else if (issue) begin
+            issue_bin <= issue_bin + 9'd1;
+        end
+    end
+
+    // fine_count, state, channel and pass_bin decide the lookup port's pins, so they clear at an
+    // edge (port_clear), never between edges
+    always_ff @(posedge sweep_clk) begin
+        if (port_clear) begin
+            fine_count <= '0;
+        end else if (!sweep_start) begin
             if (fine_push && !lut_write) begin
                 fine_count <= fine_count + 2'd1;
             end else if (lut_write && !fine_push) begin
@@ -310,8 +317,8 @@ module ttm_calibration (
         .gated_clk  (bin_clk)
     );
 
-    always_ff @(posedge bin_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge bin_clk) begin
+        if (port_clear) begin
             pass_bin <= '0;
         end else begin
             pass_bin <= pass_bin + 8'd1;

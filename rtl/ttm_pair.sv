@@ -1,6 +1,8 @@
 module ttm_pair (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_live,
+    input  logic        port_clear,
     input  logic        test_mode,
     input  logic        scan_en,
     input  logic [1:0]  hit_valid,
@@ -122,8 +124,9 @@ module ttm_pair (
     assign issue_valid = total != 3'd0;
     assign issue_hit = waiting_count != 2'd0 ? waiting[0] : first_hit;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // read_valid reaches the lookup macro's pins, so it clears at an edge (port_clear)
+    always_ff @(posedge clk) begin
+        if (port_clear) begin
             read_valid <= 1'b0;
         end else begin
             read_valid <= issue_valid;
@@ -202,6 +205,7 @@ module ttm_pair (
     ttm_calibration u_calibration (
         .clk                (clk),
         .rst_n              (rst_n),
+        .port_clear         (port_clear),
         .scan_en            (scan_en),
         .hit_valid          (hit_valid),
         .hit_code           (hit_code),
@@ -246,8 +250,9 @@ module ttm_pair (
 
     assign access_start = table_req && !access_read && !access_ack && port_ready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // the access registers reach the lookup macro's pins, so they clear at an edge (port_clear)
+    always_ff @(posedge clk) begin
+        if (port_clear) begin
             access_read <= 1'b0;
             access_ack <= 1'b0;
         end else begin
@@ -290,9 +295,17 @@ module ttm_pair (
     logic       lut_b_read;
     logic       lut_b_write;
 
+    // The lookup macro's port B pins come only from registers without an asynchronous reset, and
+    // port_live holds the port off from the first edge of a core reset, so that the reset moves no
+    // pin between edges and the edge after it writes no word. The histogram's port B is left as it
+    // is: the clear pass after every reset writes each of its words.
+    logic lut_access;
+
+    assign lut_access = table_req && !table_hist && !access_read && !access_ack && !sweeping
+        && !(table_write && lut_collision);
     assign hist_b_read = access_start && table_hist && !table_write;
-    assign lut_b_read = access_start && !table_hist && !table_write;
-    assign lut_b_write = cal_lut_write || (access_start && !table_hist && table_write);
+    assign lut_b_read = port_live && lut_access && !table_write;
+    assign lut_b_write = port_live && (cal_lut_write || (lut_access && table_write));
 
     ttm_sram_hist u_hist (
         .clk      (clk),

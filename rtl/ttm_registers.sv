@@ -1,6 +1,7 @@
 module ttm_registers (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         table_clear,
     input  logic         scan_en,
 
     input  logic         xfer_req,
@@ -100,23 +101,27 @@ module ttm_registers (
         end
     end
 
+    // the requests reach the lookup macros' pins, so they clear at an edge (core_clear), never between edges
+    always_ff @(posedge clk) begin
+        if (table_clear) begin
+            table_req_q <= 4'd0;
+        end else if (start && xfer_table) begin
+            table_req_q <= 4'b0001 << xfer_pair;
+        end else begin
+            table_req_q <= table_req_q & ~table_ack;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acknowledge_q <= 1'b0;
             wait_count_q  <= 2'd0;
-            table_req_q   <= 4'd0;
             withdrawn_q   <= 1'b0;
         end else begin
             if (start && !xfer_table) begin
                 wait_count_q <= 2'd3;
             end else if (wait_count_q != 2'd0) begin
                 wait_count_q <= wait_count_q - 2'd1;
-            end
-
-            if (start && xfer_table) begin
-                table_req_q <= 4'b0001 << xfer_pair;
-            end else begin
-                table_req_q <= table_req_q & ~table_ack;
             end
 
             // a request dropped by a port reset is finished but never acknowledged
