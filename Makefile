@@ -270,8 +270,9 @@ spare-picture: $(BUILD_DIR)/6_final_spares.png
 # before its own sign-off and its change. Each sign-off runs the project's own checks after it, whatever
 # its verdict, and any failing fails the target. SIGNOFF_FLAGS=--release applies the release bars.
 # Memory sets SIGNOFF_LEVELS, the jobs side by side (checks/README.rst, section Memory of make signoff).
-# The single-port derivative takes longest, so its layout is made before the others and its sign-off
-# starts first. Listed as sp-signoff, it would wait behind the goals after it once its layout ends.
+# The databases that a chip takes sign off first. The single-port derivative takes longest, so its
+# layout is made before the others and its sign-off starts first. Listed as sp-signoff, it would wait
+# behind the goals after it once its layout ends.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LEVELS ?= 2
@@ -279,8 +280,8 @@ SIGNOFF_MEMORY := $(BUILD_DIR)/signoff-memory.csv
 
 signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png views sp-layout
 	@python3 checks/memory_use.py $(SIGNOFF_MEMORY) & sampler=$$!; start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target sp-signoff-run frozen-signoff eco-signoff \
-	    compact-signoff fast-signoff lp-signoff compact-eco-signoff lp-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target sp-signoff-run eco-signoff compact-eco-signoff \
+	    lp-eco-signoff frozen-signoff compact-signoff fast-signoff lp-signoff || status=1; \
 	kill $$sampler; wait $$sampler || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s for the eight sign-offs, $(SIGNOFF_LEVELS) side by side"; \
 	cat $(SIGNOFF_MEMORY).peaks || status=1; \
