@@ -359,3 +359,27 @@ SP-6    The ``+sp`` phases reset the core, which returns ``BOUND`` low      The 
         run's last ``BOUND``, so the bound phase failed correct
         tags after the traffic runs of seeds 3 and 5.
 ======= ========================================================== ======== ============================================================ ================================
+
+After release 1.5.1
+-------------------
+
+DR-14 and DR-15 are faults of the RTL found after release 1.5.1. Each is given with its failing case,
+and the RTL and the specification were changed as stated.
+
+======= ========================================================== ======== ============================================================ ================================
+Finding Failing case                                               Severity Fix                                                          Covered by
+======= ========================================================== ======== ============================================================ ================================
+DR-14   ``BOUND`` 25, ``OFFSET[0]`` -17 cycles and ``tag_ready``   high     While a hit captured before the pulse is in flight to the    ``+test=backpressure`` (its
+        low over three epochs. At the third pulse channel 1's tag           queues, they keep their normal rules against the watermark   short drain: an older tag in
+        (hit 10 cycles before the pulse) is in its queue, and               that the drain holds: a head below it is offered, and a tag  flight at the pulse, and a tag
+        channel 0's older tag (hit 2 cycles before) is still in             that arrives below it is dropped as late. Only then is every in flight below the held
+        flight. The drain offered channel 1's head at once, so              head offered whatever the watermark.                         watermark dropped as late)
+        channel 0's older tag left after it.
+DR-15   A ``core_rst_n`` assertion cleared the flops that decide   medium   The registers behind the lookup macros' pins have no         ``make macro-pins-check`` and
+        the lookup macro's port B pins at once, asynchronously.             asynchronous reset. ``core_live`` samples the synchronized   ``make sp-macro-pins-check`` on
+        Inside the macro's setup or hold window of an edge (slow            reset at every edge and gates port B's enables, and          every database's netlists,
+        Liberty: ``B_WEN`` setup about 0.3 to 0.45 ns, hold 0.37            ``core_clear`` clears those registers at the next edge, so   failing on the netlist before
+        ns) it could write an undefined word at an undefined                no pin moves between edges. In the single-port derivative    the repair
+        address, such as a word of the other channel's table or             ``port_read`` and ``port_write`` clear at the first edge of
+        the word of the last ``LOOKUP`` access.                             the reset, and address and data have no reset.
+======= ========================================================== ======== ============================================================ ================================

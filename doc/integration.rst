@@ -122,6 +122,8 @@ Resets and test pins
 
 ``core_rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously and released through the two-flop synchronizer of its own clock, and its minimum length is given in the interface description. In operation ``test_mode`` and ``scan_en`` must be held at 0. The chip's test controller drives both to 1 for scan shift, with ``core_clk`` and ``reg_clk`` in phase at 40 ns.
 
+A core reset keeps the SRAM contents. The lookup macros' pins are decoded only from registers without an asynchronous reset, so an asserting ``core_rst_n`` moves none of them between clock edges, and no edge after the first writes a lookup word (specification, section Resets). The histograms are cleared by the pass that follows every core reset. ``make macro-pins-check`` checks this on the synthesized and final netlists of each database, and ``make sp-macro-pins-check`` on those of the single-port lookup derivative.
+
 Every flop is a muxed-D scan flop in one of eight chains from ``scan_in[k]`` to ``scan_out[k]``.
 
 ===== ===== ==================================================================
@@ -502,9 +504,9 @@ and ``scan_en`` are both 1.
 
 A table access through the register port waits for the lookups of its pair and, for ``LOOKUP``,
 for a running sweep of the pair. While the TDC keeps to its dead-time rule, an access takes at most
-779 ``core_clk`` cycles (6.63 us) from the cycle in which the core takes it, plus the 5 to 11
+781 ``core_clk`` cycles (6.65 us) from the cycle in which the core takes it, plus the 5 to 11
 ``reg_clk`` cycles of the handshake, against about 270 cycles in the other databases. Where hits in
-consecutive cycles break the rule it can take up to 16,456 cycles (140.0 us). Firmware that polls a
+consecutive cycles break the rule it can take up to 16,519 cycles (140.6 us). Firmware that polls a
 table through the register port must allow for this (interface description, section Single-port
 lookup derivative). The other registers keep their access time.
 
@@ -706,7 +708,7 @@ None of the points below is measured by a sign-off check.
 * The bench's check of repeated lookups uses the linear fine time. That a repeat takes the right table
   word is shown by the proof (``lookup_word``) and the lockstep comparison, not by the bench.
 * Where the TDC breaks the dead-time rule with hits in consecutive cycles, a table access of the
-  single-port derivative can take up to 16,456 ``core_clk`` cycles (140 us), and forced port cycles
+  single-port derivative can take up to 16,519 ``core_clk`` cycles (140.6 us), and forced port cycles
   can add queue drops on either channel of a pair (section Single-port lookup derivative, and the
   interface description, section Single-port lookup derivative).
 * The single-port derivative's global route left 6 tracks over on 2 cells in the merge logic beside

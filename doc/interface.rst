@@ -116,7 +116,9 @@ window                                        concurrent hits is free
 sweep completes in the cycle in which a write the sweep's bit is set after the write, so it reads 1
 to ``TABLE_SELECT`` lands
 write to ``CONTROL`` that disables a channel  hits at the edge after the write are ignored; hits
-                                              already captured complete
+                                              already captured complete, judged with or without the
+                                              channel's last tag; a sweep of that channel in progress
+                                              completes, as for a write that clears ``CAL_ENABLE``
 write to ``CONTROL`` that clears              the window in progress is abandoned and a clear pass
 ``CAL_ENABLE``                                follows; a sweep in progress completes
 write to ``BOUND``                            the watermark takes targets with the new bound from the
@@ -168,10 +170,12 @@ Reset            Minimum length While asserted
 
 After ``core_rst_n`` ends, the first epoch starts within three ``core_clk`` cycles, and each pair's histogram clear pass takes 256 cycles before its first window can start.
 
+A core reset keeps the ``LOOKUP`` words. The asserting reset moves no pin of a lookup macro between clock edges, so the first ``core_clk`` edge after the assertion performs only the operation already decided (a sweep write of its own word, or a ``LOOKUP`` access that was requested), and no later edge of the reset writes a word.
+
 Single-port lookup derivative
 -----------------------------
 
-``schist_ttm_sp`` has the ports, registers and reset behaviour above, ``STATUS.TAGS_LOST`` included, with its lookup tables in single-port macros (specification, section Single-port lookup derivative). While the dead-time rule holds, the tag stream is that of the other levels in every cycle but for the sweeps' timing. A sweep takes longer by the cycles in which its writes wait for lookups, and with it the channel's ``TABLE_SELECT`` bit, the pair's ``SWEEPS`` count and the next window start later. A ``LOOKUP`` access takes one more ``core_clk`` cycle and waits for lookups. A table access can take up to 779 ``core_clk`` cycles (6.63 us) from the cycle in which the core takes it while the dead-time rule holds, and up to 16,456 (140.0 us) where hits in consecutive cycles break it, plus the 5 to 11 ``reg_clk`` cycles of the handshake. Where the rule is broken, a forced port cycle can also add drops at the pair queue of either channel of a pair, counted in ``QUEUE_DROPS[n]`` of the even channel too. These rows replace or add to those of the table of requests that meet:
+``schist_ttm_sp`` has the ports, registers and reset behaviour above, ``STATUS.TAGS_LOST`` included, with its lookup tables in single-port macros (specification, section Single-port lookup derivative). While the dead-time rule holds, the tag stream is that of the other levels in every cycle but for the sweeps' timing. A sweep takes longer by the cycles in which its writes wait for lookups, and with it the channel's ``TABLE_SELECT`` bit, the pair's ``SWEEPS`` count and the next window start later. A ``LOOKUP`` access takes one more ``core_clk`` cycle and waits for lookups. A table access can take up to 781 ``core_clk`` cycles (6.65 us) from the cycle in which the core takes it while the dead-time rule holds, and up to 16,519 (140.6 us) where hits in consecutive cycles break it, plus the 5 to 11 ``reg_clk`` cycles of the handshake. Where the rule is broken, a forced port cycle can also add drops at the pair queue of either channel of a pair, counted in ``QUEUE_DROPS[n]`` of the even channel too. These rows replace or add to those of the table of requests that meet:
 
 ============================================= ==========================================================
 Case                                          Outcome in ``schist_ttm_sp``
@@ -187,8 +191,8 @@ sweep of that channel                         value is the one that stays
 register read or write of ``LOOKUP`` outside  served in a cycle in which no lookup of the pair takes the
 a sweep                                       port; after 63 cycles of waiting it is served at once, and
                                               a queue head that needs the port waits that cycle
-register access to ``LOOKUP`` during a sweep  waits until the sweep ends, and is never forced before
-of the pair
+register access to ``LOOKUP`` during a sweep  waits until the sweep ends and is never forced during it;
+of the pair                                   its 63 cycles of waiting count from the sweep's end
 sweep write that has waited 63 cycles         performed in the next cycle; a queue head that needs the
                                               port waits that cycle, and a hit that finds the queue full
                                               is dropped and counted, channel 1 of the pair before
@@ -196,7 +200,8 @@ sweep write that has waited 63 cycles         performed in the next cycle; a que
 table access waiting when ``reg_rst_n``       ``reg_ack`` stays 0; the access is still performed from the
 asserts                                       core's own copies of address, data and write flag, and the
                                               core takes the next request after it
-table access waiting when ``core_rst_n``      not performed unless the clock edge that ends its port
-asserts                                       cycle has passed; the request still held by the register
-                                              port is taken again after the reset
+table access waiting when ``core_rst_n``      performed only if its port cycle has begun when the
+asserts                                       reset asserts, since the port registers clear at the
+                                              first edge of the reset; the request still held by the
+                                              register port is taken again after the reset
 ============================================= ==========================================================

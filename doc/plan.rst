@@ -102,13 +102,15 @@ The calibration sequencer of a pair has four states:
   - when it has lasted ``(CAL_TIMEOUT + 1) * 1024`` cycles, which counts in the pair's ``TIMEOUTS`` and starts a clear pass with no sweep,
   - when its channel is disabled or ``CAL_ENABLE`` is cleared, which abandons it and starts a clear pass with no sweep.
 
+  A window abandoned in the cycle in which it would time out is not counted in ``TIMEOUTS``. A new value of ``CAL_TIMEOUT`` applies to the running window, which then ends at the first multiple of 1,024 cycles of its length that is at least ``(CAL_TIMEOUT + 1) * 1024``.
+
 * Sweep. The bins are read in order from 0 to 255 on port A. With ``S`` the sum of the bins before bin k and ``n`` the count of bin k, the fine time written to table word ``{c, k}`` on port B is::
 
       min(4095, floor((S + floor(n / 2)) / 16))
 
   which is the centre of the bin on a scale of 4096. Each bin is cleared on port B after it is read. When the last word is written, the channel's ``TABLE_SELECT`` bit is set and the pair's ``SWEEPS`` count advances.
 
-A window that ends without a sweep leaves the channel's table and ``TABLE_SELECT`` bit unchanged. After a window of channel c ends for any reason, the next window is for the other channel of the pair if it is enabled, otherwise for c again if it is still enabled, so a dark or disabled channel never stalls its partner. The clear pass after a timeout keeps the dark channel's counts out of its partner's table.
+A window that ends without a sweep leaves the channel's table and ``TABLE_SELECT`` bit unchanged. After a window of channel c ends for any reason, the next window is for the other channel of the pair if that channel is enabled when the window starts, otherwise for c again if it is still enabled, so a dark or disabled channel never stalls its partner. The clear pass after a timeout keeps the dark channel's counts out of its partner's table.
 
 Memory ports and collisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,8 +202,8 @@ Output stall across epochs
 If ``tag_ready`` stays low long enough, stored tags could grow so old that the two-bit epoch sequence wraps onto them. To avoid this the block drains:
 
 * Drain starts at an epoch pulse if any stored tag (a queue head, a tree node, the output buffer or the output registers) is from two epochs before the new one, judged on the stored tags of the cycle before the pulse. The hits sampled with that pulse are the first to be dropped.
-* While draining, the hits of enabled channels are dropped at the input and counted in ``STALL_DROPS``, every queue head is offered to the tree whatever the watermark, no tag is late, and the watermark holds. ``STATUS.DRAINING`` is 1.
-* Drain ends in the first cycle in which no hit is in flight from capture to the queues and the queues, the tree, the output buffer and the output registers are empty. The watermark then takes the target of that cycle, and hits are taken again from the next edge.
+* While draining, the hits of enabled channels are dropped at the input and counted in ``STALL_DROPS``, the watermark holds and ``STATUS.DRAINING`` is 1. As long as a hit captured before the pulse is in flight from capture to the queues, the queues keep their normal rules against the held watermark: a head below it is offered, and a tag that reaches its queue below it is dropped as late and counted in ``LATE_DROPS``. Once no such hit is in flight, every queue head is offered whatever the watermark, and no tag is late. The tags in flight at the pulse therefore leave in key order too.
+* Drain ends in the first cycle in which no hit is in flight from capture to the queues and the queues, the tree, the output buffer and the output registers are empty. The watermark then takes the target of that cycle, and hits are taken again from the edge that ends that cycle.
 
 The stored tags leave in order as soon as ``tag_ready`` allows. In normal operation a tag is stored for at most ``BOUND`` plus about 20 cycles, far less than the 512-cycle minimum epoch, so drain is only entered after a long stall.
 
@@ -211,7 +213,7 @@ Operating range and queue depth
 The merge must release each tag late enough that every older tag has reached its queue, and early enough that the queues do not overflow. Let the offsets of the enabled channels lie between ``-o`` and ``+p`` cycles (``o``, ``p`` at least 0; normally ``p`` is 0).
 
 No late drops
-  A tag reaches its queue 7 or 8 cycles after its hit was captured at count ``c``. The watermark then is at most count ``c + 8 - BOUND``, so a tag with offset ``-o`` is never late when ``BOUND >= o + 8``. The one-cycle delay of the watermark adds about two cycles of margin to this rule.
+  A tag reaches its queue 7 or 8 cycles after its hit was captured at count ``c``, and is compared there with the watermark set by the target of count ``c + 4 - BOUND``, or ``c + 5 - BOUND`` if the hit waited in its pair queue. A tag with offset ``-o`` is therefore never late when ``BOUND >= o + 8``, which leaves three cycles of margin.
 
 No overflow
   A tag with offset ``+p`` is below the watermark at the latest ``BOUND + p + 2`` cycles after capture, and its queue offers it one cycle later, because a queue registers the eligibility of its head. That is ``BOUND + p - 4`` cycles after it was stored. Under the traffic envelope below it then waits at most 7 more cycles for the tree, so it stays in its queue for at most ``BOUND + p + 4`` cycles. A tag that arrives finds the tags of the previous ``BOUND + p + 4`` cycles still stored, at most ``floor((BOUND + p + 4) / 3)`` of them at one hit in three cycles, and needs one more entry. The rule is therefore ``BOUND + p <= 3 * REORDER_DEPTH - 5``. A queue that is full still takes a tag in a cycle in which its head leaves.
@@ -247,12 +249,16 @@ Resets
 Both resets are active low and asserted asynchronously. Each is released through a two-flop synchronizer in its own domain. In test mode (``test_mode`` at 1) the synchronizers are bypassed and the reset pins act directly.
 
 ``core_rst_n``
-  Clears every core register with a reset at once: the capture registers, the pair queues and sequencers, the taggers' last tags and counters, the reorder queues, the tree, the output registers, the watermark, the configuration registers (to their reset values) and the core side of the crossing. ``tag_valid`` is 0 and the TDC inputs are ignored while the reset is asserted. The SRAM contents are kept, but ``TABLE_SELECT`` is 0, and the histograms get a clear pass after the release. The register port keeps running: a request waits without acknowledge until the core leaves reset, and is then performed. A request whose acknowledge had already reached the port when the reset asserted is acknowledged with the data it read, and a write that it had performed is then cleared by the reset like every other register. If the reset clears the acknowledge before the port has seen it, the core performs the request again after the reset, so such a write lands twice and stands.
+  Clears every core register with an asynchronous reset at once: the capture registers, the pair queues and sequencers, the taggers' last tags and counters, the reorder queues, the tree, the output registers, the watermark, the configuration registers (to their reset values) and the core side of the crossing. ``tag_valid`` is 0 and the TDC inputs are ignored while the reset is asserted. The SRAM contents are kept, but ``TABLE_SELECT`` is 0, and the histograms get a clear pass after the release. The register port keeps running: a request waits without acknowledge until the core leaves reset, and is then performed. A request whose acknowledge had already reached the port when the reset asserted is acknowledged with the data it read, and a write that it had performed is then cleared by the reset like every other register. If the reset clears the acknowledge before the port has seen it, the core performs the request again after the reset, so such a write lands twice and stands.
+
+  The registers from which the lookup macros' pins are decoded are the exception and have no asynchronous reset. They are the calibration's ``state``, ``channel``, ``pass_bin`` and ``fine_count``, the pair's ``read_valid``, ``access_read`` and ``access_ack``, and the register block's table requests (``table_req_q``). The register ``core_live`` at the top, which has no reset, samples the synchronized core reset at every edge, and the lookup macros' port B enables (read and write) are ANDed with it. The port is therefore held off from the first edge at which the reset is low, and ``core_clear`` (reset low and ``core_live`` low) clears those registers at the next edge, all on the decision of one register. They leave reset at the same edge as the rest of the core, so the core runs out of reset cycle for cycle as if they were reset asynchronously. An asserting core reset thus moves no lookup macro pin between clock edges. The first edge after the assertion performs the operation already decided (a sweep write of its own word, or a register access that was requested), and no later edge writes a word. The histograms' port B pins are not gated in this way, because the clear pass after every core reset writes each histogram word. In test mode ``core_live`` samples the reset pin directly, since the synchronizer is bypassed.
 
 ``reg_rst_n``
   Clears the register port's handshake state. ``reg_ack`` is 0 while the reset is asserted and no request is taken. The core keeps running. A write that the core had already received when the reset asserted may still land, and a read in flight is discarded. After the release the port accepts a request once the core's acknowledge of any earlier request has returned to 0.
 
-Every flop with a reset clears at the assertion, and each synchronizer stage of the release path must then see the reset for at least two edges. ``reg_rst_n`` must therefore be held for at least four ``reg_clk`` cycles (100 ns). ``core_rst_n`` must be held for at least eight ``core_clk`` cycles (68 ns), which is longer for a reason of the crossing: when the port has already taken the acknowledge of a request, it lowers its request up to two ``reg_clk`` periods later, and the crossing adds up to one ``core_clk`` period. Held for 68 ns and released through two synchronizer edges, the core looks at the request again only after it has fallen, so the request is not performed a second time. The two resets may be asserted in any order and overlap.
+Every flop with an asynchronous reset clears at the assertion, the registers behind the lookup macros' pins clear at the second edge after it, and each synchronizer stage of the release path must then see the reset for at least two edges. ``reg_rst_n`` must therefore be held for at least four ``reg_clk`` cycles (100 ns). ``core_rst_n`` must be held for at least eight ``core_clk`` cycles (68 ns), which is longer for a reason of the crossing: when the port has already taken the acknowledge of a request, it lowers its request up to two ``reg_clk`` periods later, and the crossing adds up to one ``core_clk`` period. Held for 68 ns and released through two synchronizer edges, the core looks at the request again only after it has fallen, so the request is not performed a second time. The two resets may be asserted in any order and overlap.
+
+The rule for the lookup macros' pins is checked on the synthesized and final netlists of each database by ``make macro-pins-check`` (``make sp-macro-pins-check`` for the single-port derivative). It traces every input of each lookup macro, clock pins excepted, back through combinational cells and fails if a register that it reaches has an asynchronous clear or preset. ``make macro-pins-check-bad`` runs it on a small faulty netlist and requires it to fail.
 
 Clocks, modes and test
 ----------------------
@@ -329,7 +335,7 @@ Compact derivative
 
 The chip's next revision gives the block a slot of 2200 x 1100 um, 24% less than the 1.0 outline, and
 its layouts take the kit's late release from the start. The compact derivative is the same design in
-that slot: the RTL frozen at c430d84 with ``REORDER_DEPTH`` 10, the same bench runs, constraints by
+that slot: the frozen RTL with ``REORDER_DEPTH`` 10, the same bench runs, constraints by
 mode and targets. Its configuration is ``schist_ttm_compact``, whose limits are those of release 1.0
 with the die-area goal at 2,420,000 um2, the slot. The 53% starting utilization set 1.0's outline at
 RTL freeze; the derivative's outline is the slot, and its starting utilization follows from it.
@@ -544,7 +550,7 @@ Speed grade at 125 MHz
 ----------------------
 
 The chip's faster grade takes a 1 GHz source, so its core clock runs at 125 MHz (8.0 ns). The grade
-is the compact derivative's design in the same slot: the RTL frozen at c430d84 with
+is the compact derivative's design in the same slot: the frozen RTL with
 ``REORDER_DEPTH`` 10, the same pin edges and order, the kit update from synthesis on, and every target
 of this specification except the period and the merge rate, which become 8.0 ns and at least 125 M
 tags/s (one tag a cycle). Its configuration is ``schist_ttm_fast``, whose limits are the compact
@@ -1204,7 +1210,9 @@ the port in the next cycle, and loads the port registers (``port_read``, ``port_
 ``port_address`` and ``port_wdata``) with it, so the macro's enable, write, address and data pins
 are driven straight from flops. The port registers load in the same cycle as the lookup address
 register of cycle 2, so a hit's lookup is still read in cycle 3 and the pipeline keeps its seven
-cycles.
+cycles. ``port_address`` and ``port_wdata`` have no reset, and ``port_read`` and ``port_write`` clear
+synchronously at the first edge at which the core reset is low, so a core reset moves no pin of the
+macro between edges and that edge performs the access already decided, if there is one.
 
 A hit whose lookup address ``{c, code}`` equals that of the hit issued in the cycle before is a
 repeat. It needs no port cycle, because the word that its predecessor read is still in the pair's
@@ -1260,10 +1268,11 @@ Waiting times
 ~~~~~~~~~~~~~
 
 In the frozen design a sweep performs its last write 261 cycles after the capture cycle of the
-window's last sampled hit. Here each of its 256 writes can wait, the first for up to two cycles (63
-where the bound forces) and each later one for up to two (63) cycles more than the single cycle
-that separates consecutive writes in the frozen design. Cycles in which a write is held by a hit on its own
-word are left out, as in the frozen design.
+window's last sampled hit, which is cycle 1 of the pipeline and begins with the edge that samples the
+hit. Here each of its 256 writes can wait, the first for up to two cycles (63 where the bound
+forces) and each later one for up to two (63) cycles more than the single cycle that separates
+consecutive writes in the frozen design. Cycles in which a write is held by a hit on its own word
+are left out, as in the frozen design.
 
 =========================================== =============================== ===============================
 Time                                        Dead-time rule holds            Rule broken, bound forces
@@ -1272,16 +1281,17 @@ wait of one sweep write or access outside a at most 2 cycles                at m
 sweep
 last sweep write after the window's last    at most 261 + 2 x 256 = 773     at most 261 + 63 x 256 =
 sampled hit                                 cycles (6.58 us)                16,389 cycles (139.5 us)
-core's start of a ``LOOKUP`` access to its  at most 773 + 2 + 4 = 779       at most 16,389 + 63 + 4 =
-acknowledge                                 cycles (6.63 us)                16,456 cycles (140.0 us)
+core's start of a ``LOOKUP`` access to its  at most 2 + 773 + 2 + 4 = 781   at most 63 + 16,389 + 63 + 4 =
+acknowledge                                 cycles (6.65 us)                16,519 cycles (140.6 us)
 =========================================== =============================== ===============================
 
-The last line counts from the cycle in which the register block takes a request that arrives just
-after the window's last hit. It waits for the sweep's end, then at most two (63) cycles for the
-port, and then its decision, port cycle, read-data register and acknowledge take four. The register
-handshake adds its 5 to 11 ``reg_clk`` cycles, so a table access takes at most about 6.9 us at the
-ports while the rule holds, against about 2.6 us in the frozen design. A histogram access is
-unchanged.
+The last line counts from the cycle in which the register block takes a request that arrives before
+the window's last sampled hit. When the sweep starts, such a request has already waited up to two
+(63) cycles for the port. It is never forced during the sweep, waits up to two (63) cycles more
+after the sweep's end, and then its decision, port cycle, read-data register and acknowledge take
+four. The register handshake adds its 5 to 11 ``reg_clk`` cycles, so a table access takes at most
+about 6.9 us at the ports while the rule holds, against about 2.6 us in the frozen design. A
+histogram access is unchanged.
 
 Resets while a table access waits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1296,10 +1306,10 @@ the core:
   performed when the port serves it, and is not acknowledged. The core takes the next request only
   after it, so the next request waits for it too.
 * ``core_rst_n`` asserted while a table access waits. The request, the port registers and the sweep
-  are reset, so the access is not performed, unless the clock edge that ends its port cycle has
-  passed, because the port registers take the core's reset asynchronously. The register
-  port still holds the request, which the core takes again after the reset, as for every request in
-  flight.
+  are reset, so the access is performed only if its port cycle has begun when the reset asserts,
+  because the port registers clear at the first edge of the reset, which ends that port cycle. The
+  register port still holds the request, which the core takes again after the reset, as for every
+  request in flight.
 
 Both resets at their minimum lengths while an access waits at the longest sweep, and a request in
 the first cycle after each, are runs of the level's testbench patch.
@@ -1406,11 +1416,13 @@ and a write in one cycle. A lockstep run compares every output of the copy with 
 the change's patch in every cycle of each bench run, up to the first cycle in which the copy holds a
 sweep write or a register access to ``LOOKUP`` because a lookup takes the port, or takes a register
 access to ``LOOKUP``, whose port cycle delays it, and reports the cycles compared in each run.
+``make sp-macro-pins-check`` holds the level's netlists to the reset rule of the lookup macros' pins
+(section Resets).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit c430d84, and the outline above was derived from it. A change to the RTL after the freeze needs a reason from a report, a review or a failing test, stated in its commit.
+The RTL is frozen at commit 9af360c. The outline above was derived from the design of commit c430d84, which the two repairs after it (design review, DR-14 and DR-15) leave at the same size and pins. A change to the RTL after the freeze needs a reason from a report, a review or a failing test, stated in its commit.
 
 Size
 ----

@@ -63,7 +63,7 @@ Full target tables: doc/integration.rst, section Sign-off figures (last three), 
 * The compact derivative and the later databases start at about 70% utilization, not 53% (design review CD-1).
 * The single-port lockstep comparison stops at the first port wait, after 245,417 cycles (checks/README.rst).
 * The bench checks repeated lookups on the linear fine time; the proof shows the repeat's word (doc/integration.rst).
-* Where the TDC breaks the dead-time rule, a single-port table access can take 140 us (doc/integration.rst).
+* Where the TDC breaks the dead-time rule, a single-port table access can take 140.6 us (doc/integration.rst).
 * The single-port global route left 6 tracks over on 2 cells, which detailed routing cleared (runs/sp-1.rst).
 * `make signoff` at two side by side took 251 minutes in release-7, whose single-port sign-off started fifth; the order of 753aae7 is not timed (runs/release-7.rst).
 
