@@ -236,6 +236,7 @@ ci-function:
 
 ci-levels: ci-flow equivalence
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def
+	$(MAKE) --no-print-directory macro-pins-check macro-pins-check-bad MACRO_PINS_NETLISTS=$(BUILD_DIR)/1_synth.v
 	$(MAKE) --no-print-directory compact-ci
 	$(MAKE) --no-print-directory fast-ci
 	$(MAKE) --no-print-directory lp-ci
@@ -282,10 +283,60 @@ signoff: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gd
 	@python3 checks/memory_use.py $(SIGNOFF_MEMORY) & sampler=$$!; start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) --output-sync=target sp-signoff-run eco-signoff compact-eco-signoff \
 	    lp-eco-signoff frozen-signoff compact-signoff fast-signoff lp-signoff || status=1; \
+	$(MAKE) --no-print-directory macro-pins-check sp-macro-pins-check macro-pins-check-bad || status=1; \
 	kill $$sampler; wait $$sampler || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s for the eight sign-offs, $(SIGNOFF_LEVELS) side by side"; \
 	cat $(SIGNOFF_MEMORY).peaks || status=1; \
 	exit $$status
+
+# Lookup macro pins: no input of a lookup macro, clock pins excepted, is reached through combinational
+# cells from a register with an asynchronous reset (specification, section Resets).
+MACRO_PINS_DIR ?= build/checks/macro-pins
+MACRO_PINS_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach master,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist, \
+        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_typ_1p20V_25C.lib)
+MACRO_PINS_NETLISTS ?= build/schist_ttm/1_synth.v build/schist_ttm/6_final.v build/eco/synth.v build/eco/final.v \
+    $(foreach level,compact fast lp,build/schist_ttm_$(level)/1_synth.v build/schist_ttm_$(level)/6_final.v) \
+    $(foreach level,compact_eco lp_eco,build/schist_ttm_$(level)/1_synth.v build/schist_ttm_$(level)/final.v)
+SP_MACRO_PINS_NETLISTS ?= build/schist_ttm_sp/1_synth.v build/schist_ttm_sp/6_final.v
+MACRO_PINS_BAD := tests/cases/macro_pins_bad.v
+
+# $(1) names the target, $(2) lists the netlists, $(3) is the lookup macro's cell and $(4) the count of lookup macros
+define macro_pins_run
+@mkdir -p $(MACRO_PINS_DIR)
+@failed=0; for netlist in $(2); do \
+    name=$$(echo $$netlist | sed 's|^build/||; s|\.v$$||; s|/|_|g'); \
+    rm -f $(MACRO_PINS_DIR)/$$name.rpt; \
+    python3 checks/macro_pins.py --netlist $$netlist $(addprefix --liberty ,$(MACRO_PINS_LIBERTY)) --macro $(3) \
+        --expect $(4) --report $(MACRO_PINS_DIR)/$$name.rpt > $(MACRO_PINS_DIR)/$$name.log 2>&1; status=$$?; \
+    verdict=$$(tail -1 $(MACRO_PINS_DIR)/$$name.log); \
+    echo "  $$netlist: $$verdict"; \
+    case "$$verdict" in "PASS macro-pins: "*) [ $$status -eq 0 ] || failed=$$((failed + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
+done; \
+if [ $$failed -ne 0 ]; then echo "FAIL $(1): $$failed of $(words $(2)) netlists failed, see $(MACRO_PINS_DIR)"; exit 1; fi; \
+echo "PASS $(1): $(words $(2)) netlists, no lookup macro pin behind a register with an asynchronous reset"
+endef
+
+macro-pins-check:
+	$(call macro_pins_run,$@,$(MACRO_PINS_NETLISTS),RM_IHPSG13_2P_512x16_c2_bm_bist,4)
+
+sp-macro-pins-check:
+	$(call macro_pins_run,$@,$(SP_MACRO_PINS_NETLISTS),RM_IHPSG13_1P_512x16_c2_bm_bist,4)
+
+# the faulty case must fail on its fault, B_WEN of pair 0 behind a register reset from rst_n
+macro-pins-check-bad:
+	@mkdir -p $(MACRO_PINS_DIR)
+	@status=0; python3 checks/macro_pins.py --netlist $(MACRO_PINS_BAD) $(addprefix --liberty ,$(MACRO_PINS_LIBERTY)) \
+	    --macro RM_IHPSG13_2P_512x16_c2_bm_bist --expect 2 --report $(MACRO_PINS_DIR)/bad.rpt \
+	    > $(MACRO_PINS_DIR)/bad.log 2>&1 || status=$$?; \
+	tail -1 $(MACRO_PINS_DIR)/bad.log | sed 's/^/  /'; \
+	if [ $$status -eq 0 ]; then echo "FAIL $@: the check passed the faulty netlist"; exit 1; fi; \
+	grep -q '^violation g_pair\[0\]\.u_pair\.u_lut\.u_macro B_WEN: g_pair\[0\]\.u_pair\.access_valid\$$_DFF_PN0_ .*RESET_B on rst_n' \
+	    $(MACRO_PINS_DIR)/bad.log || { echo "FAIL $@: the check failed without naming the fault"; exit 1; }; \
+	grep -q '^FAIL macro-pins: 1 of ' $(MACRO_PINS_DIR)/bad.log || { echo "FAIL $@: the check found more than the fault"; exit 1; }; \
+	echo "PASS $@: the check fails the faulty netlist at B_WEN of pair 0"
+
+.PHONY: macro-pins-check sp-macro-pins-check macro-pins-check-bad
 
 frozen-signoff:
 	status=0; \
@@ -779,6 +830,7 @@ sp-ci: $(ECO_RULES) $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
 	$(MAKE) --no-print-directory $(SP_VARIABLES) ci-flow power_sources
 	$(MAKE) --no-print-directory $(SP_VARIABLES) spares-check SPARE_CHECK_STAGES="3_1_global_place 3_place"
 	signoff run signoff/$(SP).toml --early $(SP_DIR)/3_place.def
+	$(MAKE) --no-print-directory sp-macro-pins-check SP_MACRO_PINS_NETLISTS=$(SP_DIR)/1_synth.v
 
 # the placed layout's picture, which the pattern above can't name with its folder
 sp-placed-picture: $(ECO_RULES) $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
