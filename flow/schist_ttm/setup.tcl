@@ -14,6 +14,11 @@ foreach master [list $hist_master $lut_master] {
     lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
 }
 
+# Synthesis folds the test-mode selection of a reset into the logic that the reset drives, which then
+# passes core_rst_n around its synchronizer in the functional mode and fails sign-off's crossing
+# check (runs lp-2 and repair-1). The selected resets stay whole nets, each driven by its multiplexer.
+set kept_nets {core_rst_sync_n reg_rst_sync_n}
+
 # layouts of the cells and macros, merged into the GDS
 set klayout_technology $platform_dir/sg13g2.lyt
 set cell_gds [list $platform_dir/gds/sg13g2_stdcell.gds]

@@ -7,8 +7,3 @@ source [file join [file dirname [file normalize [info script]]] .. schist_ttm_fa
 # rule, and every tree starts from a buf_8, since a gated tree's sinks sit within a few clusters.
 set clock_ndr root_only
 set clock_root_buffer sg13g2_buf_8
-
-# Synthesis folded the level's reset selection into the reset terms of the gate enables, as logic that
-# passes core_rst_n around its synchronizer in the functional mode (run lp-2, crossing check). The
-# selected resets stay whole nets, each driven by its multiplexer alone.
-set kept_nets {core_rst_sync_n reg_rst_sync_n}
