@@ -683,8 +683,8 @@ metal-eco-picture: $(BUILD_DIR)/final_changes.png
 .PHONY: metal-eco metal-eco-views metal-eco-picture
 
 # the bench runs of the change's testbench: the locked bench's own, three of them with a phase on the
-# status bit appended, as in the changes' design descriptions
-CHANGE_BENCH_RUNS := +test=workload +test=traffic,+seed=1 +test=traffic,+seed=2 +test=backpressure,+seed=3,+lost=drops \
+# status bit appended and one of these also with the drain phase, as in the changes' design descriptions
+CHANGE_BENCH_RUNS := +test=workload +test=traffic,+seed=1 +test=traffic,+seed=2 +test=backpressure,+seed=3,+lost=drops,+drain=flight \
     +test=epochs,+seed=4 +test=range,+seed=5 +test=contention,+seed=6 +test=calibrate,+seed=7 +test=dark,+seed=8 \
     +test=registers,+seed=9,+lost=clear +test=resets,+seed=10,+lost=reset +test=resets,+seed=11
 
@@ -862,7 +862,7 @@ sp-bound-bad: $(SP_DIR)/rtl/applied $(SP_DIR)/tb/applied
 # SP_PHASE_RTL_DIR and SP_PHASE_HOSTS take another RTL copy and fewer host runs.
 SP_PHASE_DIR := build/sp-phases
 SP_PHASE_RTL_DIR ?= $(SP_DIR)/rtl
-SP_PHASE_HOSTS ?= +test=workload +test=traffic,+seed=1 +test=traffic,+seed=2 +test=backpressure,+seed=3,+lost=drops \
+SP_PHASE_HOSTS ?= +test=workload +test=traffic,+seed=1 +test=traffic,+seed=2 +test=backpressure,+seed=3,+lost=drops,+drain=flight \
     +test=epochs,+seed=4 +test=range,+seed=5 +test=contention,+seed=6 +test=calibrate,+seed=7 +test=dark,+seed=8 \
     +test=registers,+seed=9,+lost=clear +test=resets,+seed=10,+lost=reset +test=resets,+seed=11
 SP_PHASE_JOBS ?= 4

@@ -15,7 +15,9 @@ File                         Content
 ``testbench.patch``          the testbench change, applied to a copy of the locked testbench that
                              both ECO configurations run: the bit in the reference model and
                              three phases on it, appended to a run by ``+lost=drops``,
-                             ``+lost=clear`` or ``+lost=reset``
+                             ``+lost=clear`` or ``+lost=reset``, and a drain phase,
+                             ``+drain=flight``, in which an older hit is the last in flight at a
+                             drain's pulse while a younger tag waits in another queue
 ``change.tcl``               the change as spare cells and rewired pins, read by
                              ``flow/lib/metal_eco.tcl``
 ============================ =====================================================================

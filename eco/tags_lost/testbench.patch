@@ -48,7 +48,7 @@
        fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", address, seen, wanted));
    endtask
  
-@@ -2236,6 +2255,508 @@
+@@ -2256,6 +2275,637 @@
      restart_traffic(90);
    endtask
  
@@ -548,8 +548,137 @@
 +    endcase
 +  endtask
 +
++  // Drain release against the last hit in flight. At the drain's pulse the tag of channel younger waits
++  // in its queue above the held watermark, and the only hit still on its way is one of channel older,
++  // captured lead cycles before the pulse with an offset of -8 cycles, so its tag is the older of the two.
++  // With lead 1 to 4 that hit spends one cycle of the drain in its tagger's second stage alone, and the
++  // heads must stay held through that cycle too.
++  task automatic drain_flight_trial(int younger, int older, int lead);
++    longint first;
++    longint pulse;
++    int     waited;
++    bit     overtaken;
++
++    // stale tag of the older channel's partner, held by tag_ready across two pulses
++    ready_mode = READY_LOW;
++    model.predict_drain = 1;
++    lower_check = 0;
++    schedule_hit(older ^ 1, edge_count + 5, rng.below(256));
++    first = last_pulse + 530;
++    if (first < edge_count + 20)
++      first = edge_count + 20;
++    pulse = first + 540;
++    pulse_queue.push_back(first);
++    pulse_queue.push_back(pulse);
++
++    hit_at(younger, pulse - 8, rng.below(256));
++    hit_at(older, pulse - lead, rng.below(256));
++    while (edge_count < pulse + 30)
++      @(cycle_done);
++    if (!model.draining)
++      fail("testbench: the stale tag was expected to start a drain");
++    if (model.expected[younger].size() != 1 || model.expected[older].size() != 1)
++      fail($sformatf("testbench: channels %0d and %0d hold %0d and %0d expected tags at the drain, not one each",
++                     younger, older, model.expected[younger].size(), model.expected[older].size()));
++    check_reg(ADDR_STATUS);
++
++    // release
++    ready_mode = READY_HIGH;
++    overtaken = 0;
++    for (waited = 0; waited < 200 && model.expected[older].size() > 0; waited++) begin
++      overtaken |= model.expected[younger].size() == 0;
++      @(cycle_done);
++    end
++    if (overtaken)
++      fail($sformatf("drain at cycle %0d: channel %0d's tag left ahead of the older tag of channel %0d captured at cycle %0d",
++                     pulse, younger, older, pulse - lead));
++    if (model.expected[older].size() > 0)
++      fail($sformatf("drain at cycle %0d: the tag of channel %0d captured at cycle %0d never left", pulse, older, pulse - lead));
++    for (waited = 0; waited < 200 && model.pending_tags() > 0; waited++)
++      @(cycle_done);
++    wait_cycles(40);
++    model.end_drain();
++    model.predict_drain = 0;
++    lower_check = 1;
++    check_reg(ADDR_STATUS);
++
++    // hits taken again
++    hit_at(younger, edge_count + 5, rng.below(256));
++    hit_at(older, edge_count + 5, rng.below(256));
++    wait_cycles(80);
++    if (model.pending_tags() > 0)
++      fail($sformatf("drain: hits of channels %0d and %0d after the drain did not leave", younger, older));
++    check_reg(counter_address(younger, COUNT_STALL));
++    check_reg(counter_address(older, COUNT_STALL));
++  endtask
++
++  // every lead, each with the two channels under one middle node and under different ones
++  task automatic drain_flight();
++    longint      saved_offsets [8];
++    longint      values [8];
++    int          saved_bound;
++    logic [31:0] saved_control;
++    bit          known;
++
++    for (int n = 0; n < 8; n++)
++      saved_offsets[n] = offset_value(model.offset[n]);
++    saved_bound = int'(model.bound);
++    saved_control = model.read_register(ADDR_CONTROL, known);
++
++    for (int n = 0; n < 8; n++)
++      values[n] = n % 2 ? -8 * 4096 : 0;
++    set_offsets(values);
++    set_bound(16);
++    write_reg(ADDR_CONTROL, 32'hff);
++    wait_cycles(20);
++
++    drain_flight_trial(0, 3, 1);
++    drain_flight_trial(2, 5, 2);
++    drain_flight_trial(4, 7, 3);
++    drain_flight_trial(6, 1, 4);
++    drain_flight_trial(4, 3, 1);
++    drain_flight_trial(2, 1, 2);
++    drain_flight_trial(0, 7, 3);
++    drain_flight_trial(6, 5, 4);
++
++    flush(2000);
++    check_counters();
++    set_offsets(saved_offsets);
++    set_bound(saved_bound);
++    write_reg(ADDR_CONTROL, saved_control);
++  endtask
++
++  // drain part after a test, from a core reset and the traffic defaults like the TAGS_LOST parts
++  task automatic drain_part(string part);
++    if (part != "flight") begin
++      fail($sformatf("unknown drain part %s", part));
++      return;
++    end
++
++    stop_epochs();
++    stop_traffic();
++    allow_drops('0, '0);
++    model.predict_drain = 0;
++    @(cycle_done);
++    #(1.3);
++    core_reset_now(CORE_RESET_CYCLES);
++    traffic_defaults();
++    ready_mode = READY_HIGH;
++    lower_check = 1;
++    upper_check = 0;
++    eager_request = 0;
++    hold_request_in_reset = 0;
++    wait_cycles(8);
++    origin_pulse();
++
++    drain_flight();
++  endtask
++
++  // the drain part runs from here too, ahead of the TAGS_LOST part
 +  task automatic lost_after_test();
 +    string part;
++    if ($value$plusargs("drain=%s", part))
++      drain_part(part);
 +    if ($value$plusargs("lost=%s", part))
 +      lost_part(part);
 +  endtask
@@ -557,7 +686,7 @@
    initial begin
      test_ready = 0;
      seed = 1;
-@@ -2328,6 +2849,7 @@
+@@ -2348,6 +2998,7 @@
      wait (test_ready === 1'b1);
      if (selected("workload")) begin
        test_workload();
@@ -565,7 +694,7 @@
        finish_run();
      end
    end
-@@ -2336,6 +2858,7 @@
+@@ -2356,6 +3007,7 @@
      wait (test_ready === 1'b1);
      if (selected("traffic")) begin
        test_traffic();
@@ -573,7 +702,7 @@
        finish_run();
      end
    end
-@@ -2344,6 +2867,7 @@
+@@ -2364,6 +3016,7 @@
      wait (test_ready === 1'b1);
      if (selected("backpressure")) begin
        test_backpressure();
@@ -581,7 +710,7 @@
        finish_run();
      end
    end
-@@ -2352,6 +2876,7 @@
+@@ -2372,6 +3025,7 @@
      wait (test_ready === 1'b1);
      if (selected("epochs")) begin
        test_epochs();
@@ -589,7 +718,7 @@
        finish_run();
      end
    end
-@@ -2360,6 +2885,7 @@
+@@ -2380,6 +3034,7 @@
      wait (test_ready === 1'b1);
      if (selected("range")) begin
        test_range();
@@ -597,7 +726,7 @@
        finish_run();
      end
    end
-@@ -2368,6 +2894,7 @@
+@@ -2388,6 +3043,7 @@
      wait (test_ready === 1'b1);
      if (selected("contention")) begin
        test_contention();
@@ -605,7 +734,7 @@
        finish_run();
      end
    end
-@@ -2376,6 +2903,7 @@
+@@ -2396,6 +3052,7 @@
      wait (test_ready === 1'b1);
      if (selected("calibrate")) begin
        test_calibrate();
@@ -613,7 +742,7 @@
        finish_run();
      end
    end
-@@ -2384,6 +2912,7 @@
+@@ -2404,6 +3061,7 @@
      wait (test_ready === 1'b1);
      if (selected("dark")) begin
        test_dark();
@@ -621,7 +750,7 @@
        finish_run();
      end
    end
-@@ -2392,6 +2921,7 @@
+@@ -2412,6 +3070,7 @@
      wait (test_ready === 1'b1);
      if (selected("registers")) begin
        test_registers();
@@ -629,7 +758,7 @@
        finish_run();
      end
    end
-@@ -2400,6 +2930,16 @@
+@@ -2420,6 +3079,16 @@
      wait (test_ready === 1'b1);
      if (selected("resets")) begin
        test_resets();
@@ -646,7 +775,7 @@
        finish_run();
      end
    end
-@@ -2407,7 +2947,8 @@
+@@ -2427,7 +3096,8 @@
    initial begin
      wait (test_ready === 1'b1);
      if (!(selected("workload") || selected("traffic") || selected("backpressure") || selected("epochs") || selected("range") ||
