@@ -435,9 +435,10 @@ check-power-sources-bad: $(BUILD_DIR)/2_3_power_grid.def
 
 # The 125 MHz grade (specification, section Speed grade at 125 MHz): the compact derivative's design,
 # slot and kit update with the core clock at 8.0 ns, from the grade's own design description and
-# constraints, built into build/schist_ttm_fast. 'make fast-TARGET' makes TARGET for it.
+# constraints, built into build/schist_ttm_fast. 'make fast-TARGET' makes TARGET for it. Its routed
+# layout takes the closing ECO, which buffers the last slew misses (run repair-2).
 FAST := schist_ttm_fast
-FAST_VARIABLES := DESIGN=$(FAST) BUILD_DIR=build/$(FAST) DESIGN_JSON=design_fast.json \
+FAST_VARIABLES := DESIGN=$(FAST) BUILD_DIR=build/$(FAST) DESIGN_JSON=design_fast.json FINAL_INPUT=5_3_eco \
     SDC_FILE=constraints/$(FAST)_func.sdc SHIFT_SDC_FILE=constraints/$(FAST)_shift.sdc \
     CHECK_SDC=constraints/$(FAST)_func.sdc \
     SETUP_INCLUDES="flow/schist_ttm/setup.tcl flow/schist_ttm/clock.tcl eco/setup.tcl flow/schist_ttm_compact/setup.tcl flow/schist_ttm_compact/floorplan.tcl flow/schist_ttm_compact/clock.tcl"
