@@ -556,9 +556,22 @@ $(LP_RTL_DIR)/applied: $(wildcard rtl/*.sv) $(LP_PATCHES)
 
 $(LP_RTL_FILES): $(LP_RTL_DIR)/applied ;
 
-lp-rtl: $(LP_RTL_DIR)/applied
+# The level's bench is the locked testbench with the drain phase from bench/, whose +drain=flight run
+# reaches the merge tree's upstream_busy from the taggers. The patch stays out of lp/, where every
+# patch is applied to the RTL.
+LP_TB_DIR := $(LP_DIR)/tb
+LP_BENCH_PATCH := bench/drain.patch
 
-lp-%: $(ECO_RULES) $(LP_RTL_DIR)/applied
+$(LP_TB_DIR)/applied: $(wildcard tb/*.sv) $(LP_BENCH_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp tb/*.sv $(@D)/
+	patch --no-backup-if-mismatch -s -p1 -d $(LP_DIR) < $(LP_BENCH_PATCH)
+	touch $@
+
+lp-rtl: $(LP_RTL_DIR)/applied $(LP_TB_DIR)/applied
+
+lp-%: $(ECO_RULES) $(LP_RTL_DIR)/applied $(LP_TB_DIR)/applied
 	$(MAKE) --no-print-directory $* $(LP_VARIABLES)
 
 # the level's own checks, as for the grade
@@ -575,11 +588,11 @@ lp-checks: $(ECO_RULES) $(LP_RTL_DIR)/applied
 	exit $$status
 
 # the level's layout, views and whole sign-off, then its own checks, each run to its end
-lp-layout: $(ECO_RULES) $(LP_RTL_DIR)/applied
+lp-layout: $(ECO_RULES) $(LP_RTL_DIR)/applied $(LP_TB_DIR)/applied
 	$(MAKE) --no-print-directory $(LP_VARIABLES) $(LP_DIR)/1_synth.v $(LP_DIR)/6_final.def \
 	    $(LP_DIR)/6_final.gds $(LP_DIR)/6_final.png $(LP_DIR)/power_sources.toml views
 
-lp-signoff: lp-layout
+lp-signoff: lp-layout $(LP_TB_DIR)/applied
 	status=0; \
 	signoff run signoff/$(LP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
