@@ -3,25 +3,25 @@ Schist-TTM integration
 
 Schist-TTM is delivered to the chip as a flat hard block with eight two-port SRAMs inside. The TDC front end abuts its north edge and the sifting block takes the tag stream from the same edge, further east. The register port, the resets and the test pins enter from the west. The chip connects the block's supplies on TopMetal1 and keeps TopMetal2 over the block for its own routing.
 
-Eight databases are built. The frozen block is the layout of run route-3 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of the frozen block below come from route-3, and those of the ECO database from run eco-2. The compact derivative, the same design laid out in the smaller slot of the chip's next revision on the kit's late release, is the third (section Compact derivative below), the 125 MHz grade, the same design in the same slot closed at 8.0 ns for the chip's faster grade, the fourth (section 125 MHz grade below), and the grade's low-power level, with clock gates on the banks that the grade loads in every cycle, the fifth (section Low-power level below). From release 1.4 the compact derivative and the low-power level carry spare cells, and each of them takes the ``STATUS.TAGS_LOST`` change as a metal-only ECO, the sixth and seventh databases (section Spare cells and metal-only changes below). The README gives the frozen block's and the ECO database's figures against the specification's targets, and section Sign-off figures below those of the databases that the next revision's parts take.
+Eight databases are built, every one of them from the frozen RTL of commit 9af360c, which carries the merge tree's drain release and the lookup macros' registers without an asynchronous reset (design review, DR-14 and DR-15). The frozen block is the layout of run repair-2 (``build/schist_ttm/6_final.odb``). The ECO database (``build/eco/final.odb``) is that layout brought under the kit update, as Kit update ECO (``eco/README.rst``) describes, and it is the one that the chip takes once it is signed off. Both have the same outline, pins and supplies. The figures of both below come from repair-2, and the frozen block's sign-off figures from signoff-3. The compact derivative, the same design laid out in the smaller slot of the chip's next revision on the kit's late release, is the third (section Compact derivative below), the 125 MHz grade, the same design in the same slot closed at 8.0 ns for the chip's faster grade, the fourth (section 125 MHz grade below), and the grade's low-power level, with clock gates on the banks that the grade loads in every cycle, the fifth (section Low-power level below). From release 1.4 the compact derivative and the low-power level carry spare cells, and each of them takes the ``STATUS.TAGS_LOST`` change as a metal-only ECO, the sixth and seventh databases (section Spare cells and metal-only changes below). The README gives the frozen block's and the ECO database's figures against the specification's targets, and section Sign-off figures below those of the databases that the next revision's parts take.
 
 ======================== ==================== =============================== ===========================
 Chip revision and grade  Slot                 Database                        Views
 ======================== ==================== =============================== ===========================
-current, 117.5 MHz       2525.04 x 1262.52 um ECO database (eco-2)            ``make eco-views``
+current, 117.5 MHz       2525.04 x 1262.52 um ECO database (repair-2)         ``make eco-views``
 next, 117.5 MHz          2200 x 1100 um       compact derivative with the     ``make compact-eco-views``
-                                              change (metal-eco-compact-1)
+                                              change (repair-2)
 next, 125 MHz            2200 x 1100 um       low-power level with the change ``make lp-eco-views``
-                                              (metal-eco-lp-1)
+                                              (repair-2)
 next, 117.5 MHz,         2097.6 x 1048.8 um   single-port lookup derivative   ``make sp-views``
-cost-reduced                                  (sp-5)
+cost-reduced                                  (repair-2)
 ======================== ==================== =============================== ===========================
 
-The next revision's 125 MHz parts take the low-power level, which is the 125 MHz grade (fast-1) with
-more clock gates and the same pins, supplies and timing limits. The grade's database stays signed off
-and serves as the level's reference. Both parts of the next revision now take their level with the
-metal-only change, whose base layers are those of the level with spares (spares-3), so the base masks
-can be made from either. The cost-reduced parts take the single-port lookup derivative, the eighth database, which has
+The next revision's 125 MHz parts take the low-power level, which is the 125 MHz grade (repair-2) with
+more clock gates and the same pins, supplies and timing limits. The grade's database serves as the
+level's reference. Both parts of the next revision now take their level with the metal-only change,
+whose base layers are those of the level with spares (repair-2), so the base masks can be made from
+either. The cost-reduced parts take the single-port lookup derivative, the eighth database, which has
 its own outline and macros (section Single-port lookup derivative below).
 
 The frozen block is kept as the reference that the ECO starts from. It uses the four cells that the kit's late release withdraws, so no chip takes it.
@@ -97,7 +97,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are pins on TopMetal1. Each supply has 33 straps 2.2 um wide at a pitch of 75.6 um, running from the south to the north side of its core ring (``VSS`` from x = 33.76 um, ``VDD`` from x = 71.56 um), and the shapes of its ring. The block has no shape on TopMetal2. The chip connects the straps from its TopMetal2 grid through TopVia2.
 
-The static IR drop of route-3 was 0.23% on ``VDD`` and 0.22% on ``VSS``, with the block fed at both ends of each TopMetal1 strap, where the strap meets the core ring (y = 8.0 um and y = 1254.0 um). A chip grid that feeds fewer points gives a larger drop inside the block, and the chip's own drop up to the strap ends adds to these figures within the 3% limit of the specification.
+The static IR drop of the frozen block is 0.22% on ``VDD`` and on ``VSS`` (signoff-3, 0c85628), with the block fed at both ends of each TopMetal1 strap, where the strap meets the core ring (y = 8.0 um and y = 1254.0 um). A chip grid that feeds fewer points gives a larger drop inside the block, and the chip's own drop up to the strap ends adds to these figures within the 3% limit of the specification.
 
 Clocks and port budgets
 -----------------------
@@ -109,13 +109,13 @@ The port budgets of the block constraints count from the mean arrival of the clo
 =============================== ======== ======== ========
 Mean arrival ns                 slow     typical  fast
 =============================== ======== ======== ========
-``core_clk``, frozen block      1.353    0.850    0.565
-``core_clk``, ECO database      1.397    0.876    0.580
-``reg_clk``, frozen block       0.364    0.233    0.161
-``reg_clk``, ECO database       0.371    0.237    0.164
+``core_clk``, frozen block      1.384    0.872    0.580
+``core_clk``, ECO database      1.429    0.898    0.596
+``reg_clk``, frozen block       0.363    0.231    0.160
+``reg_clk``, ECO database       0.368    0.235    0.162
 =============================== ======== ======== ========
 
-These are printed by the model sessions of ``make views`` and ``make eco-views`` (``logs/func_slow.log`` and so on) and repeated in ``views_check.rpt``. They are taken midway between the early and late arrivals, with the ideal input transition of the models. With the block constraints' input driver on ``core_clk`` the slow figure is 1.493 ns for the frozen block and 1.544 ns for the ECO database (``views.rpt``).
+These are printed by the model sessions of ``make views`` and ``make eco-views`` (``logs/func_slow.log`` and so on) and repeated in ``views_check.rpt``. They are taken midway between the early and late arrivals, with the ideal input transition of the models. With the block constraints' input driver on ``core_clk`` the slow figure is 1.518 ns for the frozen block and 1.569 ns for the ECO database (``views.rpt``).
 
 Resets and test pins
 --------------------
@@ -130,47 +130,43 @@ Every flop is a muxed-D scan flop in one of eight chains from ``scan_in[k]`` to 
 Chain Flops Content
 ===== ===== ==================================================================
 0     1309  1238 ``core_clk`` flops, a lockup latch, 71 ``reg_clk`` flops
-1-6   1309  ``core_clk`` flops
-7     1308  ``core_clk`` flops
+1-7   1309  ``core_clk`` flops
 ===== ===== ==================================================================
 
 ``scan_out[0]`` leaves from a ``reg_clk`` flop, and the other outputs from ``core_clk`` flops.
 
 No timing model has an arc on ``scan_en`` or ``test_mode``, which the models hold by case analysis,
 so the scan-enable network is given here. ``scan_en`` reaches the scan-enable pins (``SCE``) of the
-10,471 flops and the 192 clock gates (281 in the low-power level) through a buffer tree that the layout builds and that the
+10,472 flops and the 192 clock gates (281 in the low-power level) through a buffer tree that the layout builds and that the
 repairs extend. ``make scan-enable-figures`` (``flow/lib/scan_enable.tcl``) times it from the port,
 driven by ``sg13g2_buf_4``, on the flow's slow-corner extraction of each routed database:
 
 ======================== ====================== ================= ==================================
 Database                 Latency from the port  Worst slew        at
 ======================== ====================== ================= ==================================
-frozen block (route-3)   0.545 to 6.820 ns      0.421 ns          ``g_pair[2].u_pair.look_lut_fine[0]``
-ECO database (eco-2)     0.594 to 7.136 ns      0.436 ns          ``g_pair[1].u_pair.waiting[85]``
-compact derivative       0.400 to 8.762 ns      0.414 ns          ``u_merge.u_root.winner_seq[0]``
+frozen block (repair-2)  0.336 to 9.153 ns      0.396 ns          ``g_pair[2].u_pair.read_hit[42]``
+ECO database (repair-2)  0.355 to 9.597 ns      0.416 ns          ``g_pair[2].u_pair.waiting[38]``
 125 MHz grade (fast-1)   0.513 to 9.452 ns      0.409 ns          ``g_pair[1].u_pair.look_coarse[2]``
-low-power level (lp-3)   0.374 to 9.739 ns      0.411 ns          ``g_tagger[5].u_tagger.last_time[32]``
 ======================== ====================== ================= ==================================
 
-The latest arrival is longer than one core period in every database, so ``scan_en`` may change only
-with the 40 ns shift clock. The shift constraints give it 10 ns after the clock edge at the port, and
-the latest arrival then leaves more than 18 ns to the next edge. From release 1.4 the network also
+The latest arrival is near one core period or longer in every database, so ``scan_en`` may change
+only with the 40 ns shift clock. The shift constraints give it 10 ns after the clock edge at the port,
+and the latest arrival then leaves more than 20 ns to the next edge. From release 1.4 the network also
 reaches the 90 spare clock gates (their enable and test enable) and the 180 spare flops of the two
 levels with spares:
 
 ======================== ====================== ================= ==================================
 Database                 Latency from the port  Worst slew        at
 ======================== ====================== ================= ==================================
-compact derivative with  0.493 to 11.173 ns     0.422 ns          ``g_queue[7].u_queue.g_entry[0].stored[22]``
-spares (spares-3)
-its change               0.493 to 11.170 ns     0.422 ns          the same pin
-(metal-eco-compact-1)
-low-power level with     0.354 to 8.592 ns      0.415 ns          ``g_queue[4].u_queue.g_entry[6].stored[22]``
-spares (spares-3)
-its change               0.354 to 8.619 ns      0.415 ns          the same pin
-(metal-eco-lp-1)
-single-port lookup       0.069 to 6.531 ns      0.409 ns          ``g_tagger[7].u_tagger.last_time[27]``
-derivative (sp-5)
+compact derivative with  0.442 to 7.937 ns      0.458 ns          ``u_merge.watermark_count[5]``
+spares (repair-2)
+its change (repair-2)    0.442 to 7.937 ns      0.458 ns          the same pin
+low-power level with     0.518 to 8.266 ns      0.431 ns          ``u_merge.g_middle[0].u_node.winner_time[34]``
+spares (repair-2)
+its change before the    0.354 to 8.619 ns      0.415 ns          ``g_queue[4].u_queue.g_entry[6].stored[22]``
+rebuild (metal-eco-lp-1)
+single-port lookup       0.390 to 7.465 ns      0.407 ns          ``g_queue[6].u_queue.g_entry[0].stored[39]``
+derivative (repair-2)
 ======================== ====================== ================= ==================================
 
 Timing views
@@ -210,12 +206,12 @@ The worst slack of each model, from ``views_check.rpt`` of ``make views`` and ``
 ============== ====== ============================== ==============================
 Model          Check  Frozen block                   ECO database
 ============== ====== ============================== ==============================
-func slow      setup  1.690 ns at ``tag_ready``      1.606 ns at ``tag_ready``
-func typical   hold   0.267 ns at ``reg_req``        0.271 ns at ``reg_req``
-func fast      hold   0.158 ns at ``reg_req``        0.161 ns at ``reg_req``
-shift slow     setup  22.983 ns at ``core_rst_n``    22.709 ns at ``core_rst_n``
-shift typical  hold   0.255 ns at ``reg_rst_n``      0.259 ns at ``reg_rst_n``
-shift fast     hold   0.152 ns at ``reg_rst_n``      0.155 ns at ``reg_rst_n``
+func slow      setup  1.808 ns at ``tag_ready``      1.735 ns at ``tag_ready``
+func typical   hold   0.283 ns at ``reg_rdata[29]``  0.281 ns at ``tdc_code[11]``
+func fast      hold   0.165 ns at ``reg_rdata[29]``  0.169 ns at ``reg_rdata[29]``
+shift slow     setup  23.137 ns at ``core_rst_n``    22.850 ns at ``core_rst_n``
+shift typical  hold   0.272 ns at ``reg_rst_n``      0.275 ns at ``reg_rst_n``
+shift fast     hold   0.165 ns at ``reg_rst_n``      0.166 ns at ``reg_rst_n``
 ============== ====== ============================== ==============================
 
 The scan ports of the shift models, setup on the slow model and hold on the fast one:
@@ -223,14 +219,14 @@ The scan ports of the shift models, setup on the slow model and hold on the fast
 ================= ========== ============= ============ =========== ==========
 Port              Clock      Frozen setup  Frozen hold  ECO setup   ECO hold
 ================= ========== ============= ============ =========== ==========
-``scan_in[*]``    core_clk   27.861 ns     0.205 ns     27.767 ns   0.211 ns
-``scan_out[7:1]`` core_clk   27.686 ns     0.383 ns     27.556 ns   0.397 ns
-``scan_out[0]``   reg_clk    27.946 ns     0.352 ns     27.893 ns   0.369 ns
+``scan_in[*]``    core_clk   28.064 ns     0.177 ns     27.982 ns   0.183 ns
+``scan_out[7:1]`` core_clk   28.067 ns     0.312 ns     27.971 ns   0.324 ns
+``scan_out[0]``   reg_clk    27.940 ns     0.357 ns     27.889 ns   0.370 ns
 ================= ========== ============= ============ =========== ==========
 
-The block's own timing of its ports on the slow parasitics, with its input drivers and derates, is in ``views.rpt``. In the func mode it left 1.581 ns from the inputs and 2.541 ns at ``tag_time[34]`` on the frozen block, and 1.493 ns and 2.460 ns on the ECO database.
+The block's own timing of its ports on the slow parasitics, with its input drivers and derates, is in ``views.rpt``. In the func mode it left 1.705 ns from the inputs and 2.791 ns at ``tag_valid`` on the frozen block, and 1.630 ns and 2.750 ns at ``tag_valid`` on the ECO database.
 
-``make check-views-bad`` runs the read-back of the func slow model on three bad copies that ``tests/cases/liberty_faults.tcl`` makes from the views (``VIEWS_OUT``, the frozen block's by default). Every arc to ``tag_valid`` is 10 ns slower in the first, ``tag_ready`` is left out of the cell in the second, and the third has no model file. The target passes only if the read-back fails on each. On the frozen views it failed with a setup slack of -6.870 ns at ``tag_valid``, with ``tag_ready`` missing from the model and with no model file, and on the ECO views of eco-1 (``VIEWS_OUT=build/eco/views``) the first slack was -6.901 ns.
+``make check-views-bad`` runs the read-back of the func slow model on three bad copies that ``tests/cases/liberty_faults.tcl`` makes from the views (``VIEWS_OUT``, the frozen block's by default). Every arc to ``tag_valid`` is 10 ns slower in the first, ``tag_ready`` is left out of the cell in the second, and the third has no model file. The target passes only if the read-back fails on each. On the frozen views of repair-2 it failed with a setup slack of -7.170 ns at ``tag_valid``, with ``tag_ready`` missing from the model and with no model file, and on the ECO views of repair-2 (``VIEWS_OUT=build/eco/views``) the first slack was -7.230 ns.
 
 The models are checked against the block's own budgets only. The block has not yet been timed inside a chip top.
 
@@ -242,7 +238,8 @@ by ``make compact-views`` into ``build/schist_ttm_compact/views/``, with the sam
 the other two. The files are named ``schist_ttm_compact*``, and the LEF macro and the Liberty cell are
 ``schist_ttm``, as in the other databases, so the chip's netlist is unchanged. Every corner is
 extracted with the update's rules of its RC corner, the same files as the ECO database's. The figures
-below come from the layout of commit 17c0043 (runs/compact-route-1.rst).
+below come from the layout of run repair-2, which carries the spare cells of section Spare cells and
+metal-only changes.
 
 The outline is 2200.00 x 1100.00 um, the whole slot. The pin edges, order, layers, sizes and pitches
 are those of the other databases, and the positions follow the derivative's columns:
@@ -273,8 +270,8 @@ The mean clock arrival at the registers, from the model sessions of ``make compa
 =============================== ======== ======== ========
 Mean arrival ns                 slow     typical  fast
 =============================== ======== ======== ========
-``core_clk``, compact           1.684    1.048    0.684
-``reg_clk``, compact            0.366    0.233    0.160
+``core_clk``, compact           1.586    0.995    0.660
+``reg_clk``, compact            0.351    0.222    0.153
 =============================== ======== ======== ========
 
 The read-back of the derivative's models, from ``views_check.rpt``:
@@ -282,18 +279,18 @@ The read-back of the derivative's models, from ``views_check.rpt``:
 ============== ====== ==============================
 Model          Check  Compact derivative
 ============== ====== ==============================
-func slow      setup  1.315 ns at ``epoch``
-func typical   hold   0.204 ns at ``tag_time[38]``
-func fast      hold   0.117 ns at ``tag_time[38]``
-shift slow     setup  23.762 ns at ``core_rst_n``
-shift typical  hold   0.204 ns at ``tag_time[38]``
-shift fast     hold   0.117 ns at ``tag_time[38]``
+func slow      setup  1.462 ns at ``tag_ready``
+func typical   hold   0.235 ns at ``epoch``
+func fast      hold   0.138 ns at ``epoch``
+shift slow     setup  22.183 ns at ``core_rst_n``
+shift typical  hold   0.235 ns at ``epoch``
+shift fast     hold   0.138 ns at ``epoch``
 ============== ====== ==============================
 
-In the shift models the scan inputs leave 28.125 ns of setup and 0.188 ns of hold at the fast corner,
-and the scan outputs 27.508 ns and 0.285 ns. The block's own timing of its func ports on the slow
-parasitics left 1.166 ns from the inputs and 3.157 ns at ``tag_valid`` (``views.rpt``).
-``make compact-check-views-bad`` failed on all three bad models, with a setup slack of -6.868 ns at
+In the shift models the scan inputs leave 28.186 ns of setup and 0.174 ns of hold at the fast corner,
+and the scan outputs 27.525 ns and 0.341 ns. The block's own timing of its func ports on the slow
+parasitics left 1.350 ns from the inputs and 2.829 ns at ``tag_channel[2]`` (``views.rpt``).
+``make compact-check-views-bad`` failed on all three bad models, with a setup slack of -6.988 ns at
 ``tag_valid`` on the first.
 
 
@@ -305,20 +302,26 @@ The 125 MHz grade is the compact derivative's design in the same slot, closed at
 ``build/schist_ttm_fast`` by ``make fast-gds`` and its views by ``make fast-views`` into
 ``build/schist_ttm_fast/views/``, with the same files and read-back as the compact derivative. The
 files are named ``schist_ttm_fast*``, and the LEF macro and the Liberty cell are ``schist_ttm``. The
-figures below come from the layout of run fast-1 (runs/fast-1.rst).
+figures below come from the layout of run repair-2.
 
-The database is signed off at 8.0 ns under the grade's limits (run signoff-fast-1). Its timing
-models hold the grade's constraints: ``core_clk`` at 8.0 ns, with the port budgets in ns as at
-117.5 MHz (3.4 ns into the TDC channels and ``epoch``, 4.25 ns out of the tag bus and into
-``tag_ready``) and the crossing into ``core_clk`` bounded at 8.0 ns.
+The grade's sign-off runs at 8.0 ns under the grade's limits. Its timing models hold the grade's
+constraints: ``core_clk`` at 8.0 ns, with the port budgets in ns as at 117.5 MHz (3.4 ns into the TDC
+channels and ``epoch``, 4.25 ns out of the tag bus and into ``tag_ready``) and the crossing into
+``core_clk`` bounded at 8.0 ns.
 
-Whether the same database also serves 117.5 MHz was tried by run fast-at-compact-1 (``make
-fast-at-compact-signoff``), the compact derivative's configuration, limits, constraints at 8.51 ns and
-bench runs applied to the grade's files. Every check of the design passed (29), with setup at
-+1.563 ns, hold at +0.124 ns, the merge rate at 117.51 M tags/s and power at 34.46 mW. The run still
-ended in SIGNOFF FAIL, because its copied configuration has no recorded row for the record check to
-compare against. The grade's database is therefore not signed off for 117.5 MHz, and the next
-revision's 117.5 MHz parts take the compact derivative's.
+The layout of repair-2 takes the flow's closing ECO stage, because the first sign-off of the routed
+layout without it failed the electrical check on one slew, 0.690 ns at
+``g_pair[1].u_pair.u_hist.u_macro/B_DIN[14]`` against the macro's 0.595 ns at the slow corner. After
+the stage the flow's final report counts no slew, capacitance or fanout violation (repair-2, commit
+29b240d).
+
+Whether the same database also serves 117.5 MHz was tried on the layout of fast-1 by run
+fast-at-compact-1 (``make fast-at-compact-signoff``), the compact derivative's configuration, limits,
+constraints at 8.51 ns and bench runs applied to the grade's files. Every check of the design passed
+(29), with setup at +1.563 ns, hold at +0.124 ns, the merge rate at 117.51 M tags/s and power at
+34.46 mW. The run still ended in SIGNOFF FAIL, because its copied configuration has no recorded row for
+the record check to compare against. The grade's database is therefore not signed off for 117.5 MHz,
+and the next revision's 117.5 MHz parts take the compact derivative's.
 
 The outline, pin edges, order, layers and positions are the compact derivative's: the pin files of
 the two databases are identical but for their names, and so are the supply straps and the supply
@@ -337,8 +340,8 @@ The mean clock arrival at the registers, from the model sessions of ``make fast-
 =============================== ======== ======== ========
 Mean arrival ns                 slow     typical  fast
 =============================== ======== ======== ========
-``core_clk``, 125 MHz grade     1.478    0.928    0.615
-``reg_clk``, 125 MHz grade      0.379    0.240    0.165
+``core_clk``, 125 MHz grade     1.563    0.973    0.635
+``reg_clk``, 125 MHz grade      0.364    0.230    0.157
 =============================== ======== ======== ========
 
 The read-back of the grade's models, from ``views_check.rpt``:
@@ -346,19 +349,19 @@ The read-back of the grade's models, from ``views_check.rpt``:
 ============== ====== ==============================
 Model          Check  125 MHz grade
 ============== ====== ==============================
-func slow      setup  1.329 ns at ``epoch``
-func typical   hold   0.227 ns at ``tag_time[45]``
-func fast      hold   0.129 ns at ``tag_time[45]``
-shift slow     setup  23.632 ns at ``core_rst_n``
-shift typical  hold   0.227 ns at ``tag_time[45]``
-shift fast     hold   0.129 ns at ``tag_time[45]``
+func slow      setup  1.220 ns at ``tag_ready``
+func typical   hold   0.241 ns at ``reg_rdata[22]``
+func fast      hold   0.142 ns at ``reg_rdata[22]``
+shift slow     setup  22.564 ns at ``core_rst_n``
+shift typical  hold   0.241 ns at ``reg_rdata[22]``
+shift fast     hold   0.142 ns at ``reg_rdata[22]``
 ============== ====== ==============================
 
-In the shift models the scan inputs leave 28.197 ns of setup and 0.210 ns of hold at the fast corner,
-and the scan outputs 27.718 ns and 0.312 ns. The block's own timing of its func ports on the slow
-parasitics left 1.175 ns from the inputs and 2.549 ns at ``tag_valid`` (``views.rpt``).
-``make fast-check-views-bad`` failed on all three bad models, with a setup slack of -7.434 ns at
-``tag_valid`` on the first.
+In the shift models the scan inputs leave 28.274 ns of setup and 0.181 ns of hold at the fast corner,
+and the scan outputs 27.536 ns and 0.269 ns. The block's own timing of its func ports on the slow
+parasitics left 1.102 ns from the inputs and 2.457 ns at ``tag_valid`` (``views.rpt``).
+On the views of fast-1, ``make fast-check-views-bad`` failed on all three bad models, with a setup
+slack of -7.434 ns at ``tag_valid`` on the first.
 
 Low-power level
 ---------------
@@ -369,13 +372,18 @@ equals the frozen RTL's in every cycle, so the chip sees the same block at its p
 ``build/schist_ttm_lp`` by ``make lp-gds`` and its views by ``make lp-views`` into
 ``build/schist_ttm_lp/views/``, with the same files and read-back as the grade. The files are named
 ``schist_ttm_lp*``, and the LEF macro and the Liberty cell are ``schist_ttm``. The figures below come
-from the layout of run lp-3 (runs/lp-1.rst).
+from the layout of run repair-2, which carries the spare cells of section Spare cells and metal-only
+changes.
 
 The next revision takes the databases as follows: its 117.5 MHz parts the compact derivative, and its
-125 MHz parts the low-power level, which replaces the grade's database in the same place. The level is
-signed off at 8.0 ns under the grade's limits and its power goal of 25.5 mW (run signoff-lp-2), and not
-at 8.51 ns. At the workload, typical corner, it draws 19.02 mW (signoff-lp-2) against the grade's 36.64 mW, and its
-static IR drop is 0.13% on ``VDD`` and on ``VSS`` with the block fed at both ends of every TopMetal1 strap, as for the grade.
+125 MHz parts the low-power level, which replaces the grade's database in the same place. The level's
+sign-off runs at 8.0 ns under the grade's limits and its power goal of 25.5 mW, and not at 8.51 ns. Its
+sign-off of repair-2 (signoff-lp-4, 0c85628) passed 27 checks and failed the mutants check, which caught
+25 of the 30 mutants over all modules against the 85% that it asks, so the rebuilt level is not signed
+off (section Open points). At the workload, typical corner, it draws 19.67 mW (signoff-lp-4) against
+the grade's 36.64 mW (signoff-fast-1, the grade's layout before the rebuild), and its static IR drop is
+0.12% on ``VDD`` and 0.11% on ``VSS`` with the block fed at both ends of every TopMetal1 strap, as for
+the grade.
 
 The outline, pin edges, order, layers and positions, the supply straps and the supply sources are the
 grade's: the pin files of the two databases are identical but for their names. The ranges and units of
@@ -388,8 +396,8 @@ database, and the timing models include the tree:
 =============================== ======== ======== ========
 Mean arrival ns                 slow     typical  fast
 =============================== ======== ======== ========
-``core_clk``, low-power level   1.655    1.040    0.695
-``reg_clk``, low-power level    0.433    0.272    0.181
+``core_clk``, low-power level   1.729    1.068    0.691
+``reg_clk``, low-power level    0.418    0.262    0.175
 =============================== ======== ======== ========
 
 The read-back of the level's models, from ``views_check.rpt``:
@@ -397,22 +405,22 @@ The read-back of the level's models, from ``views_check.rpt``:
 ============== ====== ==============================
 Model          Check  Low-power level
 ============== ====== ==============================
-func slow      setup  1.293 ns at ``tag_ready``
-func typical   hold   0.201 ns at ``tag_time[3]``
-func fast      hold   0.122 ns at ``tag_time[3]``
-shift slow     setup  22.856 ns at ``core_rst_n``
-shift typical  hold   0.201 ns at ``tag_time[3]``
-shift fast     hold   0.122 ns at ``tag_time[3]``
+func slow      setup  1.246 ns at ``tag_ready``
+func typical   hold   0.224 ns at ``tag_time[38]``
+func fast      hold   0.126 ns at ``tag_time[38]``
+shift slow     setup  22.937 ns at ``core_rst_n``
+shift typical  hold   0.224 ns at ``tag_time[38]``
+shift fast     hold   0.126 ns at ``tag_time[38]``
 ============== ====== ==============================
 
-In the shift models the scan inputs leave 28.064 ns of setup and 0.181 ns of hold at the fast corner,
-and the scan outputs 27.511 ns and 0.306 ns. The block's own timing of its func ports on the slow
-parasitics left 1.166 ns from the inputs and 2.417 ns at ``tag_valid`` (``views.rpt``).
-``make lp-check-views-bad`` failed on all three bad models, with a setup slack of -7.524 ns at
+In the shift models the scan inputs leave 27.657 ns of setup and 0.186 ns of hold at the fast corner,
+and the scan outputs 27.464 ns and 0.300 ns. The block's own timing of its func ports on the slow
+parasitics left 1.116 ns from the inputs and 2.479 ns at ``tag_time[15]`` (``views.rpt``).
+``make lp-check-views-bad`` failed on all three bad models, with a setup slack of -7.473 ns at
 ``tag_valid`` on the first.
 
-The scan-enable network now reaches the 281 clock gates and the 10,471 flops. Its latency and slew
-are in the table of section Resets and test pins.
+The scan-enable network now reaches the 281 clock gates and the 10,472 flops, besides the spare clock
+gates and flops. Its latency and slew are in the tables of section Resets and test pins.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -444,28 +452,30 @@ open, or, for a flop, while its data pin is tied.
 Both parts of the next revision take their level with the ``STATUS.TAGS_LOST`` change, built into
 ``build/schist_ttm_compact_eco`` and ``build/schist_ttm_lp_eco`` by ``make compact-eco`` and ``make
 lp-eco``, with views by ``make compact-eco-views`` and ``make lp-eco-views`` into their ``views``
-folders, with the same files, names and read-back as their levels' views. The spare gates put more of the
-tree below gates, so the low-power level's mean clock arrival, from which the port budgets count, is
-later than in 1.3 (1.897 ns against 1.655 ns at the slow corner), and the timing models include it.
-The read-back of the changed databases' models, from ``views_check.rpt``:
+folders, with the same files, names and read-back as their levels' views. The change moves the mean
+clock arrival, from which the port budgets count, by at most 0.001 ns from its level's (1.730 ns against
+1.729 ns for the low-power level at the slow corner), and the timing models include it. The read-back
+of the changed databases' models of run repair-2, from ``views_check.rpt``:
 
 =============================== ======================== ========================
 Figure                          Compact with the change  Low-power with the change
 =============================== ======================== ========================
-``core_clk`` mean arrival, slow 1.632 ns                 1.897 ns
-typical                         1.020 ns                 1.171 ns
-fast                            0.667 ns                 0.760 ns
-``reg_clk`` mean arrival, slow  0.387 ns                 0.439 ns
-func slow, setup                1.369 ns at ``epoch``    1.140 ns at ``tag_ready``
-func fast, hold                 0.131 ns at              0.138 ns at
-                                ``tdc_valid[7]``         ``tag_time[12]``
-shift slow, setup               23.090 ns at             22.894 ns at
+``core_clk`` mean arrival, slow 1.587 ns                 1.730 ns
+typical                         0.996 ns                 1.069 ns
+fast                            0.660 ns                 0.691 ns
+``reg_clk`` mean arrival, slow  0.351 ns                 0.419 ns
+func slow, setup                1.462 ns at              1.246 ns at ``tag_ready``
+                                ``tag_ready``
+func fast, hold                 0.137 ns at ``epoch``    0.126 ns at
+                                                         ``tag_time[38]``
+shift slow, setup               22.142 ns at             22.930 ns at
                                 ``core_rst_n``           ``core_rst_n``
 =============================== ======================== ========================
 
 The changed databases' outline, pins, pin order, supplies and every cell are those of their level,
-which their sign-off's frozen check holds, so the base masks are the level's. The change took 43 spares and 16 or 19 spare buffers in each, and
-left 169 of the 180 spare flops free, in 88 and 87 of the 90 groups (runs/metal-eco-1.rst).
+which their sign-off's frozen check holds, so the base masks are the level's. The change took 43
+spares and 18 or 20 spare buffers in each, and left 169 of the 180 spare flops free, in 88 of the 90
+groups of each (repair-2).
 
 A later metal-only change is taken the same way, on the changed database: its RTL and testbench
 changes go into patches in a folder of their own under ``eco/``, applied to copies of the changed
@@ -510,19 +520,19 @@ consecutive cycles break the rule it can take up to 16,519 cycles (140.6 us). Fi
 table through the register port must allow for this (interface description, section Single-port
 lookup derivative). The other registers keep their access time.
 
-The read-back of the level's models, from ``views_check.rpt``:
+The read-back of the level's models, from ``views_check.rpt`` of run repair-2:
 
 =============================== ========================
 Figure                          Single-port derivative
 =============================== ========================
-``core_clk`` mean arrival, slow 1.428 ns
-typical                         0.895 ns
-fast                            0.590 ns
-``reg_clk`` mean arrival, slow  0.341 ns
-func slow, setup                1.491 ns at ``tag_ready``
-func fast, hold                 0.129 ns at
-                                ``tdc_code[57]``
-shift slow, setup               24.023 ns at
+``core_clk`` mean arrival, slow 1.432 ns
+typical                         0.897 ns
+fast                            0.591 ns
+``reg_clk`` mean arrival, slow  0.393 ns
+func slow, setup                1.641 ns at ``tag_ready``
+func fast, hold                 0.145 ns at
+                                ``tdc_code[42]``
+shift slow, setup               22.168 ns at
                                 ``core_rst_n``
 =============================== ========================
 
@@ -535,10 +545,11 @@ Sign-off figures
 ----------------
 
 The three databases that the next revision's parts take were measured against the specification's
-targets as below, each figure with the run and commit that gave it. The figures of the compact
-derivative and the low-power level with spares, on which the changes were made, are in
-runs/spares-1.rst, with the 125 MHz grade beside them in runs/release-5.rst, and those of releases 1.1
-to 1.3 in their release records.
+targets as below, each figure with the run and commit that gave it. The sign-offs of repair-2 of the
+compact derivative and the low-power level with spares, on which the changes were made, are
+signoff-compact-3, which passed, and signoff-lp-4, which failed its mutants check (section Low-power
+level). The figures of their layouts before the rebuild are in runs/spares-1.rst, with the 125 MHz
+grade beside them in runs/release-5.rst, and those of releases 1.1 to 1.3 in their release records.
 
 The compact derivative with ``STATUS.TAGS_LOST`` (``schist_ttm_compact_eco``), taken by the 117.5 MHz
 parts:
@@ -546,118 +557,115 @@ parts:
 ============================================ ============================ ================================================================
 Target                                       Limit                        Measured
 ============================================ ============================ ================================================================
-Core clock setup, slow corner, 5% OCV        8.51 ns met                  +1.004 ns func, +4.114 ns shift (signoff-compact-eco-2, c4c062d)
-Hold at every corner, both modes             met                          +0.114 ns, fast corner (signoff-compact-eco-2, c4c062d)
-Uncertainty, port budgets, drivers and loads as specified                 pass (signoff-compact-eco-2, c4c062d)
-Skew at port registers, slow corner          0.5 ns func, 1.2 ns shift    0.077 ns func, 0.078 ns shift (signoff-compact-eco-2, c4c062d)
-Register clock skew, slow corner                                          0.216 ns (``make compact-eco-checks``, c4c062d)
-Starting utilization                         53%                          70.19% at the floorplan, 70.83% placed without spares and 72.22%
-                                                                          with them (spares-3), the outline being the slot
-Utilization, routed                                                       76.77% without spares (``make compact-eco-checks``), 78.16% with
-                                                                          them (signoff-compact-eco-2, c4c062d)
+Core clock setup, slow corner, 5% OCV        8.51 ns met                  +0.723 ns func, +4.235 ns shift (signoff-compact-eco-3, 29b240d)
+Hold at every corner, both modes             met                          +0.107 ns, fast corner (signoff-compact-eco-3, 29b240d)
+Uncertainty, port budgets, drivers and loads as specified                 pass (signoff-compact-eco-3, 29b240d)
+Skew at port registers, slow corner          0.5 ns func, 1.2 ns shift    0.104 ns func, 0.112 ns shift (signoff-compact-eco-3, 29b240d)
+Register clock skew, slow corner                                          0.219 ns (``make compact-eco-checks``, 29b240d)
+Starting utilization                         53%                          70.21% at the floorplan, 70.84% placed without spares and 72.23%
+                                                                          with them (repair-2), the outline being the slot
+Utilization, routed                                                       76.86% without spares (``make compact-eco-checks``), 78.25% with
+                                                                          them (signoff-compact-eco-3, 29b240d)
 Outline                                      2:1, die at most 2,420,000   2200.00 x 1100.00 um, die at most 2,420,000 um2 met
-                                             um2 (next revision)          (signoff-compact-eco-2, c4c062d)
+                                             um2 (next revision)          (signoff-compact-eco-3, 29b240d)
 Base layers under a metal-only change        unchanged                    base layers, pins, pin order and outline unchanged, 0 cells
-                                                                          added, 0 moved, 195 nets routed again (signoff-compact-eco-2,
-                                                                          c4c062d)
-Static IR drop                               3% per rail                  0.20% VDD, 0.19% VSS (signoff-compact-eco-2, c4c062d)
-Hold buffers                                 under 8% of cell area        2.01% (``make compact-eco-checks``, c4c062d)
-DRC and LVS                                  clean                        0 markers, LVS clean (signoff-compact-eco-2, c4c062d)
-Withdrawn cells                              none in the ECO and all      none (signoff-compact-eco-2 and ``make compact-eco-checks``,
-                                             later databases              c4c062d)
-Sustained hit rate                           100 M hits/s                 109.78 M tags/s (signoff-compact-eco-2, c4c062d)
-Merge rate                                   117.5 M tags/s               117.51 M tags/s (signoff-compact-eco-2, c4c062d)
-``STATUS.TAGS_LOST``                         set within 4 cycles of a     twelve runs with the three ``+lost`` phases pass
-                                             counted drop, write 1 to     (signoff-compact-eco-2, c4c062d)
+                                                                          added, 0 moved, 206 nets routed again (signoff-compact-eco-3, 29b240d)
+Static IR drop                               3% per rail                  0.20% VDD, 0.20% VSS (signoff-compact-eco-3, 29b240d)
+Hold buffers                                 under 8% of cell area        1.77% (``make compact-eco-checks``, 29b240d)
+DRC and LVS                                  clean                        0 markers, LVS clean (signoff-compact-eco-3, 29b240d)
+Withdrawn cells                              none in the ECO and all      none (signoff-compact-eco-3 and ``make compact-eco-checks``,
+                                             later databases              29b240d)
+Sustained hit rate                           100 M hits/s                 109.78 M tags/s (signoff-compact-eco-3, 29b240d)
+Merge rate                                   117.5 M tags/s               117.51 M tags/s (signoff-compact-eco-3, 29b240d)
+``STATUS.TAGS_LOST``                         set within 4 cycles of a     twelve runs with the three ``+lost`` phases and the drain phase
+                                             counted drop, write 1 to     ``+drain=flight`` pass (signoff-compact-eco-3, 29b240d)
                                              clear
-Coverage                                     90% lines and branches       100%, 99.4% (signoff-compact-eco-2, c4c062d)
-Mutants caught                               26 of 30, 14 of 20           28 of 30, 18 of 20 (signoff-compact-eco-2, c4c062d)
-Cells                                        48,000 planned, at most      50,334 synthesized, 47,692 without buffers and ties, 2,070 spare
-                                             72,000                       cells apart (signoff-compact-eco-2, c4c062d)
-Power, workload, typical corner              none                         35.23 mW (signoff-compact-eco-2, c4c062d)
+Coverage                                     90% lines and branches       100%, 99.4% (signoff-compact-eco-3, 29b240d)
+Mutants caught                               26 of 30, 14 of 20           27 of 30, 18 of 20 (signoff-compact-eco-3, 29b240d)
+Cells                                        48,000 planned, at most      50,449 synthesized, 47,641 without buffers and ties, 2,070 spare
+                                             72,000                       cells apart (signoff-compact-eco-3, 29b240d)
+Power, workload, typical corner              none                         35.24 mW (signoff-compact-eco-3, 29b240d)
 ============================================ ============================ ================================================================
 
-The low-power level with the change (``schist_ttm_lp_eco``), taken by the 125 MHz parts and signed off
-at 8.0 ns:
+The low-power level with the change (``schist_ttm_lp_eco``), taken by the 125 MHz parts, has its
+sign-off at 8.0 ns. The figures of ``make lp-eco-checks`` below are those of the change on the level's
+layout before the rebuild (metal-eco-lp-1, c4c062d):
 
 ============================================ ============================ ================================================================
 Target                                       Limit                        Measured
 ============================================ ============================ ================================================================
-Core clock setup, slow corner, 5% OCV        8.0 ns met                   +0.706 ns func at 8.0 ns, +3.733 ns shift (signoff-lp-eco-2,
-                                                                          c4c062d)
-Hold at every corner, both modes             met                          +0.110 ns, fast corner (signoff-lp-eco-2, c4c062d)
-Uncertainty, port budgets, drivers and loads as specified                 pass (signoff-lp-eco-2, c4c062d)
-Skew at port registers, slow corner          0.5 ns func, 1.2 ns shift    0.117 ns func, 0.127 ns shift (signoff-lp-eco-2, c4c062d)
+Core clock setup, slow corner, 5% OCV        8.0 ns met                   +0.863 ns func at 8.0 ns, +4.145 ns shift (signoff-lp-eco-3, 44bd05c)
+Hold at every corner, both modes             met                          +0.108 ns, fast corner (signoff-lp-eco-3, 44bd05c)
+Uncertainty, port budgets, drivers and loads as specified                 pass (signoff-lp-eco-3, 44bd05c)
+Skew at port registers, slow corner          0.5 ns func, 1.2 ns shift    0.152 ns func, 0.157 ns shift (signoff-lp-eco-3, 44bd05c)
 Register clock skew, slow corner                                          0.293 ns (``make lp-eco-checks``, c4c062d)
-Starting utilization                         53%                          69.47% at the floorplan, 70.11% placed without spares and 71.50%
-                                                                          with them (spares-3), the outline being the slot
-Utilization, routed                                                       76.49% without spares (``make lp-eco-checks``), 77.88% with them
-                                                                          (signoff-lp-eco-2, c4c062d)
+Starting utilization                         53%                          69.50% at the floorplan, 70.14% placed without spares and 71.53%
+                                                                          with them (repair-2), the outline being the slot
+Utilization, routed                                                       76.49% without spares (``make lp-eco-checks``, c4c062d), 78.25%
+                                                                          with them (signoff-lp-eco-3, 44bd05c)
 Outline                                      2:1, die at most 2,420,000   2200.00 x 1100.00 um, die at most 2,420,000 um2 met
-                                             um2 (next revision)          (signoff-lp-eco-2, c4c062d)
+                                             um2 (next revision)          (signoff-lp-eco-3, 44bd05c)
 Base layers under a metal-only change        unchanged                    base layers, pins, pin order and outline unchanged, 0 cells
-                                                                          added, 0 moved, 196 nets routed again (signoff-lp-eco-2,
-                                                                          c4c062d)
-Static IR drop                               3% per rail                  0.14% VDD, 0.13% VSS (signoff-lp-eco-2, c4c062d)
+                                                                          added, 0 moved, 196 nets routed again (signoff-lp-eco-3, 44bd05c)
+Static IR drop                               3% per rail                  0.12% VDD, 0.11% VSS (signoff-lp-eco-3, 44bd05c)
 Hold buffers                                 under 8% of cell area        1.95% (``make lp-eco-checks``, c4c062d)
-DRC and LVS                                  clean                        0 markers, LVS clean (signoff-lp-eco-2, c4c062d)
-Withdrawn cells                              none in the ECO and all      none (signoff-lp-eco-2 and ``make lp-eco-checks``, c4c062d)
-                                             later databases
-Sustained hit rate                           100 M hits/s                 116.78 M tags/s at 8.0 ns (signoff-lp-eco-2, c4c062d)
-Merge rate                                   125 M tags/s at 8.0 ns       125.00 M tags/s (signoff-lp-eco-2, c4c062d)
-``STATUS.TAGS_LOST``                         set within 4 cycles of a     twelve runs with the three ``+lost`` phases pass
-                                             counted drop, write 1 to     (signoff-lp-eco-2, c4c062d), lockstep with the frozen RTL and
-                                             clear                        the change, 0 mismatches in 16,644,845 comparisons (``make
-                                                                          lp-eco-checks``, c4c062d)
-Coverage                                     90% lines and branches       100%, 99.3% (signoff-lp-eco-2, c4c062d)
-Mutants caught                               26 of 30, 14 of 20           27 of 30, 18 of 20 (signoff-lp-eco-2, c4c062d), mutant 29
+DRC and LVS                                  clean                        0 markers, LVS clean (signoff-lp-eco-3, 44bd05c)
+Withdrawn cells                              none in the ECO and all      none (signoff-lp-eco-3, 44bd05c), and in the earlier layout (``make
+                                             later databases              lp-eco-checks``, c4c062d)
+Sustained hit rate                           100 M hits/s                 116.78 M tags/s at 8.0 ns (signoff-lp-eco-3, 44bd05c)
+Merge rate                                   125 M tags/s at 8.0 ns       125.00 M tags/s (signoff-lp-eco-3, 44bd05c)
+``STATUS.TAGS_LOST``                         set within 4 cycles of a     twelve runs with the three ``+lost`` phases and the drain phase
+                                             counted drop, write 1 to     ``+drain=flight`` pass (signoff-lp-eco-3, 44bd05c), lockstep with the
+                                             clear                        frozen RTL and the change, 0 mismatches in 16,644,845
+                                                                          comparisons (``make lp-eco-checks``, c4c062d)
+Coverage                                     90% lines and branches       100%, 99.3% (signoff-lp-eco-3, 44bd05c)
+Mutants caught                               26 of 30, 14 of 20           26 of 30, 18 of 20 (signoff-lp-eco-3, 44bd05c), mutant 29
                                                                           surviving only at 8.0 ns (design review LP-4)
-Cells                                        48,000 planned, at most      48,005 synthesized, 45,771 without buffers and ties, 2,070 spare
-                                             72,000                       cells apart (signoff-lp-eco-2, c4c062d)
-Power, workload, typical corner              25.5 mW                      19.63 mW at 8.0 ns (signoff-lp-eco-2, c4c062d), 19.50 mW before
-                                                                          the change (signoff-lp-3, 2e1a349)
+Cells                                        48,000 planned, at most      48,409 synthesized, 46,125 without buffers and ties, 2,070 spare
+                                             72,000                       cells apart (signoff-lp-eco-3, 44bd05c)
+Power, workload, typical corner              25.5 mW                      19.81 mW at 8.0 ns (signoff-lp-eco-3, 44bd05c), 19.67 mW before
+                                                                          the change (signoff-lp-4, 0c85628)
 ============================================ ============================ ================================================================
 
-The single-port lookup derivative (``schist_ttm_sp``), taken by the cost-reduced 117.5 MHz parts, in
-release 1.5.1:
+The single-port lookup derivative (``schist_ttm_sp``), taken by the cost-reduced 117.5 MHz parts:
 
 ============================================ ============================ ================================================================
 Target                                       Limit                        Measured
 ============================================ ============================ ================================================================
-Core clock setup, slow corner, 5% OCV        8.51 ns met                  +1.060 ns func, +5.092 ns shift (signoff-sp-3, 4e47e04)
-Hold at every corner, both modes             met                          +0.102 ns, fast corner (signoff-sp-3, 4e47e04)
-Uncertainty, port budgets, drivers and loads as specified                 pass (signoff-sp-3, 4e47e04)
-Skew at port registers, slow corner          0.5 ns func, 1.2 ns shift    0.087 ns func, 0.122 ns shift (signoff-sp-3, 4e47e04)
-Register clock skew, slow corner                                          0.223 ns (``make sp-checks``, e204763)
-Starting utilization                         53%                          70.18% at the floorplan, 70.90% placed without spares and 72.54%
-                                                                          with them (sp-5), the outline being 2,200,000 um2
-Utilization, routed                                                       76.46% without spares (``make sp-checks``), 78.10% with them
-                                                                          (signoff-sp-3, 4e47e04)
+Core clock setup, slow corner, 5% OCV        8.51 ns met                  +1.124 ns func, +5.006 ns shift (signoff-sp-4, 0c85628)
+Hold at every corner, both modes             met                          +0.115 ns, fast corner (signoff-sp-4, 0c85628)
+Uncertainty, port budgets, drivers and loads as specified                 pass (signoff-sp-4, 0c85628)
+Skew at port registers, slow corner          0.5 ns func, 1.2 ns shift    0.092 ns func, 0.113 ns shift (signoff-sp-4, 0c85628)
+Register clock skew, slow corner                                          0.232 ns (``make sp-checks``, 0c85628)
+Starting utilization                         53%                          70.19% at the floorplan, 70.90% placed without spares and 72.54%
+                                                                          with them (repair-2), the outline being 2,200,000 um2
+Utilization, routed                                                       76.61% without spares (``make sp-checks``), 78.25% with them
+                                                                          (signoff-sp-4, 0c85628)
 Outline                                      2:1, die at most 2,200,000   2097.60 x 1048.80 um, die at most 2,200,000 um2 met with
-                                             um2 (cost-reduced parts)     2,199,963 um2 (signoff-sp-3, 4e47e04)
-Static IR drop                               3% per rail                  0.23% VDD, 0.24% VSS (signoff-sp-3, 4e47e04)
-Hold buffers                                 under 8% of cell area        1.08% (``make sp-checks``, e204763)
-DRC and LVS                                  clean                        0 markers, LVS clean (signoff-sp-3, 4e47e04)
-Withdrawn cells                              none in the ECO and all      none (signoff-sp-3, 4e47e04, and ``make sp-checks``, e204763)
+                                             um2 (cost-reduced parts)     2,199,963 um2 (signoff-sp-4, 0c85628)
+Static IR drop                               3% per rail                  0.28% VDD, 0.26% VSS (signoff-sp-4, 0c85628)
+Hold buffers                                 under 8% of cell area        1.12% (``make sp-checks``, 0c85628)
+DRC and LVS                                  clean                        0 markers, LVS clean (signoff-sp-4, 0c85628)
+Withdrawn cells                              none in the ECO and all      none (signoff-sp-4 and ``make sp-checks``, 0c85628)
                                              later databases
-Sustained hit rate                           100 M hits/s                 109.78 M tags/s (signoff-sp-3, 4e47e04)
-Merge rate                                   117.5 M tags/s               117.51 M tags/s (signoff-sp-3, 4e47e04)
+Sustained hit rate                           100 M hits/s                 109.78 M tags/s (signoff-sp-4, 0c85628)
+Merge rate                                   117.5 M tags/s               117.51 M tags/s (signoff-sp-4, 0c85628)
 ``STATUS.TAGS_LOST``                         set within 4 cycles of a     in the RTL, twelve runs with the three ``+lost`` and the three
-                                             counted drop, write 1 to     ``+sp`` phases pass (signoff-sp-3, 4e47e04), the shared port
+                                             counted drop, write 1 to     ``+sp`` phases pass (signoff-sp-4, 0c85628), the shared port
                                              clear                        proved by k-induction (``make sp-port-check``) and in lockstep
                                                                           with the frozen RTL and the change up to the first port wait, 0
-                                                                          mismatches in 245,417 cycles (``make sp-checks``, e204763)
-Coverage                                     90% lines and branches       99.1%, 97.3% (signoff-sp-3, 4e47e04)
-Mutants caught                               26 of 30, 14 of 20           28 of 30, 18 of 20 (signoff-sp-3, 4e47e04), mutant 92, a bound
+                                                                          mismatches in 245,626 cycles (``make sp-checks``, 0c85628)
+Coverage                                     90% lines and branches       99.1%, 97.3% (signoff-sp-4, 0c85628)
+Mutants caught                               26 of 30, 14 of 20           28 of 30, 18 of 20 (signoff-sp-4, 0c85628), mutant 92, a bound
                                                                           that fires early in pair 0, caught
-Cells                                        48,000 planned, at most      51,602 synthesized, 49,151 without buffers and ties, 2,208 spare
-                                             72,000                       cells apart (signoff-sp-3, 4e47e04)
-Power, workload, typical corner              none                         35.57 mW (signoff-sp-3, 4e47e04)
+Cells                                        48,000 planned, at most      51,542 synthesized, 48,918 without buffers and ties, 2,208 spare
+                                             72,000                       cells apart (signoff-sp-4, 0c85628)
+Power, workload, typical corner              none                         36.25 mW (signoff-sp-4, 0c85628)
 ============================================ ============================ ================================================================
 
-These figures come from the layout of release 1.5 (final DEF ``c7a121cf``), signed off again on the
-testbench whose bound phase forces the bound in every pair (runs/sp-2.rst). The figures of ``make
-sp-checks`` are those of that layout at e204763.
+These figures come from the layout of run repair-2 (final DEF ``45ad166b``), signed off on the
+testbench whose bound phase forces the bound in every pair. The figures of ``make sp-checks`` are
+those of the same layout.
 
 Open points
 -----------
@@ -667,16 +675,28 @@ None of the points below is measured by a sign-off check.
 * The static IR drop assumes that the chip feeds every TopMetal1 strap at both ends, where the strap
   meets the core ring (section Supplies).
 * The kit's density rules were not run, and the block has no metal fill. Fill is left to the chip.
-* Four mutants survive the testbench in the sign-off draw of the 8.51 ns levels, and none can be
-  reached within the interface rules. They are a stale-tag compare in the tree stuck at 0 (numbers 5
-  and 90), and a tagger's ``tag_valid`` and the tree's ``stale_present`` without reset (24 and 106),
-  which load 0 at the first edge of a reset (runs/mutants-1.rst). The same four survive the low-power
-  level's draw as 5, 90, 28 and 106.
+* Four mutants survive the testbench in the sign-off draws of run repair-2, and none can be reached
+  within the interface rules. They are a stale-tag compare in the tree stuck at 0, and a tagger's
+  ``tag_valid`` and the tree's ``stale_present`` without reset, which load 0 at the first edge of a
+  reset (runs/mutants-1.rst). They are numbers 5, 90, 24 and 104 in the draws of the frozen block, the
+  ECO database, the compact derivative and its change (signoff-3, signoff-eco-2, signoff-compact-3,
+  signoff-compact-eco-3), 5, 90, 24 and 106 in the single-port derivative's (signoff-sp-4) and 5, 90,
+  28 and 104 in those of the low-power level and its change (signoff-lp-4, signoff-lp-eco-3).
+* Two mutants of the repaired RTL survive as well, and neither is yet shown to be out of reach of the
+  interface rules. Mutant 14 takes the taggers' busy flags out of the merge tree's ``upstream_busy``
+  and survives the locked testbench in the draws of the frozen block, the ECO database, the compact
+  derivative and the low-power level. The changed databases' testbench adds the drain phase
+  ``+drain=flight``, in which an older hit is the last in flight at a drain's pulse, and the draws of
+  the two changes do not hold this mutant. Mutant 20 (22 in the low-power draws) holds the
+  ``port_live`` term of a pair's lookup read enable at 1 and survives in the same draws and in those of
+  the two changes. In the low-power level's draw the two come with mutant 29 of the timeout
+  (below), so 25 of the 30 are caught against the 85% that the check asks, and signoff-lp-4 fails.
 * The bench runs at 8.0 ns of the grade and of its low-power level do not exercise the calibration
   run's race of a window's abandon against its timeout, because the locked testbench places the disable
   write in ``reg_clk`` periods. The mutant of the timeout condition survives there (25 in the grade's
-  draw, 29 in the level's). The 8.51 ns runs catch it, which are those of the other configurations on
-  the frozen RTL, and ``make lp-bench-851`` and ``make lp-eco-bench-851`` on the level's copies. The
+  draw of signoff-fast-1, 29 in the level's of signoff-lp-4). The 8.51 ns runs catch it, which are
+  those of the other configurations on the frozen RTL, and ``make lp-bench-851`` and ``make
+  lp-eco-bench-851`` on the level's copies. The
   workload run's check of the offered rate reads its threshold as 100 M hits/s, which is 106 M hits/s
   at 8.0 ns (design review GR-1, GR-2 and LP-4).
 * The lockstep comparisons of the low-power level and of its change start both designs from zero.
@@ -697,12 +717,12 @@ None of the points below is measured by a sign-off check.
 * The timing models have been read back against the block's own budgets, not timed inside a chip top.
   ``scan_en`` and ``test_mode`` have no arcs, and the scan-enable network's latency and slew at the slow
   corner are given for each database instead (sections Read-back check and Resets and test pins).
-* The 125 MHz grade and its low-power level are signed off at 8.0 ns only, so the 117.5 MHz parts of
-  the next revision take the compact derivative (section 125 MHz grade).
+* The sign-offs of the 125 MHz grade and of its low-power level run at 8.0 ns only, so the 117.5 MHz
+  parts of the next revision take the compact derivative (section 125 MHz grade).
 * The compact derivative and the later databases start at about 70% utilization, not the 53% that set
   the outline of 1.0 at RTL freeze, because their outline is the chip's slot (design review, CD-1).
 * The single-port derivative's lockstep comparison stops at the first cycle in which a sweep write or
-  a register access waits for a lookup, or a ``LOOKUP`` access starts. It compares 245,417 cycles of
+  a register access waits for a lookup, or a ``LOOKUP`` access starts. It compares 245,626 cycles of
   the twelve runs, 1,420 of them in the calibration run (checks/README.rst). Beyond that point the
   bench, the proof and equivalence with the level's RTL stand in.
 * The bench's check of repeated lookups uses the linear fine time. That a repeat takes the right table
@@ -711,5 +731,8 @@ None of the points below is measured by a sign-off check.
   single-port derivative can take up to 16,519 ``core_clk`` cycles (140.6 us), and forced port cycles
   can add queue drops on either channel of a pair (section Single-port lookup derivative, and the
   interface description, section Single-port lookup derivative).
-* The single-port derivative's global route left 6 tracks over on 2 cells in the merge logic beside
-  lookup macro 3, which the detailed router cleared with 0 violations (runs/sp-1.rst).
+* The single-port derivative's global route in repair-2 left 10 tracks over on 10 gcell edges. Its
+  congestion report names one gcell, at x = 1735 to 1742 um and y = 569 to 576 um in the merge logic
+  and reorder queues east of lookup macro 3, where a vertical layer carries 16 tracks against a
+  capacity of 15. The detailed router left 0 violations and 0 antenna violations, and sign-off found
+  no routing violation (signoff-sp-4, 0c85628).

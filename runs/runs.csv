@@ -75,3 +75,19 @@ signoff-sp-3,2026-12-27,4e47e04,whole sign-off with --record,1.060,0.000,0.102,0
 memory-1,2026-12-27,4e47e04,three whole sign-offs side by side with checks/memory_use.py,,,,,,,"schist_ttm 16.1 GB, schist_ttm_lp_eco 17.5 GB, schist_ttm_sp 14.0 GB peak per process tree; 4.1 GB available at the worst sample; both other sign-offs SIGNOFF PASS; make signoff default set to two side by side (runs/memory-1.rst)"
 ci-rel-2,2026-12-27,43f0ad0 (tag 1.5.1),make ci from a fresh clone with an empty HOME and no ../shared,,,,,,,"22 passed, 0 failed in 1174 s, beside the last two sign-offs of release-7; the lock checks are not applicable without ../shared (runs/release-7.rst)"
 release-7,2026-12-27,43f0ad0 (tag 1.5.1),make signoff SIGNOFF_FLAGS=--release in a fresh clone,1.060,0.000,0.102,0,0,1198070,"SIGNOFF PASS of all eight under the release bars in one make call at two side by side, 15080 s with layouts; 62 own check lines passed; all eight final DEFs identical to release-6's; least available memory 25.0 GB, sign-off trees 10.9 to 13.7 GB (runs/release-7.rst)"
+bench-drain-1,2026-12-28,b384644 and b5e449d with the testbench of b6a46a4,make bench,,,,,,,"b384644: +test=backpressure,+seed=3 FAIL (tag out of order: channel 4 ... after channel 3), eleven runs pass; b5e449d: all twelve pass (runs/repair-1.rst)"
+macro-pins-1,2026-12-28,7914957,make macro-pins-check and sp-macro-pins-check on the synthesized netlists of b384644 and on 9af360c's,,,,,,,"b384644: FAIL, 120 of 720 lookup pins from 72 registers with an asynchronous reset, single-port 12 of 360 from 8; 9af360c: PASS on the synthesized and final netlists of the frozen block and the single-port derivative; macro-pins-check-bad fails on its fault (runs/repair-1.rst)"
+sp-phases-2,2026-12-28,9af360c,make sp-phases,,,,,,,"36 runs, each +sp phase after every host run of the twelve: all passed"
+ci-2,2026-12-28,7914957,.ci/run from a fresh clone with an empty HOME and no ../shared,,,,,,,"25 passed, 0 failed in 746 s, beside two sign-offs of run repair-1"
+repair-1,2026-12-28,7ca294e,make signoff SIGNOFF_FLAGS=--record in a fresh clone,,,,,,,"an earlier call at 9af360c with --release --record ended each sign-off in SIGNOFF ERROR (the record is written only outside the release bars) and was stopped; this call stopped: the frozen block's sign-off failed crossings, core_rst_n reaching 2693 clock-gate enables and data inputs around its synchronizer, because synthesis folded the reset selection into the logic that the synchronized reset now drives; kept_nets moved to every level (e0a822e)"
+drain-checks-1,2026-12-28,2af67a7,"make sp-phases, sp-lockstep and lp-eco-lockstep with the drain phase in the changed databases' testbench",,,,,,,"sp-phases: 36 runs passed; sp-lockstep: 12 runs, 0 mismatches in 4804198 comparisons over 256017 cycles; lp-eco-lockstep: 24 runs at 8.0 and 8.51 ns, 0 mismatches in 17038602 comparisons"
+ci-3,2026-12-28,44bd05c,.ci/run from a fresh clone with an empty HOME and no ../shared,,,,,,,"25 passed, 0 failed in 945 s, beside two sign-offs of run repair-2"
+repair-2,2026-12-28,0c85628,make signoff SIGNOFF_FLAGS=--record in a fresh clone,,,,,,,"all eight layouts from the repaired RTL; signoff-3, signoff-sp-4 and signoff-compact-3 PASS; the 125 MHz grade failed one slew (signoff-fast-2, stopped) and the low-power level the mutant bar (signoff-lp-4); make stopped after them, status 2 in 10195 s; macro-pins-check (14 netlists), sp-macro-pins-check (2) and macro-pins-check-bad passed; least available 12.9 GB (runs/repair-1.rst)"
+signoff-3,2026-12-28,0c85628,whole sign-off with --record (run repair-2),1.294,0.000,0.127,0,0,1137028,"SIGNOFF PASS of the frozen block on the repaired RTL: 28 passed, lock N/A; mutants 26 of 30 and 18 of 20, survivors 5 14 20 24 90 104; power 33.87 mW"
+signoff-sp-4,2026-12-28,0c85628,whole sign-off with --record (run repair-2),1.124,0.000,0.115,0,0,1201307,"SIGNOFF PASS of the single-port derivative on the repaired RTL: 28 passed; mutants 28 of 30 and 18 of 20; sp-port-check, sp-lockstep and sp-phases passed"
+signoff-compact-3,2026-12-28,0c85628,whole sign-off with --record (run repair-2),0.881,0.000,0.108,0,0,1198143,"SIGNOFF PASS of the compact derivative on the repaired RTL: 28 passed; mutants 26 of 30 and 18 of 20"
+signoff-fast-2,2026-12-28,0c85628,whole sign-off with --record (run repair-2),,,,,,,"stopped after its electrical check failed: slew 0.690 ns at g_pair[1].u_pair.u_hist.u_macro/B_DIN[14] against 0.595 ns; the grade takes the closing ECO from 29b240d (9 buffers)"
+signoff-lp-4,2026-12-28,0c85628,whole sign-off with --record (run repair-2),,,,,,,"SIGNOFF FAIL: 27 passed, mutants 25 of 30 against 26 (survivors 5 14 22 28 29 90 104); the level's testbench takes the drain phase from 44bd05c"
+signoff-eco-2,2026-12-28,29b240d,make eco-signoff SIGNOFF_FLAGS=--record on the repair-2 build,0.964,0.000,0.123,0,0,1143469,"SIGNOFF PASS of the ECO database on the repaired RTL: 29 passed incl. frozen; mutants 26 of 30 and 18 of 20; 3358 cells added by the ECO; eco-checks passed"
+signoff-compact-eco-3,2026-12-28,29b240d,make compact-eco-signoff SIGNOFF_FLAGS=--record on the repair-2 build,0.723,0.000,0.107,0,0,1198143,"SIGNOFF PASS of the compact derivative with TAGS_LOST on the repaired RTL, testbench with +drain=flight: 29 passed; mutants 27 of 30 and 18 of 20"
+signoff-lp-eco-3,2026-12-28,44bd05c,make lp-eco-signoff SIGNOFF_FLAGS=--record on the repair-2 build,0.863,0.000,0.108,0,0,1198097,"SIGNOFF PASS of the low-power level with TAGS_LOST on the repaired RTL, testbench with +drain=flight: 29 passed; mutants 26 of 30 and 18 of 20; power 19.81 mW at 8.0 ns"
