@@ -149,8 +149,7 @@ Sign-offs
 
 Each sign-off below ended in SIGNOFF PASS, with 28 checks passed (29 for the three databases with a
 frozen check), lock not applicable. DRC found 0 markers and LVS was clean on each, the withdrawn
-cells were absent from every database but the frozen block, and the own checks passed where they
-had ended (those of the low-power change were still running).
+cells were absent from every database but the frozen block, and the own checks passed on each.
 Figures from each sign-off's report (setup at the slow corner, hold at the fast corner, port skew
 at the slow corner for func and shift, power at the workload and typical corner):
 
@@ -161,14 +160,16 @@ frozen block             signoff-3, 0c85628             +1.294, +4.692       +0.
 ECO database             signoff-eco-2, 29b240d         +0.964, +4.499       +0.123  0.076, 0.097 0.23, 0.23    34.36    26/30, 18/20 100, 99.3  48,133
 compact derivative       signoff-compact-3, 0c85628     +0.881, +4.248       +0.108  0.104, 0.113 0.20, 0.20    35.10    26/30, 18/20 100, 99.3  50,325
 125 MHz grade            pending
-low-power level          pending
+low-power level          signoff-lp-5, 44bd05c          +0.860, +4.148       +0.108  0.153, 0.159 0.12, 0.11    19.67    26/30, 18/20 100, 99.3  48,341
 compact, ``TAGS_LOST``   signoff-compact-eco-3, 29b240d +0.723, +4.235       +0.107  0.104, 0.112 0.20, 0.20    35.24    27/30, 18/20 100, 99.4  50,449
 low-power, ``TAGS_LOST`` signoff-lp-eco-3, 44bd05c      +0.863, +4.145       +0.108  0.152, 0.157 0.12, 0.11    19.81    26/30, 18/20 100, 99.3  48,409
 single-port derivative   signoff-sp-4, 0c85628          +1.124, +5.006       +0.115  0.092, 0.113 0.28, 0.26    36.25    28/30, 18/20 99.1, 97.3 51,542
 ======================== ============================== ==================== ======= ============ ============= ======== ============ ========== ======
 
-The low-power level and the 125 MHz grade were still running when this record was written (signoff-lp-5 and
-signoff-fast-3, both at 44bd05c). Against the sign-offs before the repairs:
+The low-power level passed in signoff-lp-5 (44bd05c), with the drain phase in its testbench. Its
+draw caught mutant 14 and kept 5, 22, 28 and 29 over all modules and 90 and 104 in control logic.
+The 125 MHz grade was still running when this record was written (signoff-fast-3, 44bd05c). Against
+the sign-offs before the repairs:
 
 ======================== ===================== ======== ======= ======== ===================== ======== ======= ========
 Database                 Before                Setup ns Hold ns Power mW After                 Setup ns Hold ns Power mW
@@ -177,21 +178,21 @@ frozen block             signoff-2             +1.122   +0.121  33.62    signoff
 ECO database             signoff-eco-1         +0.697   +0.110  34.12    signoff-eco-2         +0.964   +0.123  34.36
 compact derivative       signoff-compact-2     +1.091   +0.115  35.10    signoff-compact-3     +0.881   +0.108  35.10
 125 MHz grade            signoff-fast-1        +1.053   +0.124  36.64    pending
-low-power level          signoff-lp-3          +0.948   +0.108  19.50    pending
+low-power level          signoff-lp-3          +0.948   +0.108  19.50    signoff-lp-5          +0.860   +0.108  19.67
 compact, ``TAGS_LOST``   signoff-compact-eco-2 +1.004   +0.114  35.23    signoff-compact-eco-3 +0.723   +0.107  35.24
 low-power, ``TAGS_LOST`` signoff-lp-eco-2      +0.706   +0.110  19.63    signoff-lp-eco-3      +0.863   +0.108  19.81
 single-port derivative   signoff-sp-3          +1.060   +0.102  35.57    signoff-sp-4          +1.124   +0.115  36.25
 ======================== ===================== ======== ======= ======== ===================== ======== ======= ========
 
-The kit-update ECO added 3,358 cells to the frozen block's layout and left 0 withdrawn cells; the
-frozen block itself holds 3,298 XOR2 and XNOR2. ``make macro-pins-check`` passed on the fourteen
+The kit-update ECO added 3,358 cells to the frozen block's layout and left 0 withdrawn cells, while
+the frozen block itself holds 3,298 XOR2 and XNOR2. ``make macro-pins-check`` passed on the fourteen
 synthesized and final netlists of the two-port databases and ``make sp-macro-pins-check`` on the
 single-port derivative's two.
 
 Not done
 --------
 
-* The low-power level and the 125 MHz grade had not finished their second sign-offs.
+* The 125 MHz grade had not finished its second sign-off.
 * The frozen block, the compact derivative and the grade keep the locked testbench, so mutant 14
   survives their draws; their sign-offs ran before the drain phase existed.
 * The single-port derivative signed off at 0c85628, before its testbench patch took the drain

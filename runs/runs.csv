@@ -91,3 +91,4 @@ signoff-lp-4,2026-12-28,0c85628,whole sign-off with --record (run repair-2),,,,,
 signoff-eco-2,2026-12-28,29b240d,make eco-signoff SIGNOFF_FLAGS=--record on the repair-2 build,0.964,0.000,0.123,0,0,1143469,"SIGNOFF PASS of the ECO database on the repaired RTL: 29 passed incl. frozen; mutants 26 of 30 and 18 of 20; 3358 cells added by the ECO; eco-checks passed"
 signoff-compact-eco-3,2026-12-28,29b240d,make compact-eco-signoff SIGNOFF_FLAGS=--record on the repair-2 build,0.723,0.000,0.107,0,0,1198143,"SIGNOFF PASS of the compact derivative with TAGS_LOST on the repaired RTL, testbench with +drain=flight: 29 passed; mutants 27 of 30 and 18 of 20"
 signoff-lp-eco-3,2026-12-28,44bd05c,make lp-eco-signoff SIGNOFF_FLAGS=--record on the repair-2 build,0.863,0.000,0.108,0,0,1198097,"SIGNOFF PASS of the low-power level with TAGS_LOST on the repaired RTL, testbench with +drain=flight: 29 passed; mutants 26 of 30 and 18 of 20; power 19.81 mW at 8.0 ns"
+signoff-lp-5,2026-12-28,44bd05c,make lp-signoff SIGNOFF_FLAGS=--record on the repair-2 build,0.860,0.000,0.108,0,0,1198097,"SIGNOFF PASS of the low-power level on the repaired RTL, locked testbench with bench/drain.patch: 28 passed; mutants 26 of 30 (mutant 14 caught) and 18 of 20; power 19.67 mW at 8.0 ns; lp-checks passed"
