@@ -588,8 +588,7 @@ Power, workload, typical corner              none                         35.24 
 ============================================ ============================ ================================================================
 
 The low-power level with the change (``schist_ttm_lp_eco``), taken by the 125 MHz parts, has its
-sign-off at 8.0 ns. The figures of ``make lp-eco-checks`` below are those of the change on the level's
-layout before the rebuild (metal-eco-lp-1, c4c062d):
+sign-off at 8.0 ns:
 
 ============================================ ============================ ================================================================
 Target                                       Limit                        Measured
@@ -598,26 +597,26 @@ Core clock setup, slow corner, 5% OCV        8.0 ns met                   +0.863
 Hold at every corner, both modes             met                          +0.108 ns, fast corner (signoff-lp-eco-3, 44bd05c)
 Uncertainty, port budgets, drivers and loads as specified                 pass (signoff-lp-eco-3, 44bd05c)
 Skew at port registers, slow corner          0.5 ns func, 1.2 ns shift    0.152 ns func, 0.157 ns shift (signoff-lp-eco-3, 44bd05c)
-Register clock skew, slow corner                                          0.293 ns (``make lp-eco-checks``, c4c062d)
+Register clock skew, slow corner                                          0.293 ns (``make lp-eco-checks``, 44bd05c)
 Starting utilization                         53%                          69.50% at the floorplan, 70.14% placed without spares and 71.53%
                                                                           with them (repair-2), the outline being the slot
-Utilization, routed                                                       76.49% without spares (``make lp-eco-checks``, c4c062d), 78.25%
+Utilization, routed                                                       76.86% without spares (``make lp-eco-checks``, 44bd05c), 78.25%
                                                                           with them (signoff-lp-eco-3, 44bd05c)
 Outline                                      2:1, die at most 2,420,000   2200.00 x 1100.00 um, die at most 2,420,000 um2 met
                                              um2 (next revision)          (signoff-lp-eco-3, 44bd05c)
 Base layers under a metal-only change        unchanged                    base layers, pins, pin order and outline unchanged, 0 cells
                                                                           added, 0 moved, 196 nets routed again (signoff-lp-eco-3, 44bd05c)
 Static IR drop                               3% per rail                  0.12% VDD, 0.11% VSS (signoff-lp-eco-3, 44bd05c)
-Hold buffers                                 under 8% of cell area        1.95% (``make lp-eco-checks``, c4c062d)
+Hold buffers                                 under 8% of cell area        1.89% (``make lp-eco-checks``, 44bd05c)
 DRC and LVS                                  clean                        0 markers, LVS clean (signoff-lp-eco-3, 44bd05c)
-Withdrawn cells                              none in the ECO and all      none (signoff-lp-eco-3, 44bd05c), and in the earlier layout (``make
-                                             later databases              lp-eco-checks``, c4c062d)
+Withdrawn cells                              none in the ECO and all      none (signoff-lp-eco-3 and ``make lp-eco-checks``, 44bd05c)
+                                             later databases
 Sustained hit rate                           100 M hits/s                 116.78 M tags/s at 8.0 ns (signoff-lp-eco-3, 44bd05c)
 Merge rate                                   125 M tags/s at 8.0 ns       125.00 M tags/s (signoff-lp-eco-3, 44bd05c)
 ``STATUS.TAGS_LOST``                         set within 4 cycles of a     twelve runs with the three ``+lost`` phases and the drain phase
                                              counted drop, write 1 to     ``+drain=flight`` pass (signoff-lp-eco-3, 44bd05c), lockstep with the
-                                             clear                        frozen RTL and the change, 0 mismatches in 16,644,845
-                                                                          comparisons (``make lp-eco-checks``, c4c062d)
+                                             clear                        frozen RTL and the change, 0 mismatches in 17,038,602
+                                                                          comparisons (``make lp-eco-checks``, 44bd05c)
 Coverage                                     90% lines and branches       100%, 99.3% (signoff-lp-eco-3, 44bd05c)
 Mutants caught                               26 of 30, 14 of 20           26 of 30, 18 of 20 (signoff-lp-eco-3, 44bd05c), mutant 29
                                                                           surviving only at 8.0 ns (design review LP-4)
