@@ -64,7 +64,7 @@ Full target tables of all eight: runs/repair-1.rst, and doc/integration.rst, sec
 * The bench checks repeated lookups on the linear fine time, and the proof shows the repeat's word.
 * Where the TDC breaks the dead-time rule, a single-port table access can take 140.6 us (doc/integration.rst).
 * The histograms' port B pins still come from registers with an asynchronous reset; the clear pass after every core reset rewrites each histogram word (specification, section Resets).
-* The sign-offs of run repair-2 ran from one build in three make calls, and the single-port derivative and the bases signed off before the drain phase entered their testbenches (runs/repair-1.rst).
+* The sign-offs of run repair-2 ran from one build in three make calls, and the frozen block, the compact derivative and the single-port derivative signed off before the drain phase entered the testbench patches (runs/repair-1.rst).
 
 ## Releases
 
@@ -100,4 +100,4 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 | `make signoff` | every layout, the eight sign-offs and the own checks ([checks/README.rst](checks/README.rst)) |
 | `make signoff SIGNOFF_FLAGS=--release` | the same under the release bars |
 
-`make signoff` runs `SIGNOFF_LEVELS` sign-offs side by side, 2 by default, since one holds up to 17.5 GB and three left 4.1 GB of the 47 GB machine (runs/memory-1.rst). In run repair-2 the eight layouts took about 25 minutes, each sign-off 50 to 60 minutes beside another, and the least available memory was 12.9 GB. Make starts the goals whose layouts are ready first, so the order of the sign-offs is not the listed one. The flow is built at `THREADS=8`, the default, and repeats exactly at that count.
+`make signoff` runs `SIGNOFF_LEVELS` sign-offs side by side, 2 by default, since one holds up to 17.5 GB and three left 4.1 GB of the 47 GB machine (runs/memory-1.rst). In run repair-2 each sign-off with its own checks took 47 to 72 minutes beside another, and the least available memory was 12.9 GB. Make starts the goals whose layouts are ready first, so the order of the sign-offs is not the listed one. The flow is built at `THREADS=8`, the default, and repeats exactly at that count.
