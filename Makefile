@@ -443,11 +443,21 @@ FAST_VARIABLES := DESIGN=$(FAST) BUILD_DIR=build/$(FAST) DESIGN_JSON=design_fast
     CHECK_SDC=constraints/$(FAST)_func.sdc \
     SETUP_INCLUDES="flow/schist_ttm/setup.tcl flow/schist_ttm/clock.tcl eco/setup.tcl flow/schist_ttm_compact/setup.tcl flow/schist_ttm_compact/floorplan.tcl flow/schist_ttm_compact/clock.tcl"
 
-fast-%: $(ECO_RULES)
+fast-%: $(ECO_RULES) $(FAST_TB_DIR)/applied
 	$(MAKE) --no-print-directory $* $(FAST_VARIABLES)
 
 # the grade's own checks, as for the compact derivative
 FAST_DIR := build/$(FAST)
+
+# the grade's bench is the locked testbench with the drain phase of bench/, as the low-power level's
+FAST_TB_DIR := $(FAST_DIR)/tb
+
+$(FAST_TB_DIR)/applied: $(wildcard tb/*.sv) bench/drain.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp tb/*.sv $(@D)/
+	patch --no-backup-if-mismatch -s -p1 -d $(FAST_DIR) < bench/drain.patch
+	touch $@
 FAST_CHECKS := $(FAST_VARIABLES) CHECKS_DIR=build/checks-fast CHECK_RULES=$(word 2,$(ECO_RULES))
 
 fast-checks: $(ECO_RULES)
@@ -459,7 +469,7 @@ fast-checks: $(ECO_RULES)
 	exit $$status
 
 # the grade's layout, views and whole sign-off, then its own checks, each run to its end
-fast-layout: $(ECO_RULES)
+fast-layout: $(ECO_RULES) $(FAST_TB_DIR)/applied
 	$(MAKE) --no-print-directory $(FAST_VARIABLES) $(FAST_DIR)/1_synth.v $(FAST_DIR)/6_final.def \
 	    $(FAST_DIR)/6_final.gds $(FAST_DIR)/6_final.png $(FAST_DIR)/power_sources.toml views
 
