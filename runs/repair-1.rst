@@ -168,8 +168,11 @@ single-port derivative   signoff-sp-4, 0c85628          +1.124, +5.006       +0.
 
 The low-power level passed in signoff-lp-5 (44bd05c), with the drain phase in its testbench. Its
 draw caught mutant 14 and kept 5, 22, 28 and 29 over all modules and 90 and 104 in control logic.
-The 125 MHz grade was still running when this record was written (signoff-fast-3, 44bd05c). Against
-the sign-offs before the repairs:
+The 125 MHz grade's second sign-off, signoff-fast-3 (44bd05c), with the closing ECO, passed its
+electrical check and failed the mutant bar as the low-power level's first had: 25 of 30, with mutant
+14 and the timeout race (mutant 25) among the survivors. The grade then took ``bench/drain.patch``
+too (8fd2791), and signoff-fast-4 was running when this record was written. Against the sign-offs
+before the repairs:
 
 ======================== ===================== ======== ======= ======== ===================== ======== ======= ========
 Database                 Before                Setup ns Hold ns Power mW After                 Setup ns Hold ns Power mW
@@ -192,7 +195,8 @@ single-port derivative's two.
 Not done
 --------
 
-* The 125 MHz grade had not finished its second sign-off.
+* The 125 MHz grade is not signed off on the repaired RTL: signoff-fast-3 failed the mutant bar,
+  and signoff-fast-4 with the drain phase had not ended.
 * The frozen block, the compact derivative and the grade keep the locked testbench, so mutant 14
   survives their draws; their sign-offs ran before the drain phase existed.
 * The single-port derivative signed off at 0c85628, before its testbench patch took the drain

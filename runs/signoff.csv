@@ -66,19 +66,19 @@ schist_ttm_eco,wire_length_um,3.53522e+06
 schist_ttm_fast,bench_cycles,26391
 schist_ttm_fast,bench_merge_mtags_per_s,125
 schist_ttm_fast,bench_sustained_mhits_per_s,116.78
-schist_ttm_fast,cell_area_um2,1.16209e+06
+schist_ttm_fast,cell_area_um2,1.16563e+06
 schist_ttm_fast,core_area_um2,2.27747e+06
 schist_ttm_fast,die_area_um2,2.42e+06
 schist_ttm_fast,excepted_endpoints,1296
 schist_ttm_fast,exceptions,16
-schist_ttm_fast,hold_slack_ns,0.124285
+schist_ttm_fast,hold_slack_ns,0.120019
 schist_ttm_fast,max_delays_ns,33
 schist_ttm_fast,period_ns,8
-schist_ttm_fast,power_mw,36.6399
-schist_ttm_fast,setup_slack_ns,1.05316
-schist_ttm_fast,synth_cells,50580
-schist_ttm_fast,timed_endpoints,47585
-schist_ttm_fast,wire_length_um,3.68159e+06
+schist_ttm_fast,power_mw,36.7321
+schist_ttm_fast,setup_slack_ns,1.08117
+schist_ttm_fast,synth_cells,50647
+schist_ttm_fast,timed_endpoints,47453
+schist_ttm_fast,wire_length_um,3.68381e+06
 schist_ttm_lp,bench_cycles,26391
 schist_ttm_lp,bench_merge_mtags_per_s,125
 schist_ttm_lp,bench_sustained_mhits_per_s,116.78
