@@ -316,8 +316,7 @@ the stage the flow's final report counts no slew, capacitance or fanout violatio
 29b240d), and the next sign-off, signoff-fast-3 (44bd05c), passed its electrical check but caught 25
 of 30 mutants against the 26 that the check asks, mutant 14 surviving the locked testbench (section
 Open points). The grade's testbench is therefore the locked one with ``bench/drain.patch``, as the
-low-power level's, from commit 8fd2791, and the grade is not signed off on the repaired RTL until its
-next sign-off passes.
+low-power level's, from commit 8fd2791, and signoff-fast-4 (8fd2791) passed with it.
 
 Whether the same database also serves 117.5 MHz was tried on the layout of fast-1 by run
 fast-at-compact-1 (``make fast-at-compact-signoff``), the compact derivative's configuration, limits,

@@ -159,7 +159,7 @@ Database                 Sign-off                       Setup func, shift ns Hol
 frozen block             signoff-3, 0c85628             +1.294, +4.692       +0.127  0.075, 0.100 0.22, 0.22    33.87    26/30, 18/20 100, 99.3  48,133
 ECO database             signoff-eco-2, 29b240d         +0.964, +4.499       +0.123  0.076, 0.097 0.23, 0.23    34.36    26/30, 18/20 100, 99.3  48,133
 compact derivative       signoff-compact-3, 0c85628     +0.881, +4.248       +0.108  0.104, 0.113 0.20, 0.20    35.10    26/30, 18/20 100, 99.3  50,325
-125 MHz grade            pending
+125 MHz grade            signoff-fast-4, 8fd2791        +1.081, +4.654       +0.120  0.088, 0.101 0.22, 0.21    36.73    26/30, 18/20 100, 99.3  50,647
 low-power level          signoff-lp-5, 44bd05c          +0.860, +4.148       +0.108  0.153, 0.159 0.12, 0.11    19.67    26/30, 18/20 100, 99.3  48,341
 compact, ``TAGS_LOST``   signoff-compact-eco-3, 29b240d +0.723, +4.235       +0.107  0.104, 0.112 0.20, 0.20    35.24    27/30, 18/20 100, 99.4  50,449
 low-power, ``TAGS_LOST`` signoff-lp-eco-3, 44bd05c      +0.863, +4.145       +0.108  0.152, 0.157 0.12, 0.11    19.81    26/30, 18/20 100, 99.3  48,409
@@ -171,7 +171,7 @@ draw caught mutant 14 and kept 5, 22, 28 and 29 over all modules and 90 and 104 
 The 125 MHz grade's second sign-off, signoff-fast-3 (44bd05c), with the closing ECO, passed its
 electrical check and failed the mutant bar as the low-power level's first had: 25 of 30, with mutant
 14 and the timeout race (mutant 25) among the survivors. The grade then took ``bench/drain.patch``
-too (8fd2791), and signoff-fast-4 was running when this record was written. Against the sign-offs
+too (8fd2791), and signoff-fast-4 (8fd2791) passed with it, catching 26 of 30. Against the sign-offs
 before the repairs:
 
 ======================== ===================== ======== ======= ======== ===================== ======== ======= ========
@@ -180,7 +180,7 @@ Database                 Before                Setup ns Hold ns Power mW After  
 frozen block             signoff-2             +1.122   +0.121  33.62    signoff-3             +1.294   +0.127  33.87
 ECO database             signoff-eco-1         +0.697   +0.110  34.12    signoff-eco-2         +0.964   +0.123  34.36
 compact derivative       signoff-compact-2     +1.091   +0.115  35.10    signoff-compact-3     +0.881   +0.108  35.10
-125 MHz grade            signoff-fast-1        +1.053   +0.124  36.64    pending
+125 MHz grade            signoff-fast-1        +1.053   +0.124  36.64    signoff-fast-4        +1.081   +0.120  36.73
 low-power level          signoff-lp-3          +0.948   +0.108  19.50    signoff-lp-5          +0.860   +0.108  19.67
 compact, ``TAGS_LOST``   signoff-compact-eco-2 +1.004   +0.114  35.23    signoff-compact-eco-3 +0.723   +0.107  35.24
 low-power, ``TAGS_LOST`` signoff-lp-eco-2      +0.706   +0.110  19.63    signoff-lp-eco-3      +0.863   +0.108  19.81
@@ -195,8 +195,7 @@ single-port derivative's two.
 Not done
 --------
 
-* The 125 MHz grade is not signed off on the repaired RTL: signoff-fast-3 failed the mutant bar,
-  and signoff-fast-4 with the drain phase had not ended.
+* The own checks of the 125 MHz grade after signoff-fast-4 had not ended when this record was written.
 * The frozen block, the compact derivative and the grade keep the locked testbench, so mutant 14
   survives their draws; their sign-offs ran before the drain phase existed.
 * The single-port derivative signed off at 0c85628, before its testbench patch took the drain

@@ -93,3 +93,4 @@ signoff-compact-eco-3,2026-12-28,29b240d,make compact-eco-signoff SIGNOFF_FLAGS=
 signoff-lp-eco-3,2026-12-28,44bd05c,make lp-eco-signoff SIGNOFF_FLAGS=--record on the repair-2 build,0.863,0.000,0.108,0,0,1198097,"SIGNOFF PASS of the low-power level with TAGS_LOST on the repaired RTL, testbench with +drain=flight: 29 passed; mutants 26 of 30 and 18 of 20; power 19.81 mW at 8.0 ns"
 signoff-lp-5,2026-12-28,44bd05c,make lp-signoff SIGNOFF_FLAGS=--record on the repair-2 build,0.860,0.000,0.108,0,0,1198097,"SIGNOFF PASS of the low-power level on the repaired RTL, locked testbench with bench/drain.patch: 28 passed; mutants 26 of 30 (mutant 14 caught) and 18 of 20; power 19.67 mW at 8.0 ns; lp-checks passed"
 signoff-fast-3,2026-12-28,44bd05c,make fast-signoff SIGNOFF_FLAGS=--record on the repair-2 build with the closing ECO,1.081,0.000,0.120,0,0,,"SIGNOFF FAIL: 27 passed, electrical passed after the closing ECO; mutants 25 of 30 against 26 (survivors 5 14 20 24 25 90 104); the grade takes bench/drain.patch from 8fd2791"
+signoff-fast-4,2026-12-28,8fd2791,make fast-signoff SIGNOFF_FLAGS=--record on the repair-2 build,1.081,0.000,0.120,0,0,,"SIGNOFF PASS of the 125 MHz grade on the repaired RTL with the closing ECO and bench/drain.patch: 28 passed; mutants 26 of 30 and 18 of 20; power 36.73 mW at 8.0 ns"

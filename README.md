@@ -6,7 +6,7 @@ Schist-TTM is the photon time-tag calibration and merge block of a discrete-vari
 
 ## Status
 
-The RTL carries two repairs after release 1.5.1 (runs/repair-1.rst). A drain offers every queue head only once no hit captured before its pulse is in flight, so tags in flight at the pulse leave in order (design review DR-14, b5e449d). The registers that decide the lookup macros' pins have no asynchronous reset, so an asserting core reset moves no macro pin between edges (DR-15, 9af360c); `make macro-pins-check` holds every netlist to this and failed on those before the repair. Run repair-2 laid all eight databases out again from the repaired RTL and signed each off again with `--record`. Seven of them passed: the four that chips take (the ECO database, both `TAGS_LOST` changes and the single-port derivative), the frozen block, the compact derivative and the low-power level, whose first sign-off failed the mutant bar before its testbench took the drain phase. The 125 MHz grade, the reference, is not signed off yet: after one slew miss it takes the closing ECO, its next sign-off failed the mutant bar in the same way, and signoff-fast-4 with the drain phase is running. The kit-update ECO and the metal-only `TAGS_LOST` change still run as stages of the build. Release 1.5.1 (43f0ad0), the last release, holds the layouts before the repairs. Only SIGNOFF PASS counts as a sign-off, and `signoff/pending` is empty.
+The RTL carries two repairs after release 1.5.1 (runs/repair-1.rst). A drain offers every queue head only once no hit captured before its pulse is in flight, so tags in flight at the pulse leave in order (design review DR-14, b5e449d). The registers that decide the lookup macros' pins have no asynchronous reset, so an asserting core reset moves no macro pin between edges (DR-15, 9af360c); `make macro-pins-check` holds every netlist to this and failed on those before the repair. Run repair-2 laid all eight databases out again from the repaired RTL and signed each off again with `--record`. All eight passed: the four that chips take (the ECO database, both `TAGS_LOST` changes and the single-port derivative), the frozen block, the compact derivative, the low-power level and the 125 MHz grade. The last two first failed the mutant bar on the locked testbench and passed with the drain phase in theirs, and the grade also takes the closing ECO after one slew miss. The kit-update ECO and the metal-only `TAGS_LOST` change still run as stages of the build. Release 1.5.1 (43f0ad0), the last release, holds the layouts before the repairs. Only SIGNOFF PASS counts as a sign-off, and `signoff/pending` is empty.
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports in doc/interface.rst, the review findings in doc/design_review.rst and the integration notes, with each part's database and views, in [doc/integration.rst](doc/integration.rst). The RTL is frozen at 9af360c, and the derived levels are built from patched copies (eco/, lp/, eco/tags_lost/, sp/). Every run is in runs/runs.csv.
 
@@ -40,7 +40,7 @@ The current chip takes the ECO database: the frozen layout under the kit update 
 | Database | Part of the next revision | Outline um | Period | Setup, hold | Power | IR drop VDD, VSS | Sign-off |
 |---|---|---|---|---|---|---|---|
 | compact derivative | none (base of the change) | 2200.00 x 1100.00 | 8.51 ns | +0.881, +0.108 ns | 35.10 mW | 0.20%, 0.20% | signoff-compact-3, 0c85628 |
-| 125 MHz grade | none (reference) | 2200.00 x 1100.00 | 8.0 ns | signoff-fast-4 running | | | signoff-fast-3 failed the mutant bar (runs/repair-1.rst) |
+| 125 MHz grade | none (reference) | 2200.00 x 1100.00 | 8.0 ns | +1.081, +0.120 ns | 36.73 mW | 0.22%, 0.21% | signoff-fast-4, 8fd2791 |
 | low-power level | none (base of the change) | 2200.00 x 1100.00 | 8.0 ns | +0.860, +0.108 ns | 19.67 mW | 0.12%, 0.11% | signoff-lp-5, 44bd05c |
 | compact with `TAGS_LOST` | 117.5 MHz | 2200.00 x 1100.00 | 8.51 ns | +0.723, +0.107 ns | 35.24 mW | 0.20%, 0.20% | signoff-compact-eco-3, 29b240d |
 | low-power with `TAGS_LOST` | 125 MHz | 2200.00 x 1100.00 | 8.0 ns | +0.863, +0.108 ns | 19.81 mW | 0.12%, 0.11% | signoff-lp-eco-3, 44bd05c |
